@@ -1,0 +1,66 @@
+#!/bin/sh
+# Soft-output buffer, register and crossing unit tests
+set -u
+
+: "${SIM_VERILATE:?set SIM_VERILATE to the simulator build command defined in tools/}"
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${UNIT_WORK:-$root/build/unit/sob}
+jobs=${UNIT_JOBS:-4}
+mkdir -p "$work"
+cd "$root" || exit 1
+
+passed=0
+failed=0
+
+# Build a testbench; on failure count it and skip its runs
+build() {
+  name=$1
+  shift
+  echo "building $name"
+  if $SIM_VERILATE --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
+      --top-module "$name" -Mdir "$work/$name" -o "$name" \
+      -f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+      rtl/sky130/mdet_sram_256x32.sv rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_sync.sv \
+      "$@" > "$work/$name.build.log" 2>&1; then
+    return 0
+  fi
+  tail -20 "$work/$name.build.log"
+  echo "FAIL build of $name"
+  return 1
+}
+
+# Run one check and count its result
+check() {
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+sob="$work/sob_tb/sob_tb"
+if build sob_tb rtl/mdet_sob.sv rtl/mdet_sob_pack.sv rtl/mdet_sob_read.sv rtl/mdet_sob_bank.sv \
+    tests/unit/sob/sob_tb.sv; then
+  sob_check="python3 tests/unit/sob/check_sob.py --binary $sob --work $work"
+  check $sob_check --seed 1 --ready-mode 0 --mods fixed --codewords 3 --skip-rate 0
+  check $sob_check --seed 2 --ready-mode 0 --mods symbol --codewords 4
+  check $sob_check --seed 3 --ready-mode 1 --mods segment --codewords 4 --flushes 3 --latency 46
+  check $sob_check --seed 4 --ready-mode 1 --mods symbol --codewords 3 --skip-rate 0.3 --latency 100
+  check $sob_check --seed 5 --ready-mode 2 --mods segment --codewords 8 --flushes 2
+  check $sob_check --seed 6 --ready-mode 2 --mods symbol --codewords 8
+else
+  failed=$((failed + 1))
+fi
+
+regs="$work/regs_tb/regs_tb"
+if build regs_tb rtl/mdet_regs.sv rtl/mdet_cdc_handshake.sv rtl/mdet_reset_sync.sv \
+    tests/unit/sob/regs_tb.sv; then
+  for seed in 1 2 3 4; do
+    check python3 tests/unit/sob/check_log.py regs_seed$seed "$regs" +seed=$seed
+  done
+else
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
