@@ -202,7 +202,7 @@ copied, and the QR of the copy is written into bank (index >> 6) mod 2. With no 
 entirely, this is the first processed symbol with index >= 64k, bank k mod 2, and it is used by
 symbols 64k + 32 and later. The index wraps through 0 like any other block change.
 
-A refresh takes 101 cycles from the copy, well inside the limit of 400 cycles. It completes before
+A refresh takes 101 cycles from the copy, well inside the limit of 360 cycles that the input timing rule guarantees between the copy and the first read of the new bank. It completes before
 the new bank is read if the first processed symbol of block k has its ``z_valid`` at least 220
 cycles (seven slots of 32) before symbol 64k + 32. A symbol that reads a bank during its refresh
 breaks an assertion. The bank that is written was last read by symbols below 64(k - 1) + 32,

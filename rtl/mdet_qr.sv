@@ -20,7 +20,7 @@ module mdet_qr (
   localparam int ORDER_START = 24;
   localparam int ORDER_LENGTH = 37;
   localparam int LAST_STEP = ORDER_START + 2 * ORDER_LENGTH + 2;
-  localparam int REFRESH_LIMIT = 400;
+  localparam int REFRESH_LIMIT = 360;
 
   // operand codes
   localparam logic [3:0] A_CROSS_RE = 4'd8;

@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan in :doc:`plan` was reviewed before design work began. Each finding
+below was shown with a concrete failing case, and the plan was fixed for
+every one of them. Findings R1 to R11 come from the review of the first
+plan. Findings S1 to S6 come from a second review of the fixed plan. A
+finding is high when the LLR stream goes wrong, the block hangs, or the
+layout cannot be completed, and medium otherwise.
+
+The last column names the testbench run, model test, script or layout run
+that covers the finding. :doc:`verification` describes each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The tap update was timed from slot n (cycle 39 + 12a + k). With
+       NUM_EVAL = 3 (S = 43), or at S = 32 when symbol n+1 starts 9 or more
+       cycles late, tap (0,0) is written at cycle 41 and read by slot n+1 at
+       cycle 43. Symbol n+1 then filters with updated taps and the LLRs no
+       longer match the model.
+     - The update from e_n runs in slot n+1, timed from that slot's own
+       start, after the slot has read each tap for filtering.
+     - Bench run jitter (late symbols) compared bit for bit with the model,
+       the whole bench at NUM_EVAL = 3 (``scripts/bench_num_eval3.sh``), and
+       the equalizer unit test with late and early symbols.
+   * - R2
+     - high
+     - The evaluators are busy in every cycle, so symbol n-1 still reads R
+       and 1/r11 until about cycle 40 of slot n while Q^H z of symbol n
+       starts at cycle 32. No single swap cycle keeps both symbols on one
+       set, so one pair in every 64 mixed the old Q with the new R, which
+       is 12 wrong LLRs eight times in a 64-QAM codeword.
+     - Two banks of Q, R and 1/r11. Each symbol carries its bank bit from
+       Q^H z through the evaluators, and the QR unit writes a bank only
+       after its last reader has left.
+     - Bench run workload over 16 QR refreshes on a changing channel, and
+       the detector unit test across many refreshes with gaps in the symbol
+       indices.
+   * - R3
+     - high
+     - The evaluator steps compared the sliced point with u, the first
+       layer's term divided by r11. With r11 = 2, r12 = 1, r22 = 0.5 and
+       y1' = y2' = 0.6, the exact metrics favour x2 = -1 by 1.20 while the
+       listed steps favour +1 by 0.60, so the LLR sign flips.
+     - The metric is abs(y2' - r22 x2)^2 + abs(y1' - r12 x2 - r11 x1)^2, with
+       r11 x1 formed by shift and add.
+     - Model test against exhaustive max-log on random channels
+       (``tests/model/test_maxlog.py``, which must fail without the r11 x1
+       term) and the bit-exact comparison of every bench run.
+   * - R4
+     - medium
+     - With 16 ring entries, the window of symbol n (12 samples) and
+       symbols n+1 and n+2 (4 samples) fill the ring while the update from
+       symbol n still reads it. The slack was about half a symbol, and a
+       symbol arriving 20 cycles early overran.
+     - 20 entries for each antenna (800 flip-flops), with the input rule
+       of at least 8 cycles between samples.
+     - Bench run jitter, with symbols early by exactly the slack and by one
+       sample more.
+   * - R5
+     - high
+     - A dropped symbol shifted the packer by its LLRs, so every later
+       codeword was off the transmitter's frame until software re-enabled
+       the block.
+     - A skipped symbol is written as zero LLRs, so codewords keep their
+       length and alignment. The overrun status and counter are set.
+     - Bench run jitter checks the zero LLRs at each skipped symbol and
+       ``llr_last`` at every codeword end.
+   * - R6
+     - high
+     - hresetn passed through a synchronizer, so the slave stayed in reset
+       for 2 to 3 hclk cycles after the port rose. A NONSEQ write in the
+       first cycle after the release completed with OKAY and was lost.
+     - hresetn is released synchronously by the system and resets the hclk
+       registers directly. It is timed as an AHB input, and only its copy
+       into core_clk is synchronized.
+     - Bench run ahb_reset, with a write and a read-back in the first hclk
+       cycle after hresetn rises.
+   * - R7
+     - high
+     - With toggle handshakes, hresetn 20 ns after APPLY cleared the request
+       toggle and the held data before the core took them, so the core
+       loaded the reset configuration in mid-traffic. core_rst_n alone made
+       the core apply a request again or ignore it, depending on the parity
+       of a count.
+     - Four-phase request and acknowledge, each reset to 0 in its own
+       domain, with held data that has no reset. A receiver that leaves
+       reset with a request pending takes it again.
+     - Bench run apply_resets (each reset alone and both, at minimum
+       length, placed throughout an APPLY handshake) and the unit test of
+       the registers and crossings.
+   * - R8
+     - high
+     - An APPLY that landed at cycle 45 of a slot changed modulation and
+       step sizes in mid-symbol, so a codeword ended inside a pair. The
+       landing cycle depended on synchronizer resolution, which the model
+       cannot reproduce.
+     - The core holds a received configuration as pending and loads it at
+       the next codeword boundary, or at once while disabled. STATUS
+       records the codeword from which it applies.
+     - Bench run modchange, bit for bit against the model, with
+       STATUS.APPLIED_CODEWORD checked.
+   * - R9
+     - high
+     - The west region (201 um wide, 0.231 mm2) held the delay lines, taps,
+       lanes and the register block at 63% after synthesis, 79% after scan
+       and about 88% at the end, where 74% does not route on met1 to met4.
+       The band stood at 45%, and the utilization counted the closed
+       channels as open.
+     - Utilization counts only the area open to standard cells. The core
+       grows to about 2,375 by 1,190 um, the west region to about 275 um,
+       and the register block moves to its south end beside the band.
+     - Per-region density after global placement in the floorplan check,
+       and the congestion of the first global route in the run records.
+   * - R10
+     - high
+     - The stage budget took 0.6 ns for clock to output and setup and no
+       skew. sdfxtp at ss takes 0.79 + 0.46 ns and 0.6 ns of skew is
+       allowed, so a stage of nine adders (10.8 ns, 11.34 ns derated)
+       misses by 0.3 to 0.4 ns before wires.
+     - 10.4 ns of logic a stage, that is, eight full-adder or mux4 levels.
+     - Placed timing at ss with scan flip-flops, clock gates, 5% OCV and
+       0.4 ns uncertainty in the first full-size placement, then sign-off
+       timing.
+   * - R11
+     - high
+     - The pins of port 1 (``csb1``, ``clk1``, ``addr1``) lie on the macros'
+       top and right edges, which R0 and MX place on the core edge. The die
+       had no margin, so their tie-off nets had no legal route inside it.
+     - The die is the core plus 10 um on every side, without rows, and the
+       ties are routed in that margin.
+     - The first routed layout, with no open or pin-access fault on port 1
+       nets, and the floorplan check of the margin.
+   * - S1
+     - high
+     - From reset the taps hold no useful value, and decision-directed LMS
+       alone cannot acquire two streams, because its first decisions are
+       mostly wrong.
+     - Software loads the initial taps through TAP_INDEX, TAP_RE, TAP_IM and
+       CTRL.TAP_WRITE while the datapath is disabled. A tap write while it
+       is enabled is dropped.
+     - Every bench case loads its taps before the enable. The model test of
+       bit errors against the transmitted bits (``tests/model/test_ber.py``)
+       and bench run registers, whose 48 tap writes while enabled must be
+       dropped.
+   * - S2
+     - high
+     - Configurations were loaded only at codeword boundaries. When the
+       samples stop in mid-codeword no boundary comes, so the datapath
+       could not be disabled and the partly filled buffer never drained.
+     - A disable is loaded at once if no slot is running, else at the end of
+       the running slot. The partial codeword is discarded, complete ones
+       drain, and STATUS.CORE_ENABLED shows the core's state.
+     - Bench run qam16, which stops the samples in codeword 0, disables and
+       enables the datapath and replays the case from its start.
+   * - S3
+     - high
+     - An overrun let new samples overwrite ring entries that a running tap
+       update still read, so the update used samples of a later symbol.
+     - The skip is decided at slot start, when the first sample of symbol
+       n+2 has already been written, and the pending update is dropped when
+       the following symbol is skipped. With at least 8 cycles between
+       samples, at most four samples arrive before the update's last read,
+       so sample 2n-12 is still in the 20-entry ring.
+     - Bench run jitter, with symbols early by the slack and by one sample
+       more, and the equalizer unit test with bursts at 8-cycle spacing.
+   * - S4
+     - high
+     - Codeword alignment failed when a pair does not carry twelve LLRs. A
+       skipped pair written as twelve zeros shifted the frame at 16-QAM or
+       in mixed modulations, and a configuration loaded at a codeword
+       boundary inside a pair split that pair between two modulations.
+     - A skipped pair writes b0 + b1 zero LLRs of its own modulation. A
+       configuration loads only where a codeword boundary and a pair
+       boundary meet.
+     - Bench runs mixed (10 LLRs a pair), jitter and modchange.
+   * - S5
+     - high
+     - The symbol at which a new QR took effect depended on when the QR
+       unit finished relative to the symbol arrivals, so it moved with
+       jitter and the model could not predict it.
+     - The channel estimate is copied at the first update by a symbol
+       whose index is at least 64k, and its QR is used from symbol
+       64k + 32. The QR takes 101 cycles. Assertions check that it stays
+       within 400 cycles and that no symbol reads a bank while it is
+       written.
+     - Bench runs workload and jitter, and the detector unit test with
+       gaps in the symbol indices and between symbols.
+   * - S6
+     - medium
+     - The core's configuration after core_rst_n alone was not defined, so
+       software could not tell whether the core ran, nor with which
+       configuration.
+     - A core reset returns the core configuration to disabled, and
+       STATUS.CORE_ENABLED shows it. Software loads the taps and applies
+       the configuration again.
+     - Bench run core_reset, which checks STATUS after the reset and
+       replays the case in full.
+
+The review also checked and found sound the phase loop latency, the
+evaluator throughput with three and four evaluators, exact max-log for both
+streams once R3 was fixed, the buffer size and the word interleaver, the
+drain time against the fill time, the half-cycle SRAM read, the facing of
+port 0, the edge pin counts, the port budgets with registers at the edges,
+the reset minimum length, scan in shift mode and static IR with the grid fed
+from met5.

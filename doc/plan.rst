@@ -1,0 +1,722 @@
+Plan
+====
+
+FUMITORY-MDET is the joint detector of a dual-antenna line-of-sight backhaul
+modem. It separates the two streams of a 2x2 MIMO link and turns every
+received symbol pair into 5-bit log-likelihood ratios (LLRs) for the LDPC
+decoder. Complex 10-bit samples from both antennas, two per symbol, pass
+through a fractionally spaced 2x2 equalizer and two phase-noise trackers, one
+for each transmit oscillator. A max-log detector then evaluates the candidate
+points of both streams jointly and writes the LLRs into eight SRAM macros,
+from which they leave in code-bit order, six to a word, towards the decoder.
+Software configures the block over AHB-Lite.
+
+The block is one flat level named ``mdet`` in sky130_fd_sc_hd, clocked at
+75 MHz. It holds about 39,000 standard cells and eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It is a port of the IHP SG13G2
+design with the same function, clock and interfaces, and :doc:`port_note`
+lists what the port changed. No unit is hardened as a partition, because the
+flow and sign-off handle this size flat and a partition would only add
+abstract views and an IR budget split between levels.
+
+Ports and registers are specified in :doc:`interface`. The arithmetic of each
+unit is in :doc:`equalizer` and :doc:`detector`, and :doc:`integration` says
+what the chip around the block must provide.
+
+
+Data flow
+---------
+
+Each valid sample on ``smp_data`` carries one complex T/2 sample of each
+antenna. It is registered at the west edge and written into a 20-entry ring,
+one ring for each antenna. Samples 2n and 2n+1 of both antennas form symbol
+n.
+
+Once both samples of a symbol are present and the previous symbol has been
+handled, the scheduler starts the symbol's slot. Two equalizer lanes, one for
+each output stream, each perform one complex multiply-accumulate a cycle over
+two antennas and 12 taps. The sample read in a cycle is broadcast to both
+lanes. The lane result y is rounded to 12 bits and derotated by the phase
+tracker of its stream, which gives z. The tracker slices z, updates its
+second-order loop and NCO, and rotates the decision error back for the LMS
+update of the taps. That update is done in the following slot.
+
+The detector tracks the residual 2x2 channel from its own hard decisions and
+refreshes a QR factorization for both layer orderings every 64 symbols. For
+each symbol it forms Q^H z for both orderings. Then NUM_EVAL candidate
+evaluators enumerate every point of one layer, slice the other layer and
+compute the metric. The per-bit minimums of the metric give one LLR for each
+coded bit, which is b0 + b1 LLRs a pair, where b is 2, 4 or 6 for QPSK,
+16-QAM or 64-QAM.
+
+The soft-output buffer packs six LLRs into a 30-bit word and writes the words
+of a codeword (6,144 LLRs, 1,024 words) in symbol order into one of two
+buffers of four macros each. A complete codeword is read out in code-bit
+order through a 32 x 32 word interleaver and sent east on ``llr_data`` under
+valid/ready. The decoder therefore sees a codeword only after its last symbol
+has been detected, about one codeword period after its first sample arrived.
+
+
+Units
+-----
+
+Cell counts are first estimates for sky130_fd_sc_hd. The first synthesis
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``mdet_cand_eval`` (NUM_EVAL copies)
+     - One candidate of one ordering a cycle, nine pipeline stages. Each
+       candidate carries the bank of the R set it reads.
+     - 2,800 each
+   * - ``mdet_bit_min``
+     - 24 running minimums (2 orderings x 6 bits x bit value), each fed by
+       every evaluator in a cycle, and the LLR from the two minimums of a bit
+     - 5,000
+   * - ``mdet_det_track``, ``mdet_qr``
+     - Residual channel tracking, Q^H z for both orderings, and the sequential
+       QR unit with two banks of Q, R and 1/r11
+     - 3,500
+   * - ``mdet_eq_lane`` (2 copies)
+     - Complex multiply-accumulate of one output stream and the LMS tap update
+     - 2,400 each
+   * - ``mdet_eq_taps``
+     - 4 sub-filters x 12 taps x 2 components x 18 bits (1,728 flip-flops),
+       one clock gate for each tap
+     - 3,000
+   * - ``mdet_delay_line``
+     - Two 20-entry rings of complex 10-bit samples (800 flip-flops) with a
+       filter and an update read port
+     - 2,300
+   * - ``mdet_pn_track`` (2 copies)
+     - Derotator, slicer, phase detector, proportional-integral loop, 16-bit
+       NCO and the rotator of the error
+     - 3,000 each
+   * - ``mdet_sob``
+     - Packer, the eight macros, interleaved reader, capture registers,
+       read bus and output skid buffer
+     - 1,500
+   * - ``mdet_regs``, ``mdet_cdc_handshake``
+     - AHB-Lite slave, registers on hclk and the handshakes to core_clk
+     - 1,500
+   * - ``mdet_sched``
+     - Slot scheduler, sample write pointer, skips and configuration loading
+     - 500
+
+With four evaluators this is about 39,000 cells and 7,200 flip-flops before
+scan, clock tree and repair, and about 0.50 mm2 of cell area. The equalizer
+units form the group ``mdet_equalizer`` and the detector units the group
+``mdet_detector``. Memories, clock gates, clock muxes and synchronizers are
+instantiated only through the kit wrappers ``mdet_sram_256x32``,
+``mdet_clock_gate``, ``mdet_clock_mux`` and ``mdet_sync``.
+
+
+Symbol schedule
+---------------
+
+A slot lasts S = ceil(128 / NUM_EVAL) cycles, which is 32 with four
+evaluators and 43 with three. The slot of symbol n starts at the first clock
+edge at which both samples of symbol n have been written at earlier edges and
+the previous slot has ended. Cycles below are counted from the first cycle of
+a slot. The equalizer specification, Symbol schedule, gives every step
+exactly. The figures here are those the two latency rules depend on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle of slot n
+     - Step
+   * - 0 to 23
+     - Both lanes filter symbol n. Tap (a, k) and sample (a, k) are read at
+       cycle 12a + k.
+   * - 28 to 30
+     - Derotation by the NCO phase theta_n. z leaves for the detector at
+       cycle 31.
+   * - 31 to 34
+     - Slicer and LMS error, rotated back by theta_n and quantized. Q(e_n) is
+       held from cycle 35.
+   * - 32 to 37
+     - Phase detector, loop filter and NCO. The cosine and sine of
+       theta_(n+1) are held from cycle 38.
+   * - 4 to 31 of slot n+1
+     - Update of every tap from e_n. Sample (a, k) of symbol n is read at
+       cycle 4 + 12a + k, tap (a, k) at cycle 7 + 12a + k, and the tap is
+       written at the end of cycle 8 + 12a + k.
+   * - from 31
+     - Detector: Q^H z for both orderings, the candidates of both orderings
+       over the evaluators, per-bit minimums and LLRs. The LLRs leave for the
+       buffer 50 + S cycles after z, at cycle 113 when S = 32.
+
+The detector and the buffer run behind the equalizer, so one symbol is being
+filtered while the one before it is detected.
+
+Phase loop latency
+~~~~~~~~~~~~~~~~~~
+
+The phase correction from symbol n must reach the rotator for symbol n+1.
+The cosine and sine of theta_(n+1) are ready from cycle 38 of slot n. Symbol
+n+1 is derotated from cycle 28 of its own slot, and that slot starts S or
+more cycles after slot n, so the rotator needs the new phase at cycle 60 of
+slot n at the earliest. That leaves at least 22 cycles, and the margin only
+grows when slots are spaced further apart. Every symbol is therefore
+derotated with the phase from the symbol just before it.
+
+Tap update latency
+~~~~~~~~~~~~~~~~~~
+
+Every tap updated from the error of symbol n must be written before symbol
+n+2 is filtered, and symbol n+1 must filter with the taps from before that
+update, so that the result never depends on the spacing of slots. The update
+is therefore timed from the start of slot n+1, not from slot n:
+
+- Q(e_n) is held from cycle 35 of slot n. Slot n+1 starts at cycle 32 of
+  slot n or later, so the update's first use at its cycle 5 is cycle 37 of
+  slot n or later.
+- Slot n+1 reads tap (a, k) for filtering at cycle 12a + k, seven cycles
+  before the update reads the same tap.
+- The last tap is written at the end of cycle 31 of slot n+1. Slot n+2
+  starts at cycle S of slot n+1 or later, so it filters only updated taps.
+
+An update timed from slot n, as first planned, wrote tap (0,0) at cycle 41 of
+slot n. With three evaluators, or with a late symbol at S = 32, that is
+before slot n+1 reads it, and the LLRs would depend on arrival jitter (review
+finding R1 in :doc:`design_review`).
+
+Sample ring, input rule and skips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end has no ready signal, so the block must keep up with the link.
+You must keep valid samples at least 8 core_clk cycles apart. At the nominal
+rate they are S/2 cycles apart (16 at S = 32). A symbol that cannot be
+processed in time is skipped. At the start of the slot of symbol n, if the
+first sample of symbol n+2 has already been written, symbol n is skipped. Its
+slot lasts one cycle, it is neither filtered nor used for a tap update, the
+pending update from symbol n-1 is dropped, its LLRs are written as zeros, and
+the overrun count is incremented.
+
+The ring depth follows from these rules. In slot n the pending update reads
+the samples of symbol n-1, the oldest of which is sample 2n-12, at cycle 27.
+If slot n is not skipped, sample 2n+4 had not been written before the slot
+started, so the newest sample written by then is 2n+3. With 8 cycles between
+samples, samples 2n+4 to 2n+7 take the writes at cycles 0, 8, 16 and 24 at
+the earliest, and sample 2n+8, which shares an entry with sample 2n-12,
+cannot be written before cycle 32. A ring of 20 entries therefore never
+loses a sample that a running update still needs, with five cycles to spare.
+A sample closer than 8 cycles to the previous one removes that margin.
+
+Even at the maximum input rate, and with either slot length, the rule skips
+at most two consecutive symbols before it processes one again.
+
+Codewords and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LLR position counts every LLR from the symbol at which the datapath was
+enabled, skipped symbols included, and a codeword is 6,144 positions. A
+skipped pair occupies b0 + b1 zero LLRs of its own modulation, so codewords
+keep their length and their alignment with the transmitter's frame.
+
+Software writes CONFIG and then sets CTRL.APPLY. The core holds a received
+configuration as pending and loads it only at a point where no symbol or
+codeword can mix two configurations:
+
+- A configuration that enables the datapath while it is disabled is loaded
+  once the buffer is idle. Sample, symbol and codeword counts and the phase
+  loops restart at 0, and the detector restarts its channel estimate.
+- A configuration that keeps the datapath enabled is loaded at the start of
+  the first slot whose symbol begins at a codeword boundary. STATUS records
+  the codeword from which it applies.
+- A configuration that disables the datapath is loaded at once if no slot is
+  running, else at the end of the running slot. Later samples are dropped,
+  the partly filled codeword is discarded and complete codewords still
+  drain. This also works when the samples stop in mid-codeword.
+
+A codeword boundary is only usable where it falls between two symbol pairs.
+With 12, 8, 6 or 4 LLRs a pair every boundary qualifies. With 10 LLRs a pair
+(64-QAM on one stream and 16-QAM on the other) only every fifth codeword
+boundary does, because 6,144 and 10 have their least common multiple at five
+codewords. A change made in such a mode can therefore take up to five
+codewords to apply.
+
+The equalizer cannot acquire two streams from reset by decision-directed LMS
+alone. Software must load the initial taps through TAP_INDEX, TAP_RE, TAP_IM
+and CTRL.TAP_WRITE while the datapath is disabled. A tap write while it is
+enabled is acknowledged and dropped. A core reset returns the core
+configuration to disabled, and the taps keep no reset value, so after a core
+reset software must load the taps and apply the configuration again.
+STATUS.CORE_ENABLED always shows the core's own state.
+
+QR refresh and banks
+~~~~~~~~~~~~~~~~~~~~
+
+The evaluators are busy in every cycle, and symbol n-1 still reads R and
+1/r11 while symbol n starts Q^H z. No single swap cycle can keep both symbols
+on one set, so the detector keeps two banks and every symbol carries the bank
+bit it started with through the evaluators.
+
+When the datapath is enabled the channel estimate starts at the identity and
+both banks hold its QR. Symbol n uses bank floor((n - 32) / 64) mod 2, and
+bank 1 for n < 32. Refresh k (k >= 1) copies the channel estimate just before
+the update by the first processed symbol whose index is at least 64k. The QR
+of that copy is written into bank k mod 2 and is used from symbol 64k + 32.
+Because the bank depends only on the symbol index, the model reproduces it
+whatever the arrival timing. The bank that refresh k overwrites was last read
+by symbol 64k - 33, which has left the evaluators long before the copy is
+taken.
+
+The new bank must be complete before symbol 64k + 32 reads it. The copy is
+taken at the channel update by symbol m, which is at most two symbols after
+64k because of the skip rule. Symbol 64k + 32 cannot start its slot until
+57 more samples have arrived after sample 2m + 4, which had not arrived when
+slot m started. With 8 cycles between samples its slot therefore starts at
+least 457 cycles after slot m. The copy follows the z of symbol m by about
+51 + N cycles, where N is the number of issue cycles (at most S), and symbol
+64k + 32 starts reading its bank one cycle after its own z. That leaves at
+least 375 cycles at S = 32 and 364 at S = 43. The QR unit takes 101 cycles,
+and :doc:`detector` (QR refresh and banks) gives its program.
+
+
+Throughput
+----------
+
+The slot length sets the throughput, and the number of evaluators sets the
+slot length. The slot stays S cycles for every modulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_EVAL
+     - Cycles a symbol (S)
+     - Symbol rate per stream
+     - Rate at 64-QAM, both streams
+     - Evaluator cells (estimate)
+   * - 4 (default)
+     - 32
+     - 2.34 Mbaud
+     - 28.1 Mb/s
+     - 11,200
+   * - 3
+     - 43
+     - 1.74 Mbaud
+     - 20.9 Mb/s
+     - 8,400
+
+The specification accepts three or four evaluators, that is, at most 43
+cycles a symbol. The testbench measures the figure at the LLR port in the
+sustained 64-QAM workload and prints ``FIGURE cycles_per_symbol N``, which
+sign-off holds to 43. The buffer sends at most two words in any five
+cycles, so a codeword of 1,024 words leaves in 2,560 cycles or more while the
+decoder is ready. That is well below the fill time of a codeword, which is
+16,384 cycles for 512 pairs at S = 32 and never less than 8,192 cycles even
+with samples at the 8-cycle minimum, so a ready decoder never causes an
+overflow.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Pin
+     - Use
+   * - ``core_clk``
+     - 13.333 ns (75 MHz)
+     - north, middle channel
+     - Datapath, buffer, core side of the handshakes. About 6,900
+       flip-flops, the eight macros and the clock gates (estimate).
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - south, west part
+     - AHB-Lite slave and registers, asynchronous to core_clk. About 300
+       flip-flops (estimate).
+   * - ``scan_clk``
+     - 40 ns (25 MHz)
+     - south, middle channel
+     - Scan shift only, through both clock muxes
+
+core_clk and hclk each pass through a clock mux (``mdet_clock_mux``,
+sky130_fd_sc_hd__mux2_2), which selects scan_clk when ``scan_mode`` is 1.
+One tree is built below each mux. All clock gates are ``mdet_clock_gate``
+(sky130_fd_sc_hd__sdlclkp_2) instantiated in the RTL with their test enable
+on ``scan_en``. There are 78 of them: one for each of the 48 taps, one for
+each of the 20 ring entries (both antennas together), one for each of the two
+banks of R registers and one for the capture register of each macro. Gated
+clocks drive only the flip-flops behind their gate.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk insertion delay must stay at or under 3.5 ns and the skew at or
+under 0.6 ns at the slow corner, because the front end and the decoder
+balance their own trees to this figure. The pin enters the north middle
+channel so that the root lies near the centre of the band. The longest
+branch, to the taps and delay line in the south-west corner, is then about
+2.5 mm. To keep that branch near 3 ns, the tree is planned as a trunk of
+large buffers on met3 and met4 from the mux to the regions, with the tree
+builder below it. The estimate from the ss
+Liberty tables and the flow's wire figures is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the longest branch
+     - Delay at ss (estimate)
+   * - Port buffer and wire to the clock mux
+     - 0.2 ns
+   * - Clock mux
+     - 0.5 ns
+   * - Trunk, 2.5 mm in four clkbuf_16 stages of about 600 um
+     - 1.2 ns
+   * - Clock gate
+     - 0.3 ns
+   * - Leaf buffers, two levels
+     - 0.7 ns
+   * - Total
+     - 2.9 ns
+
+That leaves about 0.6 ns below the limit. Ungated branches are delayed to
+match the gated ones. The macro clock pins must be balanced with the
+registers like any other sink, because the half-cycle read below spends the
+skew between a macro and its capture register.
+
+Stage budget
+~~~~~~~~~~~~
+
+The logic between two registers is budgeted at the slow corner
+(ss_100C_1v60) with scan flip-flops. The 5% on-chip variation is taken as a
+margin on the whole period, which stands for the late derate on the data path
+together with the derates on the clock branches below their common point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 13.333
+   * - On-chip variation, 5% of the period
+     - -0.667
+   * - Setup uncertainty
+     - -0.4
+   * - Allowed skew
+     - -0.6
+   * - Clock to output, sky130_fd_sc_hd__sdfxtp
+     - -0.8
+   * - Setup, sky130_fd_sc_hd__sdfxtp
+     - -0.46
+   * - Logic and wires
+     - 10.4
+   * - Eight full-adder or mux4 levels at 1.2 ns
+     - 9.6
+   * - Left for wires
+     - 0.8
+
+A stage therefore holds at most eight full-adder or mux4 levels. Every
+multiplier is split into two register stages (partial products, then
+compression and the final adder), and no stage of the minimum trees holds
+more than one 16-bit compare and select. A ninth level (10.8 ns, 11.3 ns
+derated) misses by 0.3 to 0.4 ns before any wire.
+
+Half-cycle SRAM read
+~~~~~~~~~~~~~~~~~~~~
+
+The sky130 macro drives its read data after the falling edge of core_clk.
+The data is captured at the next rising edge by a 30-bit register placed
+beside each macro, so the path has half a period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Half period
+     - 6.667
+   * - Macro output delay after the falling edge (typical view, 10% derate)
+     - -0.55
+   * - Wire to the capture register beside the macro
+     - -0.2
+   * - Setup of the capture register
+     - -0.46
+   * - Setup uncertainty
+     - -0.4
+   * - Allowed skew between macro and register
+     - -0.6
+   * - Slack (estimate)
+     - 4.4
+
+The macro has only a typical Liberty view, so this slack is an estimate. Hold
+on this path has half a period of margin at the fast corner. The captured
+words then cross the band on an AND-OR bus to the output skid buffer in a
+full cycle.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between hclk and core_clk is a four-phase request and
+acknowledge handshake with held data. Request and acknowledge are reset to 0
+in their own domains and pass through two-flop synchronizers. The held data
+has no reset. Three handshakes carry the configuration and the tap writes to
+the core and the status and counters back. Each crossing path is bounded by a
+maximum delay of one core_clk period (13.333 ns) without clock latency, with
+its hold check removed. The asynchronous ``core_rst_n`` and, in functional
+mode, the idle scan ports are bounded the same way. No other timing exception
+is planned.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Reset
+     - Domain
+     - Release
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - core_clk
+     - Asserted asynchronously, released through a two-flop synchronizer.
+       Samples are taken from the third core_clk edge after it rises.
+     - The core configuration returns to disabled and the datapath, buffer
+       and core counters are cleared. The AHB side still completes every
+       transfer and reads STATUS.CORE_IN_RESET as 1.
+   * - ``hresetn``
+     - hclk
+     - Released synchronously by the system. It resets the hclk registers
+       directly, so a transfer in the first hclk cycle after the release is
+       taken.
+     - The registers return to their reset values. The core keeps running
+       on its last applied configuration.
+
+Either reset must be asserted for at least 187 ns, which is 8 core_clk cycles
+plus 4 hclk cycles. :doc:`interface` states what each port does during and
+after each reset. Because the handshakes are four-phase with unreset data, a
+reset of one side can only drop or repeat a transfer of valid data, never
+deliver cleared data. Both resets are held inactive while ``scan_mode`` is 1.
+
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - core_clk, hclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk on both trees
+
+The flip-flops are replaced by their scan twins after the floorplan and
+stitched by location after a first global placement into eight chains. The
+hclk flip-flops form chain 0 and the core_clk flip-flops fill chains 1 to 7,
+whose lengths differ by at most one. That is about 990 flip-flops a chain and
+40 us a shift at 25 MHz (estimate). Each chain stays on one tree, so no
+lockup latch is expected. A chain that has to cross between the trees gets
+a sky130_fd_sc_hd__dlxtn_1 at the crossing. The flip-flops of the
+two-flop synchronizers stay outside the chains, and no chain ends on a
+synchronizer's first stage. In shift mode every clock gate is open through
+its test enable. Scan ports are in the RTL, and the scan outputs are tied low
+there until the chains are stitched.
+
+
+Floorplan
+---------
+
+The eight macros dominate the outline. They stand in two rows of four, with
+the logic in a band between the rows and in a region at the west end.
+Figures marked as estimates rest on 0.50 mm2 of synthesized cells and are
+replaced once the first synthesis gives the real area.
+
+Outline
+~~~~~~~
+
+Utilization is the synthesized standard-cell area over the part of the core
+that is open to standard cells, that is, the core less the macros, their
+band-side halos and the channels closed to logic. It is 45% at the
+floorplan, with the width about twice the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro
+     - 479.78 x 397.5 um
+     - LEF view
+   * - Eight macros
+     - 1.526 mm2
+     - 8 x 479.78 x 397.5 um
+   * - Length of a macro row
+     - 2,099 um
+     - 4 x 479.78 + 3 x 60 um
+   * - Channels between macros
+     - 0.143 mm2
+     - 6 x 60 x 397.5 um
+   * - Band-side halos
+     - 0.038 mm2
+     - 8 x 479.78 x 10 um
+   * - Area closed to cells
+     - 1.707 mm2
+     - sum of the three above
+   * - Cell area (estimate)
+     - 0.50 mm2
+     - sum of the unit estimates
+   * - Open area at 45%
+     - 1.111 mm2
+     - 0.50 / 0.45
+   * - Core (estimate)
+     - 2,375 x 1,190 um
+     - 1.707 + 1.111 = 2.82 mm2 with width = 2 x height
+   * - Band (estimate)
+     - 2,099 x 395 um
+     - 1,190 - 2 x 397.5 um tall, 375 um open between the halos
+   * - West region (estimate)
+     - 276 x 1,190 um
+     - 2,375 - 2,099 um wide
+   * - Die (estimate)
+     - 2,395 x 1,210 um
+     - core plus 10 um on every side
+
+Macros
+~~~~~~
+
+Four macros stand flush with the north core edge and four with the south
+edge, aligned to the east edge, with 60 um channels between neighbours. The
+north row (macros 0 to 3) is codeword buffer 0 and the south row (macros 4 to
+7) is buffer 1. North macros are in orientation R0 and south macros in MX, so
+that the pins of port 0, on the bottom and left edges, face the band.
+Flush placement also avoids short rows above or below a macro, which would
+get no tap cells.
+
+The macros block met1 to met4, so no signal crosses them. The tie-offs of
+the unused port 1 (``csb1``, ``clk1`` and ``addr1``) sit on the top and right
+edges, which face the core edge. The die is therefore the core plus 10 um on
+every side, without rows, so that those ties can be routed around the macros
+in that margin.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+The channels between macros take no logic (a soft placement blockage), only
+buffers, the tie cells of port 1 and pin access. Without the blockage the
+placer fills them and global routing overflows at their mouths. The middle
+channel of each row, between its second and third macro, also takes pins.
+Each macro has a 10 um halo on its band side, which keeps the capture
+registers and their pins clear of the macro edge.
+
+Regions
+~~~~~~~
+
+The band carries the data flow from west to east. The phase trackers and the
+detector's input stages stand at its west end, the evaluators and bit
+minimums in the middle, and the packer, the capture registers and the read
+bus towards the east end, where the output skid buffer meets the LLR pins.
+
+The west region, about 276 um wide and the full core height, holds the
+sample registers, both delay lines, the taps and both lanes. Those are about
+0.15 mm2 of cells in about 0.33 mm2, roughly 46%. They hold the most
+congested logic, the broadcast of every sample read to both lanes, so they
+stay at the plan's utilization and not above it. The register block and its
+crossings sit at the south end of the west region, next to the AHB pins and
+the west end of the band.
+
+Utilization after the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan replacement adds 6.26 um2 to each of about 7,200 flip-flops (dfxtp_1 to
+sdfxtp_1), about 0.045 mm2, which brings 45% to about 49%. Tap cells, the
+clock tree and repair add 7 to 10 points more, so the final utilization is
+expected near 57%. In this kit a final 68% has routed clean on met1 to met4
+and 74% has not, which leaves about 11 points of margin.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Interface
+     - Pins
+     - Placement
+   * - Samples (``smp_valid``, ``smp_data``)
+     - 41
+     - West edge, centred on the band, on met3
+   * - LLRs (``llr_valid``, ``llr_data``, ``llr_last``, ``llr_ready``)
+     - 33
+     - East edge, centred on the band, on met3
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``irq``
+     - 97
+     - South edge, within the west region, on met2
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - North edge, in the middle channel, on met2
+   * - Scan (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``)
+     - 19
+     - South edge, in the middle channel, on met2
+
+Pins cannot enter over a macro, so the south pins use the 276 um of the west
+region and the 60 um of the middle channel. That is 2.8 um and 3.2 um of edge
+a pin, several met2 tracks each.
+
+
+Power grid and IR drop
+----------------------
+
+Signals use met1 to met4, and met5 carries power only. The grid has met1
+rails along the rows, vertical met4 straps and horizontal met5 straps, and
+the flow's settings give their widths and pitches (1.6 um straps at 54.28 um
+on met4 and 27.2 um on met5 for each net). Over a macro only met5 is drawn,
+and the macro's met4 supply rings (``vccd1``, ``vssd1``) are joined from the
+met5 straps that cross it. The block's supply pins are its met5 straps.
+
+The static IR drop must stay at or under 3% on each rail, which is 54 mV of
+the 1.8 V typical supply, counting each macro at 6 mW. The block is one
+level, so the whole 3% is its own and no part of it goes to a lower level.
+The current is estimated at about 39 mA, from 48 mW for the macros and about
+22 mW for the logic. The logic's share is an estimate until the workload's
+activity is measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - How the met5 straps are fed
+     - Drop (estimate)
+   * - Along every strap, as sign-off feeds block pins
+     - under 1 mV
+   * - At both ends of every strap
+     - about 5 mV (0.3%)
+   * - At one end of every strap
+     - about 19 mV (1.1%)
+
+A met5 strap is about 2,375 um long at 0.0285 ohm per square and 1.6 um
+wide, so it has about 42 ohm. About 44 straps of each net share the 39 mA,
+so each carries about 0.9 mA, and a uniformly loaded strap fed at both ends
+drops I R / 8 at its middle. The met4 straps and met1 rails between the met5
+straps add only microvolts. Current density leaves a wide margin too. A
+strap's 0.9 mA compares with about 16 mA that 1.6 um of met5 may carry, and
+each macro's 3.3 mA enters its rings through about 28 met5 crossings for
+each net, at 2.49 mA for each via4 cut. The grid is thus set by routing and
+by the macros' supply pins rather than by static drop.
