@@ -30,7 +30,7 @@ that covers the finding. :doc:`verification` describes each run.
      - The update from e_n runs in slot n+1, timed from that slot's own
        start, after the slot has read each tap for filtering.
      - Bench run jitter (late symbols) compared bit for bit with the model,
-       the whole bench at NUM_EVAL = 3 (``scripts/bench_num_eval3.sh``), and
+       the whole bench at NUM_EVAL = 3 (the default) and at NUM_EVAL = 4 (``scripts/bench_num_eval4.sh``), and
        the equalizer unit test with late and early symbols.
    * - R2
      - high

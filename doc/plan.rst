@@ -295,19 +295,22 @@ slot length. The slot stays S cycles for every modulation.
      - Symbol rate per stream
      - Rate at 64-QAM, both streams
      - Evaluator cells (estimate)
-   * - 4 (default)
+   * - 4
      - 32
      - 2.34 Mbaud
      - 28.1 Mb/s
-     - 11,200
-   * - 3
+     - 20,900 (first synthesis)
+   * - 3 (default)
      - 43
      - 1.74 Mbaud
      - 20.9 Mb/s
-     - 8,400
+     - 15,700 (first synthesis)
 
 The specification accepts three or four evaluators, that is, at most 43
-cycles a symbol. The testbench measures the figure at the LLR port in the
+cycles a symbol. The block is built with three. The first synthesis gave
+70,159 cells with four evaluators, far above the planned 38,000, and three
+evaluators come nearest the plan at about 65,000 cells. The record of that
+run in runs/ gives the count by unit. The testbench measures the figure at the LLR port in the
 sustained 64-QAM workload and prints ``FIGURE cycles_per_symbol N``, which
 sign-off holds to 43. The buffer sends at most two words in any five
 cycles, so a codeword of 1,024 words leaves in 2,560 cycles or more while the

@@ -50,7 +50,7 @@ that has not finished after 6 ms of simulated time.
    * - ``+test=NAME``
      - The run, as in the table of runs below
    * - ``+set=SET``
-     - Case set, ``s32`` by default
+     - Case set, ``s43`` by default
    * - ``+case=NAME``
      - Another case for the run
    * - ``+seed=N``
@@ -67,9 +67,10 @@ Both resets are asserted 0.5 ns after time 0, before any clock edge, and held fo
 Inputs are driven 1 ns after the rising edge of their clock, and outputs are looked at on the falling edge, so no
 access races a clock edge.
 
-``scripts/bench_num_eval3.sh`` runs the same runs with ``NUM_EVAL`` = 3 and ``+set=s43`` (finding R1). Because the
-signed-off bench may not override parameters, the script builds a copy of the bench in ``build/bench_num_eval3/``
-whose ``dut`` instance sets ``NUM_EVAL`` = 3. It takes the files, runs and period from ``design.json`` and the
+The default ``NUM_EVAL`` is 3, so sign-off runs the bench with the ``s43`` cases.
+``scripts/bench_num_eval4.sh`` runs the same runs with ``NUM_EVAL`` = 4 and ``+set=s32`` (finding R1). Because the
+signed-off bench may not override parameters, the script builds a copy of the bench in ``build/bench_num_eval4/``
+whose ``dut`` instance sets ``NUM_EVAL`` = 4. It takes the files, runs and period from ``design.json`` and the
 simulator command from ``SIM_VERILATE``, which tools/ defines. It fails if any run fails.
 
 What every run checks
@@ -185,9 +186,9 @@ Runs
 Results
 -------
 
-On the RTL of this landing every run passed at ``NUM_EVAL`` = 4, and every run passed with
-``scripts/bench_num_eval3.sh`` at ``NUM_EVAL`` = 3 (``FIGURE cycles_per_symbol 43``). The workload printed
-``FIGURE cycles_per_symbol 32``. The twelve runs took 7 to 9 s of processor time together in Verilator. The bench
+Before the default changed from 4 to 3 evaluators, every run passed at ``NUM_EVAL`` = 4 with the ``s32`` cases
+(``FIGURE cycles_per_symbol 32``), and every run passed at ``NUM_EVAL`` = 3 with the ``s43`` cases
+(``FIGURE cycles_per_symbol 43``). The twelve runs took 7 to 9 s of processor time together in Verilator. The bench
 is seen to fail on a bad input: one flipped bit in an expected word fails the run at that word, and a wrong overrun
 count in ``info.txt`` fails run jitter.
 

@@ -1,7 +1,7 @@
 // FUMITORY-MDET top level
 
 module mdet #(
-  parameter int NUM_EVAL = 4
+  parameter int NUM_EVAL = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

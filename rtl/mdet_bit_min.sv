@@ -1,7 +1,7 @@
 // Per-bit minimums and LLRs
 
 module mdet_bit_min #(
-  parameter int NUM_EVAL = 4
+  parameter int NUM_EVAL = 3
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

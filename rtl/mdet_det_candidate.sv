@@ -1,7 +1,7 @@
 // Candidate of an issue slot
 
 module mdet_det_candidate #(
-  parameter int NUM_EVAL = 4,
+  parameter int NUM_EVAL = 3,
   parameter int LANE = 0
 ) (
   input  logic [5:0] cycle,

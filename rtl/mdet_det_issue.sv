@@ -1,7 +1,7 @@
 // Candidate issue sequencer
 
 module mdet_det_issue #(
-  parameter int NUM_EVAL = 4
+  parameter int NUM_EVAL = 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

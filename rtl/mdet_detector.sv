@@ -1,7 +1,7 @@
 // Max-log detector
 
 module mdet_detector #(
-  parameter int NUM_EVAL = 4
+  parameter int NUM_EVAL = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

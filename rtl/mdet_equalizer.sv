@@ -1,7 +1,7 @@
 // Equalizer group
 
 module mdet_equalizer #(
-  parameter int NUM_EVAL = 4
+  parameter int NUM_EVAL = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -121,7 +121,7 @@ module mdet_tb;
 
   // Run options
   string test_name      = "workload";
-  string set_name       = "s32";
+  string set_name       = "s43";
   string case_name      = "";
   int    seed           = 1;
   real   core_period_ns = 13.333;

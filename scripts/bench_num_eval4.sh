@@ -1,10 +1,10 @@
 #!/bin/sh
-# Testbench with three candidate evaluators
+# Testbench with four candidate evaluators
 set -u
 
 : "${SIM_VERILATE:?set SIM_VERILATE to the simulator build command defined in tools/}"
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${BENCH_WORK:-$root/build/bench_num_eval3}
+work=${BENCH_WORK:-$root/build/bench_num_eval4}
 jobs=${BENCH_JOBS:-4}
 cells=${CELL_MODELS:--f tb/models/sky130_cells.f}
 cd "$root" || exit 1
@@ -42,15 +42,15 @@ then
 fi
 period=$(cat "$work/period.txt")
 
-# Copy the bench with NUM_EVAL = 3 on its dut instance, because the signed-off bench may not override parameters
-sed 's/^\([[:space:]]*\)mdet dut (/\1mdet #(.NUM_EVAL(3)) dut (/' tb/mdet_tb.sv > "$work/mdet_tb.sv"
-if ! grep -q 'mdet #(.NUM_EVAL(3)) dut (' "$work/mdet_tb.sv"; then
+# Copy the bench with NUM_EVAL = 4 on its dut instance, because the signed-off bench may not override parameters
+sed 's/^\([[:space:]]*\)mdet dut (/\1mdet #(.NUM_EVAL(4)) dut (/' tb/mdet_tb.sv > "$work/mdet_tb.sv"
+if ! grep -q 'mdet #(.NUM_EVAL(4)) dut (' "$work/mdet_tb.sv"; then
   echo "FAIL: tb/mdet_tb.sv has no line 'mdet dut (' to set NUM_EVAL on"
   exit 1
 fi
 
 # Build
-echo "building the bench with NUM_EVAL = 3 in $work"
+echo "building the bench with NUM_EVAL = 4 in $work"
 if ! $SIM_VERILATE --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
     --x-assign unique --build-jobs "$jobs" --top-module mdet_tb -Mdir "$work/obj" -o bench $cells \
     -f "$work/sources.f" "$work/mdet_tb.sv" > "$work/build.log" 2>&1; then
@@ -59,7 +59,7 @@ if ! $SIM_VERILATE --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   exit 1
 fi
 
-# Run each entry with the case set for S = 43
+# Run each entry with the case set for S = 32
 passed=0
 failed=0
 number=0
@@ -68,7 +68,7 @@ while read -r run; do
   log="$work/run$number.log"
   start=$(date +%s)
   # shellcheck disable=SC2086
-  timeout 600 "$work/obj/bench" $run +set=s43 +period_ns="$period" > "$log" 2>&1
+  timeout 600 "$work/obj/bench" $run +set=s32 +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(($(date +%s) - start))
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -1)
