@@ -1,0 +1,28 @@
+# Team tools
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_IHP_SCRIPT := tools/synth_ihp.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# Place and route, on OpenROAD commands
+PNR := laypnr
+PNR_OPTIONS := -no_init -no_splash -exit -threads $(THREADS)
+PNR_RUN = $(PNR) $(PNR_OPTIONS)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+
+# Simulation: a Verilator-compatible build, and the four-state simulator
+SIM_VERILATE := poppy verilate
+SIM := poppy sim
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_SCRIPT := tools/equiv.sh
+EQUIV_JOB := tools/equiv.yaml
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+export SYNTH PNR SIM_VERILATE SIM EQUIV THREADS
