@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/mdet_func.sdc",
-      "constraints/mdet_shift.sdc"
+      "constraints/mdet_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,127 @@
+# FUMITORY-MDET build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD ?= build/mdet
+KIT_FOLDER ?= build/kit
+KIT ?= sky130hd
+SIGNOFF ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+SIGNOFF_CONFIG ?= signoff/mdet.toml
+
+# Sources
+RTL := $(sort $(wildcard rtl/*.sv))
+RTL_SKY130 := $(RTL) $(sort $(wildcard rtl/sky130/*.sv))
+RTL_IHP := $(RTL) $(sort $(wildcard rtl/ihp/*.sv))
+SDC_FUNC := constraints/mdet_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Content stamps
+# A stage's stamp holds a hash of its input files and settings, and is rewritten only when that
+# hash changes, so a stage is redone when content changes and never for a newer date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Kit views
+KIT_VIEWS := $(KIT_FOLDER)/$(KIT).tcl
+IHP_VIEWS := $(KIT_FOLDER)/ihp-sg13g2.tcl
+
+$(KIT_FOLDER)/sky130hd.hash $(KIT_FOLDER)/ihp-sg13g2.hash: FORCE
+	$(call stamp,flow/kit.tcl,$(basename $(@F)) $(PDK_ROOT) $(FLOW_HOME))
+
+$(KIT_FOLDER)/%.tcl $(KIT_FOLDER)/%.mk: $(KIT_FOLDER)/%.hash
+	tclsh flow/kit.tcl $* $(KIT_FOLDER)
+
+.PHONY: kit
+kit: $(KIT_VIEWS) $(IHP_VIEWS)
+
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+include $(KIT_FOLDER)/$(KIT).mk
+endif
+
+# Synthesis
+$(BUILD)/synth.hash: FORCE
+	$(call stamp,$(RTL_SKY130) $(SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS) $(KIT_MACRO_LIB) $(KIT_MACRO_LEF),$(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	rm -rf $(BUILD)/synth_stages
+	printf '%s\n' $(RTL_SKY130) > $(BUILD)/synth.files
+	$(SYNTH) $(SYNTH_SCRIPT) $(KIT_VIEWS) $(BUILD)/synth.files $(SDC_FUNC) $(SIGNOFF_HOME) $(BUILD) 2>&1 | tee $(BUILD)/synth.log
+
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+# IHP reference synthesis
+$(BUILD)/ihp/synth.hash: FORCE
+	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION))
+
+$(BUILD)/ihp/synth.v: $(BUILD)/ihp/synth.hash
+	rm -rf $(BUILD)/ihp/synth_stages
+	printf '%s\n' $(RTL_IHP) > $(BUILD)/ihp/synth.files
+	$(SYNTH) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS) $(BUILD)/ihp/synth.files $(SDC_FUNC) $(SIGNOFF_HOME) $(BUILD)/ihp 2>&1 | tee $(BUILD)/ihp/synth.log
+
+.PHONY: ihp
+ihp: $(BUILD)/ihp/synth.v
+
+# Layout stages
+-include flow/layout.mk
+
+.PHONY: place
+place: detail_place
+
+# Netlist and layout that CI checks
+CI_NETLIST ?= $(BUILD)/detail_place.v
+PLACED_DEF ?= $(BUILD)/detail_place.def
+FINAL_DEF ?= $(BUILD)/final.def
+
+$(PLACED_DEF) $(CI_NETLIST): $(BUILD)/detail_place.odb ;
+
+# Equivalence with the RTL
+EQUIV_NETLIST ?= $(CI_NETLIST)
+
+$(BUILD)/equiv.hash: FORCE $(EQUIV_NETLIST) $(BUILD)/synth.v
+	$(call stamp,$(RTL_SKY130) $(EQUIV_NETLIST) $(BUILD)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB) $(KIT_VIEWS),$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/equiv.pass: $(BUILD)/equiv.hash
+	rm -f $@
+	$(EQUIV_SCRIPT) $(KIT_VIEWS) $(BUILD)/synth.files $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
+	cp $(BUILD)/equiv/result.txt $@
+
+.PHONY: equiv
+equiv: $(BUILD)/equiv.pass
+
+# Early sign-off of constraints and taps
+.PHONY: early
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED_DEF)
+
+# Checks of every landing
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS)
+	$(MAKE) detail_place check_floorplan equiv early
+
+# Sign-off
+.PHONY: signoff
+signoff: all $(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD)
+
+.PHONY: all
+all: synth ihp place equiv
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) $(KIT_FOLDER)
