@@ -1,0 +1,36 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan_stitch
+read_constraints
+set_layer_ranges
+set_wire_rc -signal -layers $WIRE_RC_SIGNAL_LAYERS
+set_wire_rc -clock -layers $WIRE_RC_CLOCK_LAYERS
+estimate_parasitics -placement
+
+# Buffer ports and repair slew and load
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation $TIE_SEPARATION
+repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
+adopt_region_cells
+global_connect
+
+# Legalize
+# Tie cells keep a site free on each side, since conb_1 next to some
+# cells breaks a poly spacing rule.
+set_placement_padding -masters $TIE_CELL -left $TIE_PADDING_SITES -right $TIE_PADDING_SITES
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $REPORTS_DIR detail_place_placement.rpt]
+
+# Check the placed design
+estimate_parasitics -placement
+check_unconstrained [file join $REPORTS_DIR detail_place_setup.rpt]
+check_macros
+check_supplies
+report_regions [file join $REPORTS_DIR detail_place_regions.rpt]
+report_timing detail_place
+
+save_stage detail_place
+write_verilog [file join $RESULTS_DIR detail_place.v]

@@ -1,0 +1,30 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage pdn
+read_constraints
+set_layer_ranges
+set_wire_rc -signal -layers $WIRE_RC_SIGNAL_LAYERS
+set_wire_rc -clock -layers $WIRE_RC_CLOCK_LAYERS
+
+# Place timing- and routability-driven
+set options [list -density $PLACE_DENSITY -random_seed $PLACE_SEED]
+if {$GPL_TIMING_DRIVEN} {
+    lappend options -timing_driven
+}
+if {$GPL_ROUTABILITY_DRIVEN} {
+    lappend options -routability_driven
+}
+global_placement {*}$options
+
+# Check the placed design
+estimate_parasitics -placement
+check_unconstrained [file join $REPORTS_DIR global_place_setup.rpt]
+check_macros
+check_supplies 0
+report_regions [file join $REPORTS_DIR global_place_regions.rpt]
+report_timing global_place
+
+save_stage global_place
+write_verilog [file join $RESULTS_DIR global_place.v]

@@ -1,0 +1,115 @@
+# Layout settings
+
+# Design
+set DESIGN_NAME mdet
+set MACRO_MASTER $kit_macro
+set PLACE_SITE $kit_site
+set BUFFER_MASTERS {*__buf_* *__clkbuf_*}
+set INVERTER_MASTERS *__*inv_*
+set NUM_CORES [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Floorplan
+# Utilization counts the synthesized cell area over the core less the
+# macros, their band-side halos and the channels closed to logic.
+set CORE_UTILIZATION 45
+set CORE_ASPECT_RATIO 0.5
+set CORE_MARGIN 10
+set MACRO_CHANNEL 60
+set MACRO_HALO_BAND 10
+set MACRO_ROWS_HALO_X 2.76
+set MACROS_PER_ROW 4
+# Channels take buffers, ties, and the core clock and reset roots beside
+# their pins, no other logic.
+set CHANNEL_CELLS {u_core_clock_mux.* u_core_reset_sync.*}
+
+# Regions by hierarchy name
+# The west region takes the sample registers, delay lines, taps and lanes.
+# The register block and its crossings sit at its south end.
+set WEST_REGION_CELLS {
+    u_equalizer.in_data*
+    u_equalizer.in_valid*
+    u_equalizer.u_delay_line.*
+    u_equalizer.u_taps.*
+    u_equalizer.g_stream*.u_lane.*
+}
+set REGS_REGION_CELLS {
+    u_regs.*
+    u_cfg_cdc.*
+    u_tap_cdc.*
+    u_status_cdc.*
+    u_core_alive_sync.*
+    u_bus_clock_mux.*
+}
+set WEST_REGION_DENSITY 0.47
+set REGS_REGION_DENSITY 0.45
+set REGION_DENSITY_MAX 0.70
+
+# Taps
+set TAP_CELL_NAME $kit_tap
+set TAPCELL_DISTANCE 14
+
+# Pins
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+set PIN_MIN_DISTANCE 2
+set PINS_WEST {smp_valid smp_data*}
+set PINS_EAST {llr_valid llr_data* llr_last llr_ready}
+set PINS_SOUTH_WEST {
+    hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot*
+    hmastlock hwdata* hready hreadyout hresp hrdata* irq
+}
+set PINS_NORTH_CHANNEL {core_clk core_rst_n}
+set PINS_SOUTH_CHANNEL {scan_clk scan_mode scan_en scan_in* scan_out*}
+
+# Power grid
+set POWER_NET vccd1
+set GROUND_NET vssd1
+set PDN_RAIL_WIDTH 0.48
+set PDN_MET4_WIDTH 1.6
+# Straps on met4 stand at twice the kit's usual pitch to leave signal
+# tracks. The static drop in rails and straps stays far under 3%.
+set PDN_MET4_PITCH 54.28
+set PDN_MET4_OFFSET 13.57
+set PDN_MET5_WIDTH 1.6
+set PDN_MET5_PITCH 27.2
+set PDN_MET5_OFFSET 13.6
+set PDN_MACRO_HALO 2.0
+
+# Routing layers
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+set TOP_SUPPLY_LAYER met5
+
+# Scan
+set SCAN_CHAINS 8
+set SCAN_CLOCK_CHAIN hclk
+set SCAN_ENABLE_PORT scan_en
+set SCAN_CLOCK_PORT scan_clk
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_TWIN_MAP {__df __sdf __edf __sedf}
+# Synchronizer flops stay as the kit wrapper instantiates them. The first
+# stage takes an asynchronous input and must drive its second stage alone,
+# and 16 flops are a negligible loss of scan coverage.
+set SCAN_EXCLUDE_CELLS {*sync.u_stage1 *sync.u_stage2}
+set SCAN_OUT_BUFFER ${kit_lib_prefix}buf_2
+set SCAN_ROW_BAND 30
+
+# Global placement
+set PLACE_DENSITY 0.62
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+set PLACE_SEED 1
+
+# Detailed placement
+set TIE_PADDING_SITES 1
+set TIE_SEPARATION 5
+set TIE_CELL [lindex $kit_tie 0]
+set REPAIR_SLEW_MARGIN 20
+set REPAIR_CAP_MARGIN 20
+set PLACE_UTILIZATION_MAX 0.62
+
+# Wire estimates
+set WIRE_RC_SIGNAL_LAYERS {met2 met3}
+set WIRE_RC_CLOCK_LAYERS {met3 met4}
