@@ -1,0 +1,71 @@
+#!/bin/bash
+# Four-state output check after reset
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+fail() {
+    echo "fourstate: $*"
+    echo "fourstate: FAIL"
+    exit 1
+}
+
+# Take the simulator from the environment or the tool settings
+if [ -z "${SIM:-}" ]; then
+    SIM=$(make -s --no-print-directory -f tools/tools.mk --eval 'print-sim: ; @echo $(SIM)' print-sim 2>/dev/null)
+fi
+[ -n "${SIM:-}" ] || fail "SIM is not set and tools/tools.mk does not define it"
+read -r -a simulator <<< "$SIM"
+command -v "${simulator[0]}" > /dev/null || fail "simulator ${simulator[0]} not found"
+
+work=${FOURSTATE_WORK:-$root/build/fourstate}
+rtl=${FOURSTATE_RTL:-rtl}
+case_folder=${FOURSTATE_CASE:-tests/cases/s32/short}
+limit=${FOURSTATE_SECONDS:-1800}
+bench=tests/fourstate/mdet_fourstate_tb.sv
+mkdir -p "$work" || fail "cannot create $work"
+
+# List the sources
+sources=$work/sources.f
+{
+    cat tb/models/sky130_cells.f
+    ls "$rtl"/*.sv "$rtl"/sky130/*.sv
+    echo tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+    echo "$bench"
+} > "$sources" || fail "cannot list the sources"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+while read -r line; do
+    case $line in
+        -D*|+*|"") continue ;;
+        "-v "*) line=${line#-v } ;;
+    esac
+    path=$(eval echo "$line")
+    [ -f "$path" ] || fail "missing source $path"
+done < "$sources"
+for name in setup.txt samples.txt; do
+    [ -f "$case_folder/$name" ] || fail "missing $case_folder/$name"
+done
+echo "fourstate: $(grep -c '\.sv$' "$sources") SystemVerilog files from $rtl, case $case_folder"
+
+# Run the bench, printing its progress
+log=$work/fourstate.log
+echo "fourstate: running ${simulator[*]}, log $log, limit $limit s"
+timeout "$limit" "${simulator[@]}" -f "$sources" --top mdet_fourstate_tb "+case=$case_folder" "$@" > "$log" 2>&1 &
+runner=$!
+tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^RESULT|FAIL|UNKNOWN|rror'
+wait $runner
+status=$?
+
+# Judge the log
+[ $status -ne 124 ] || fail "time-out after $limit s"
+unknown=$(grep -c -E '^\[.*\] UNKNOWN ' "$log")
+failed=$(grep -c -E '^\[.*\] FAIL ' "$log")
+[ "$unknown" -eq 0 ] || fail "unknown outputs seen, $(grep -E 'unknown output values' "$log" | sed 's/^\[[^]]*\] //')"
+[ "$failed" -eq 0 ] || fail "$failed failure lines in $log"
+[ $status -eq 0 ] || fail "simulator exit code $status"
+grep -q '^RESULT PASS$' "$log" || fail "no RESULT PASS line in $log"
+summary=$(grep -E 'cycles checked, ' "$log" | tail -n 1 | sed 's/^\[[^]]*\] //')
+echo "fourstate: $summary"
+echo "fourstate: PASS"
