@@ -107,12 +107,30 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACED_DEF)
 
 # Checks of every landing
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: signoff-ci
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/ci
+
+# Bench with the other evaluator count
+.PHONY: bench-num-eval4
+bench-num-eval4:
+	BENCH_WORK=$(BUILD)/bench_num_eval4 scripts/bench_num_eval4.sh
+
+# Four-state simulation of the outputs after reset
+.PHONY: fourstate
+fourstate:
+	scripts/fourstate.sh
+
+# Scan shift through every chain of the placed netlist
+.PHONY: scan_shift
+scan_shift: $(CI_NETLIST)
+	scripts/scan_shift.sh $(CI_NETLIST) $(BUILD)/scan_chains.txt
 
 .PHONY: ci
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS)
-	$(MAKE) detail_place check_floorplan equiv early
+	BUILD=$(BUILD) scripts/ci.sh
 
 # Sign-off
 .PHONY: signoff

@@ -22,7 +22,7 @@ command -v "${simulator[0]}" > /dev/null || fail "simulator ${simulator[0]} not 
 
 work=${FOURSTATE_WORK:-$root/build/fourstate}
 rtl=${FOURSTATE_RTL:-rtl}
-case_folder=${FOURSTATE_CASE:-tests/cases/s32/short}
+case_folder=${FOURSTATE_CASE:-tests/cases/s43/short}
 limit=${FOURSTATE_SECONDS:-1800}
 bench=tests/fourstate/mdet_fourstate_tb.sv
 mkdir -p "$work" || fail "cannot create $work"
