@@ -182,7 +182,9 @@ that covers the finding. :doc:`verification` describes each run.
      - A skipped pair writes b0 + b1 zero LLRs of its own modulation. A
        configuration loads only where a codeword boundary and a pair
        boundary meet.
-     - Bench runs mixed (10 LLRs a pair), jitter and modchange.
+     - Bench runs mixed (10 LLRs a pair), jitter and modchange, the buffer
+       unit test with skipped pairs of every modulation, and the equalizer
+       unit test with loads at codeword boundaries inside and outside pairs.
    * - S5
      - high
      - The symbol at which a new QR took effect depended on when the QR
@@ -191,7 +193,7 @@ that covers the finding. :doc:`verification` describes each run.
      - The channel estimate is copied at the first update by a symbol
        whose index is at least 64k, and its QR is used from symbol
        64k + 32. The QR takes 101 cycles. Assertions check that it stays
-       within 400 cycles and that no symbol reads a bank while it is
+       within 360 cycles and that no symbol reads a bank while it is
        written.
      - Bench runs workload and jitter, and the detector unit test with
        gaps in the symbol indices and between symbols.
