@@ -118,6 +118,11 @@ signoff-ci:
 bench-num-eval4:
 	BENCH_WORK=$(BUILD)/bench_num_eval4 scripts/bench_num_eval4.sh
 
+# Unit harnesses against the model
+.PHONY: unit
+unit:
+	for harness in tests/unit/*/run.sh; do UNIT_WORK=$(BUILD)/unit/$$(basename $$(dirname $$harness)) sh $$harness || exit 1; done
+
 # Four-state simulation of the outputs after reset
 .PHONY: fourstate
 fourstate:

@@ -26,6 +26,7 @@ step() {
 }
 
 step "model tests" bash -c 'for test in tests/model/test_*.py; do python3 "$test" || exit 1; done'
+step "unit harnesses" make unit
 step "sign-off $checks" make signoff-ci CI_CHECKS="$checks"
 step "bench with four evaluators" make bench-num-eval4
 step "four-state outputs" make fourstate
