@@ -17,3 +17,4 @@ two antennas into LLRs of two streams for the LDPC decoder.
    integration
    design_review
    port_note
+   ihp_comparison

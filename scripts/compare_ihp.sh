@@ -1,0 +1,245 @@
+#!/bin/bash
+# LLR comparison with the IHP reference
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+
+fail() {
+    echo "compare_ihp: $*"
+    echo "compare_ihp: FAIL"
+    exit 1
+}
+
+# Choose the netlists
+build=${BUILD:-build/mdet}
+sky130=${1:-}
+if [ -z "$sky130" ]; then
+    for stage in final detail_place synth; do
+        if [ -f "$build/$stage.v" ]; then
+            sky130=$build/$stage.v
+            break
+        fi
+    done
+fi
+[ -n "$sky130" ] || fail "no sky130 netlist given, and none of final.v, detail_place.v or synth.v in $build"
+ihp=${2:-$build/ihp/synth.v}
+[ -f "$sky130" ] || fail "missing sky130 netlist $sky130"
+[ -f "$ihp" ] || fail "missing IHP netlist $ihp"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+
+# Take the simulators from the environment or the tool settings
+setting() {
+    make -s --no-print-directory -f tools/tools.mk --eval "print-setting: ; @echo \$($1)" print-setting 2>/dev/null
+}
+modes=${COMPARE_MODES-fourstate twostate}
+[ -n "${modes// /}" ] || fail "COMPARE_MODES names no simulation mode"
+for mode in $modes; do
+    case $mode in
+        fourstate)
+            [ -n "${SIM:-}" ] || SIM=$(setting SIM)
+            [ -n "${SIM:-}" ] || fail "SIM is not set and tools/tools.mk does not define it"
+            read -r -a four_state <<< "$SIM"
+            command -v "${four_state[0]}" > /dev/null || fail "simulator ${four_state[0]} not found"
+            ;;
+        twostate)
+            [ -n "${SIM_VERILATE:-}" ] || SIM_VERILATE=$(setting SIM_VERILATE)
+            [ -n "${SIM_VERILATE:-}" ] || fail "SIM_VERILATE is not set and tools/tools.mk does not define it"
+            read -r -a two_state <<< "$SIM_VERILATE"
+            command -v "${two_state[0]}" > /dev/null || fail "simulator ${two_state[0]} not found"
+            ;;
+        *)
+            fail "unknown mode $mode in COMPARE_MODES (fourstate, twostate)"
+            ;;
+    esac
+done
+
+work=${COMPARE_WORK:-$build/compare_ihp}
+limit=${COMPARE_SECONDS:-1800}
+jobs=${COMPARE_JOBS:-4}
+seed=${COMPARE_SEED:-1}
+mkdir -p "$work" || fail "cannot create $work"
+work=$(cd "$work" && pwd)
+
+# Find the case set of the built evaluator count
+num_eval=$(sed -nE 's/^[[:space:]]*parameter int NUM_EVAL = ([0-9]+).*/\1/p' rtl/mdet.sv | head -n 1)
+[ -n "$num_eval" ] || fail "rtl/mdet.sv gives no default NUM_EVAL"
+case_set=${COMPARE_SET:-s$(((128 + num_eval - 1) / num_eval))}
+case_folder=tests/cases/$case_set/workload
+for name in setup.txt samples.txt events.txt expect.txt info.txt; do
+    [ -f "$case_folder/$name" ] || fail "missing $case_folder/$name"
+done
+
+# Check the sources
+bench=(tb/mdet_tb.sv tests/ihp/mdet_llr_log.sv)
+models_ihp=(-f tb/models/ihp_cells.f)
+models_sky130=(-f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
+for path in "${bench[@]}" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
+    [ -f "$path" ] || fail "missing source $path"
+done
+for list in tb/models/ihp_cells.f tb/models/sky130_cells.f; do
+    [ -f "$list" ] || fail "missing model list $list"
+    while read -r line; do
+        case $line in
+            -D*|+*|"") continue ;;
+            "-v "*) line=${line#-v } ;;
+        esac
+        path=$(eval echo "$line")
+        [ -f "$path" ] || fail "$list names a missing model $path"
+    done < "$list"
+done
+
+# Check that each netlist is a whole block of its own kit
+check_netlist() {
+    local kit=$1 path=$2 prefix=$3 macro=$4
+    grep -qE '^module mdet[[:space:](]' "$path" || fail "$path holds no module mdet"
+    local cells macros
+    cells=$(grep -cE "^[[:space:]]*${prefix}[a-z0-9_]+[[:space:]]" "$path")
+    macros=$(grep -cE "^[[:space:]]*${macro}[[:space:]]" "$path")
+    [ "$cells" -gt 0 ] || fail "$path is not the $kit netlist, it has no $prefix cells"
+    [ "$macros" -eq 8 ] || fail "$path has $macros $macro macros, not 8"
+    echo "compare_ihp: $kit netlist $path: $cells cells, $macros macros"
+}
+check_netlist IHP "$ihp" sg13g2_ RM_IHPSG13_1P_256x32_c2_bm_bist
+check_netlist sky130 "$sky130" sky130_fd_sc_hd__ sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Write the expected stream as index, last, data
+# Hex words are compared without leading zeros, because the case file and the log print them differently.
+normalize='{ data = tolower($3); sub(/^0+/, "", data); if (data == "") data = "0"; print $1, $2, data }'
+expected=$work/expected.txt
+awk '!/^#/ && NF == 2 { print count++, $1, $2 }' "$case_folder/expect.txt" | awk "$normalize" > "$expected"
+words=$(wc -l < "$expected")
+[ "$words" -gt 0 ] || fail "$case_folder/expect.txt holds no LLR words"
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ -n "$(git status --porcelain --untracked-files=no -- rtl tb tests 2>/dev/null)" ]; then
+    commit="$commit with uncommitted changes in rtl, tb or tests"
+fi
+echo "compare_ihp: commit $commit, NUM_EVAL $num_eval, case $case_folder, $words LLR words, modes: $modes"
+
+# Run the workload on one netlist and keep its LLR words
+declare -A verdict seconds differ figure
+runs=()
+run_bench() {
+    local mode=$1 kit=$2 netlist=$3
+    shift 3
+    local label="$kit $mode"
+    local folder=$work/${kit}_$mode
+    local log=$folder/run.log
+    local start=$SECONDS
+    local status runner
+    runs+=("$label")
+    rm -rf "$folder"
+    mkdir -p "$folder" || fail "cannot create $folder"
+    : > "$folder/words.txt"
+    : > "$folder/cycles.txt"
+    local plusargs=(+test=workload "+set=$case_set")
+
+    if [ "$mode" = fourstate ]; then
+        echo "compare_ihp: $label: running from unknown state, log $log"
+        timeout "$limit" "${four_state[@]}" "$@" "$netlist" "${bench[@]}" --top mdet_tb +nospecify --timescale 1ns/1ps \
+            --threads "$jobs" "${plusargs[@]}" > "$log" 2>&1 &
+    else
+        echo "compare_ihp: $label: building, log $folder/build.log"
+        timeout "$limit" "${two_state[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            --x-initial unique --x-assign unique --build-jobs "$jobs" --top-module mdet_tb -Mdir "$folder/obj" -o bench \
+            "$@" "$netlist" "${bench[@]}" > "$folder/build.log" 2>&1
+        status=$?
+        if [ $status -ne 0 ] || [ ! -x "$folder/obj/bench" ]; then
+            echo "compare_ihp: $label: build failed, exit code $status"
+            grep -m 3 -E '%Error|error' "$folder/build.log" | sed 's/^/compare_ihp:   /'
+            verdict[$label]="no build"
+            seconds[$label]=$((SECONDS - start))
+            return
+        fi
+        echo "compare_ihp: $label: running from a random start, seed $seed, log $log"
+        timeout "$limit" "$folder/obj/bench" "${plusargs[@]}" +verilator+rand+reset+2 "+verilator+seed+$seed" \
+            > "$log" 2>&1 &
+    fi
+    runner=$!
+    tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^BENCH|^FIGURE' | sed -u "s/^/compare_ihp: $label: /"
+    wait $runner
+    status=$?
+    seconds[$label]=$((SECONDS - start))
+
+    # Keep the words, then judge the run
+    grep -E '^LLR [0-9]+ ' "$log" | awk '{ print $2, $3, $4 }' | awk "$normalize" > "$folder/words.txt"
+    grep -E '^LLR [0-9]+ ' "$log" | awk '{ print $2, $5 }' > "$folder/cycles.txt"
+    differ[$label]=$(paste -d ' ' "$expected" "$folder/words.txt" |
+        awk '$1 != $4 || $2 != $5 || $3 != $6 { count++ } END { print count + 0 }')
+    figure[$label]=$(sed -nE 's/^FIGURE cycles_per_symbol ([0-9]+)$/\1/p' "$log" | tail -n 1)
+    local taken errors bench_errors
+    taken=$(wc -l < "$folder/words.txt")
+    errors=$(grep -c -E 'BENCH FAIL|\] ERROR: |%Error|%Fatal' "$log")
+    bench_errors=$(sed -nE 's/^BENCH FAIL: .*, ([0-9]+) errors$/\1/p' "$log" | tail -n 1)
+    if [ $status -eq 124 ]; then
+        verdict[$label]="time-out after $limit s"
+    elif [ $status -ne 0 ]; then
+        verdict[$label]="exit code $status"
+    elif [ -n "$bench_errors" ]; then
+        verdict[$label]="BENCH FAIL, $bench_errors errors"
+    elif [ "$errors" -gt 0 ]; then
+        verdict[$label]="$errors error lines"
+    elif [ "$(grep -c '^BENCH PASS$' "$log")" -ne 1 ]; then
+        verdict[$label]="no BENCH PASS line"
+    elif ! grep -q "^LLR WORDS $taken\$" "$log"; then
+        verdict[$label]="LLR log incomplete"
+    elif [ "$taken" -ne "$words" ] || [ "${differ[$label]}" -ne 0 ]; then
+        verdict[$label]="stream differs from the expected one"
+    else
+        verdict[$label]=pass
+    fi
+    echo "compare_ihp: $label: $taken words, ${differ[$label]} differ from expect.txt, ${verdict[$label]} (${seconds[$label]} s)"
+    [ "${verdict[$label]}" = pass ] || grep -m 3 -i -E 'BENCH FAIL|error' "$log" | sed 's/^/compare_ihp:   /'
+}
+
+for mode in $modes; do
+    run_bench "$mode" ihp "$ihp" "${models_ihp[@]}"
+    run_bench "$mode" sky130 "$sky130" "${models_sky130[@]}"
+done
+
+# Compare the IHP and sky130 streams of each mode, word for word
+other=0
+for mode in $modes; do
+    ihp_words=$work/ihp_$mode/words.txt
+    sky130_words=$work/sky130_$mode/words.txt
+    if [ ! -s "$ihp_words" ] || [ ! -s "$sky130_words" ]; then
+        other=$((other + 1))
+        echo "compare_ihp: $mode: a run gave no LLR words, so the streams cannot be compared"
+        continue
+    fi
+    if cmp -s "$ihp_words" "$sky130_words"; then
+        echo "compare_ihp: $mode: the IHP and sky130 streams are identical, $(wc -l < "$ihp_words") words"
+    else
+        other=$((other + 1))
+        count=$(paste -d ' ' "$ihp_words" "$sky130_words" | awk '$1 != $4 || $2 != $5 || $3 != $6 { count++ } END { print count + 0 }')
+        echo "compare_ihp: $mode: the IHP and sky130 streams differ in $count words, first (index, last, IHP data, sky130 data):"
+        paste -d ' ' "$ihp_words" "$sky130_words" | awk '$1 != $4 || $2 != $5 || $3 != $6 { print $1, $2 "/" $5, $3, $6 }' |
+            head -n 3 | sed 's/^/compare_ihp:   /'
+    fi
+    if cmp -s "$work/ihp_$mode/cycles.txt" "$work/sky130_$mode/cycles.txt"; then
+        echo "compare_ihp: $mode: every word left both netlists in the same cycle"
+    else
+        echo "compare_ihp: $mode: some words left the netlists in different cycles (only the stream is required to match)"
+    fi
+done
+
+# Summarize
+echo "compare_ihp: commit $commit, case $case_folder"
+printf 'compare_ihp: %-18s %-40s %6s %7s %9s %6s  %s\n' run netlist words differ cycles/sym time verdict
+failed=0
+for label in "${runs[@]}"; do
+    case $label in
+        ihp*) netlist=$ihp ;;
+        *) netlist=$sky130 ;;
+    esac
+    folder=$work/${label// /_}
+    taken=$(wc -l < "$folder/words.txt")
+    printf 'compare_ihp: %-18s %-40s %6s %7s %9s %5ss  %s\n' "$label" "$netlist" "$taken" "${differ[$label]:--}" \
+        "${figure[$label]:--}" "${seconds[$label]}" "${verdict[$label]}"
+    [ "${verdict[$label]}" = pass ] || failed=$((failed + 1))
+done
+[ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs did not give the expected stream"
+[ $other -eq 0 ] || fail "the IHP and sky130 streams differ in $other of $(wc -w <<< "$modes") modes"
+echo "compare_ihp: the IHP and sky130 netlists give the same $words LLR words, equal to $case_folder/expect.txt"
+echo "compare_ihp: PASS"
