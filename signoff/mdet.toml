@@ -90,10 +90,10 @@ reason = "held data of the four-phase handshakes, read only while the synchroniz
 # Netlist structure
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "a zero-wait register slave needs no burst, protection or lock information"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a zero-wait register slave needs no burst, protection or lock information, htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE and BUSY, and no register has a bit above 25"
 
 [[allow]]
 what = "constant_output"
-names = ["hresp"]
-reason = "every transfer completes with OKAY"
+names = ["hresp", "hreadyout"]
+reason = "every transfer completes with OKAY in its first data cycle, so the slave never inserts a wait state"
