@@ -26,3 +26,7 @@ EQUIV_JOB := tools/equiv.yaml
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 export SYNTH PNR SIM_VERILATE SIM EQUIV THREADS
+
+# Settings of the place-and-route tool beyond OpenROAD's commands, sourced by the back-end stages
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
