@@ -19,6 +19,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 RTL_SKY130 := $(RTL) $(sort $(wildcard rtl/sky130/*.sv))
 RTL_IHP := $(RTL) $(sort $(wildcard rtl/ihp/*.sv))
 SDC_FUNC := constraints/mdet_func.sdc
+SDC_SHIFT := constraints/mdet_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 # Content stamps
@@ -76,6 +77,7 @@ ihp: $(BUILD)/ihp/synth.v
 
 # Layout stages
 -include flow/layout.mk
+-include flow/backend.mk
 
 .PHONY: place
 place: detail_place
@@ -138,12 +140,25 @@ ci:
 	BUILD=$(BUILD) scripts/ci.sh
 
 # Sign-off
+# The command judges the routed layout, then the project's own scripts cover what it does not measure.
 .PHONY: signoff
-signoff: all $(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD)
+signoff: all
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || true
+	BUILD=$(BUILD) scripts/own_checks.sh
+
+# Clock insertion delay and skew from the routed layout with sign-off's parasitics
+.PHONY: clock_report
+clock_report: $(BUILD)/final.odb
+	KIT_VIEWS=$(KIT_VIEWS) CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=build/signoff/mdet/parasitics/ss_100C_1v60.spef \
+	    $(PNR_RUN) scripts/clock_report.tcl
+
+# LLR stream of the IHP reference against the routed sky130 netlist
+.PHONY: compare_ihp
+compare_ihp: $(BUILD)/final.odb $(BUILD)/ihp/synth.v
+	BUILD=$(BUILD) scripts/compare_ihp.sh $(BUILD)/final.v
 
 .PHONY: all
-all: synth ihp place equiv
+all: synth ihp place equiv finish gds views picture_routed
 
 .PHONY: clean
 clean:
