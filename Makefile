@@ -64,7 +64,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 synth: $(BUILD)/synth.v
 
 # IHP reference synthesis
-$(BUILD)/ihp/synth.hash: FORCE
+$(BUILD)/ihp/synth.hash: FORCE $(IHP_VIEWS)
 	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION))
 
 $(BUILD)/ihp/synth.v: $(BUILD)/ihp/synth.hash
