@@ -143,8 +143,10 @@ ci:
 # The command judges the routed layout, then the project's own scripts cover what it does not measure.
 .PHONY: signoff
 signoff: all
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || true
-	BUILD=$(BUILD) scripts/own_checks.sh
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	BUILD=$(BUILD) scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # Clock insertion delay and skew from the routed layout with sign-off's parasitics
 .PHONY: clock_report

@@ -545,8 +545,8 @@ Floorplan
 
 The eight macros dominate the outline. They stand in two rows of four, with
 the logic in a band between the rows and in a region at the west end.
-Figures marked as estimates rest on 0.50 mm2 of synthesized cells and are
-replaced once the first synthesis gives the real area.
+The outline below is derived from the first synthesis with three evaluators
+(0.628 mm2 of cells), where the plan had estimated 0.50 mm2.
 
 Outline
 ~~~~~~~
@@ -581,24 +581,24 @@ floorplan, with the width about twice the height.
    * - Area closed to cells
      - 1.707 mm2
      - sum of the three above
-   * - Cell area (estimate)
-     - 0.50 mm2
-     - sum of the unit estimates
+   * - Cell area
+     - 0.628 mm2
+     - first synthesis, three evaluators
    * - Open area at 45%
-     - 1.111 mm2
-     - 0.50 / 0.45
-   * - Core (estimate)
-     - 2,375 x 1,190 um
-     - 1.707 + 1.111 = 2.82 mm2 with width = 2 x height
-   * - Band (estimate)
-     - 2,099 x 395 um
-     - 1,190 - 2 x 397.5 um tall, 375 um open between the halos
-   * - West region (estimate)
-     - 276 x 1,190 um
-     - 2,375 - 2,099 um wide
-   * - Die (estimate)
-     - 2,395 x 1,210 um
-     - core plus 10 um on every side
+     - 1.395 mm2
+     - 0.628 / 0.45
+   * - Core
+     - 2,491 x 1,246 um
+     - 1.707 + 1.395 = 3.10 mm2 with width = 2 x height, snapped to rows and sites
+   * - Band
+     - 2,099 x 451 um
+     - 1,246 - 2 x 397.5 um tall, 431 um open between the halos
+   * - West part
+     - 391 x 1,246 um
+     - 2,491 - 2,099 um wide, less the 0.5 um row margin
+   * - Die
+     - 2,511 x 1,267 um
+     - core plus about 10 um on every side (10.12 and 10.88 um on the west and south after snapping)
 
 Macros
 ~~~~~~
@@ -635,9 +635,10 @@ detector's input stages stand at its west end, the evaluators and bit
 minimums in the middle, and the packer, the capture registers and the read
 bus towards the east end, where the output skid buffer meets the LLR pins.
 
-The west region, about 276 um wide and the full core height, holds the
-sample registers, both delay lines, the taps and both lanes. Those are about
-0.15 mm2 of cells in about 0.33 mm2, roughly 46%. They hold the most
+The west region, a fence about 298 um wide and the full core height, holds
+the sample registers, both delay lines, the taps and both lanes. Its width is
+set from the area of its own cells (0.20 mm2 after placement) at the
+region density of the layout settings, and placement filled it to 58%. They hold the most
 congested logic, the broadcast of every sample read to both lanes, so they
 stay at the plan's utilization and not above it. The register block and its
 crossings sit at the south end of the west region, next to the AHB pins and
@@ -646,10 +647,11 @@ the west end of the band.
 Utilization after the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Scan replacement adds 6.26 um2 to each of about 7,200 flip-flops (dfxtp_1 to
-sdfxtp_1), about 0.045 mm2, which brings 45% to about 49%. Tap cells, the
-clock tree and repair add 7 to 10 points more, so the final utilization is
-expected near 57%. In this kit a final 68% has routed clean on met1 to met4
+Scan replacement adds 6.26 um2 to each of the 11,431 flip-flops in the
+chains (dfxtp_1 to sdfxtp_1), about 0.072 mm2, which brings 45% to about 50%.
+Tap cells and placement repair bring it to 53.7% after detailed placement
+(first placement run), and the clock tree and timing repair add a few points
+more. In this kit a final 68% has routed clean on met1 to met4
 and 74% has not, which leaves about 11 points of margin.
 
 Pins
@@ -679,8 +681,8 @@ Pins
      - 19
      - South edge, in the middle channel, on met2
 
-Pins cannot enter over a macro, so the south pins use the 276 um of the west
-region and the 60 um of the middle channel. That is 2.8 um and 3.2 um of edge
+Pins cannot enter over a macro, so the south pins use the 391 um of the west
+part and the 60 um of the middle channel. That is 2.8 um and 3.2 um of edge
 a pin, several met2 tracks each.
 
 
