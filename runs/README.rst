@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a short record in this folder. Figures
 are at ss_100C_1v60 in functional mode unless the record says otherwise.
-Placement figures use ideal clocks and estimated wires.
+Placement figures use ideal clocks and estimated wires. Sign-off figures are the worst over both modes and the three corners, with extracted parasitics. The RTL is frozen at commit ``5e16bbc`` (0.628 mm2 of synthesized cells, core 2,491 x 1,246 um, die 2,511 x 1,267 um).
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +53,21 @@ Placement figures use ideal clocks and estimated wires.
      - 6 (trial route)
      - not run
      - 627,790 at synthesis
+   * - :doc:`signoff_01_first_full`
+     - ff59392 (bring-up back end)
+     - sign-off, 26 checks passed
+     - +0.828
+     - 0
+     - +0.097
+     - 0
+     - 14 (npc.2)
+     - 738,488
+   * - :doc:`signoff_02_release`
+     - 8095ed6
+     - sign-off, 27 checks passed
+     - +0.490
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 789,177

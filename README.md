@@ -11,46 +11,62 @@ codeword buffers that send the LLRs in code-bit order to the LDPC decoder.
 Software configures the block over AHB-Lite. The block is one flat level,
 `mdet`, built with three candidate evaluators (43 cycles a symbol).
 
-![Placed layout](doc/images/mdet_placed.png)
+![Routed layout](doc/images/mdet_routed.png)
 
-The picture (`make picture`) shows the placed design of commit `ff59392`: the
-eight macros in the north and south rows, the band of logic between them, and
-the equalizer in the west region with the register block at its south end.
+The picture (`make picture_routed`) shows the routed design of commit
+`8095ed6`: the eight macros in the north and south rows, the band of logic
+between them, the equalizer in the west region with the register block at
+its south end, and the core_clk pin in the north middle channel.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). The block
-is **not signed off**: the clock tree, routing, GDS and the full sign-off run
-have not been made yet.
+The block is **not signed off**. The last whole sign-off run, on a clean
+build of commit `8095ed6`, passed 27 checks and failed three (electrical,
+clocks and record), and the project's clock report fails the insertion and
+skew limits. Every open item stands in `signoff/pending` with its figure.
+Figures come from that run (record "Sign-off of a clean build" in `runs/`)
+unless the last column names another.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk | 13.333 ns at ss_100C_1v60, 0.4 ns setup uncertainty, 5% OCV | +0.568 ns worst setup slack, TNS 0, ideal clocks | placement D, `ff59392` |
-| hclk, scan_clk | 20 ns, 40 ns (shift) | hclk +5.44 ns at placement; shift mode not timed yet | placement D |
-| Hold at ss and ff | 50 ps uncertainty | not run (no clock tree) | |
-| core_clk insertion delay and skew | at most 3.5 ns and 0.6 ns | not run (no clock tree) | |
-| Throughput | at most 43 cycles a symbol | 43 (`FIGURE cycles_per_symbol 43`) | bench, workload run, `5e16bbc` |
-| Size | 38,000 cells planned, 76,000 ceiling | 65,475 cells, 0.628 mm2 | first synthesis, `5e16bbc` |
-| Utilization at the floorplan | 45% of the area open to cells | 44.98% | placement D |
-| Outline | about twice as wide as tall | core 2,491 x 1,246 um, die 2,511 x 1,267 um | placement D |
-| Routing layers | signals met1 to met4, met5 power | set in the flow; not routed yet | |
-| Static IR drop | at most 3% per rail, 6 mW per SRAM | not run | |
-| LLR stream against the IHP reference | bit-identical on the workload | not run | |
-| Bench, coverage, mutants | sign-off's bars | bench 17 of 17 items, coverage and mutants pass | `signoff run --only`, `ff59392` |
+| core_clk setup | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | +0.490 ns worst slack, both modes, every corner | met |
+| Hold at ss and ff | 50 ps uncertainty | +0.068 ns worst (shift, ff), +0.114 ns (func, ff) | met |
+| hclk, scan_clk | 20 ns, 40 ns in shift mode | met in both modes at every corner | met |
+| core_clk insertion delay | at most 3.5 ns at ss | 3.769 ns (latest sink), 3.152 ns mean | open |
+| core_clk skew | at most 0.6 ns at ss | 0.694 ns (own script), 0.661 ns (sign-off's figure) | open |
+| Slew, capacitance, fanout | Liberty and 0.75 ns in the constraints | 656 pins over at ss, all on the scan enable tree | open |
+| Clock pin slew | at most 150 ps at tt | 151.4 ps on 18 hclk leaves | open |
+| Throughput | at most 43 cycles a symbol | 43 (`FIGURE cycles_per_symbol 43`, workload run) | met |
+| Size | 38,000 cells planned, 76,000 ceiling | 65,475 cells synthesized, 0.628 mm2; 76,693 placed | within the ceiling, 1.7 times the plan |
+| Utilization at the floorplan | 45% of the area open to cells | 44.98% | met |
+| Outline | about twice as wide as tall | core 2,491 x 1,246 um, die 2,511 x 1,267 um (3.18 mm2) | met |
+| Routing layers | signals met1 to met4, met5 power | met1 to met4, 0 router violations, 0 antenna faults | met |
+| DRC and LVS | the kit's decks | 0 markers, LVS clean | met |
+| Static IR drop | at most 3% per rail, 6 mW per SRAM | 0.037% (0.67 mV), every met5 strap fed at its pins | met |
+| Power on the workload | | 117.7 mW, 59.6 mW of it in the macros (estimate: typical SRAM view) | |
+| LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words equal, routed sky130 against IHP synthesis | met |
+| Bench, coverage, mutants | sign-off's bars | 12 runs pass, 99.3% lines, 98.2% branches, 96.7% and 90% of mutants | met |
 
 ## What is closed and what is open
 
-Closed: the specification and the bit-exact model, the full RTL with both kit
-wrappers, the twelve-run self-checking bench (every LLR compared with the
-model) at three and at four evaluators, the constraints for the functional and
-shift modes, synthesis for sky130 and the IHP reference, the floorplan, power
-grid, scan replacement and stitching, and a legal detailed placement whose
-equivalence with the RTL is proved.
+The RTL is frozen at commit `5e16bbc`: 0.628 mm2 of synthesized standard
+cells with three evaluators, which the plan's 45% utilization turns into a
+core of 2,491 by 1,246 um and a die of 2,511 by 1,267 um (3.18 mm2). Later
+RTL changes need a reason from a report, a review or a failing test.
 
-Open: the clock trees, routing, antenna repair, fill, the GDS, the hand-off
-views, the full sign-off run in both modes at the slow and fast corners, the
-LLR comparison of the IHP reference netlist with the sky130 netlist, and RTL
-freeze. The cell count is about 1.7 times the plan.
+Closed: the specification and the bit-exact model, the RTL with both kit
+wrappers, the twelve-run self-checking bench at three and four evaluators,
+the constraints for the functional and shift modes, synthesis for sky130 and
+the IHP reference, the floorplan, power grid, scan chains, clock trees,
+routing, GDS and hand-off views, and the LLR comparison with the IHP
+reference. The block is one level, so flat timing across a hierarchy does not
+apply.
+
+Open: the scan enable's buffer tree (slew), the core_clk tree's insertion
+delay and skew, the clock slew of a few hclk leaves, the recorded figures of
+a whole run, and so sign-off. The cell count is about 1.7 times the plan.
+Power and every path through an SRAM rest on the macro's typical view and
+are estimates.
 
 ## Using the repository
 
@@ -66,6 +82,8 @@ runs.
 | `make synth` | synthesis into `build/mdet/synth.v` |
 | `make ihp` | the IHP reference synthesis |
 | `make place` | floorplan to detailed placement |
+| `make finish gds views` | clock trees, routing, fill, GDS and the hand-off views |
+| `make signoff` | every result from a clean checkout, then sign-off and the project's own checks |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
