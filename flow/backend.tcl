@@ -48,6 +48,26 @@ proc read_mode_constraints {} {
     puts "constraints read: func from $::env(SDC_FILE), shift from $::env(SDC_SHIFT)"
 }
 
+# Repair with scan_en free
+# Both modes hold scan_en constant, and repair leaves a constant net
+# alone, so the scan enable tree would keep the slew it had before the
+# tree moved cells and the routes grew. The case is lifted in each mode
+# for the repair and set again after it.
+proc repair_design_scan_free {args} {
+    set port [get_ports $::SCAN_ENABLE_PORT]
+    dict for {mode value} $::SCAN_ENABLE_CASE {
+        set_mode $mode
+        unset_case_analysis $port
+    }
+    set_mode func
+    repair_design {*}$args
+    dict for {mode value} $::SCAN_ENABLE_CASE {
+        set_mode $mode
+        set_case_analysis $value $port
+    }
+    set_mode func
+}
+
 # Find the kit's RC rules
 proc rc_rules {corner} {
     set rules_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$corner.calibre]

@@ -200,7 +200,7 @@ set CTS_SLEW_MARGIN 20
 set CTS_CAP_MARGIN 20
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.12
-repair_design -slew_margin $CTS_SLEW_MARGIN -cap_margin $CTS_CAP_MARGIN
+repair_design_scan_free -slew_margin $CTS_SLEW_MARGIN -cap_margin $CTS_CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 

@@ -12,7 +12,23 @@ estimate_parasitics -placement
 # Buffer ports and repair slew and load
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation $TIE_SEPARATION
+
+# Buffer the core reset port
+# The port buffering passes core_rst_n by, so its buffer is placed here.
+# Later repair would fold it into its own rebuffering, so it is kept.
+set reset_net [[[block] findBTerm core_rst_n] getNet]
+insert_buffer -net [$reset_net getName] -buffer_cell $PORT_BUFFER_CELL \
+    -buffer_name core_rst_n_buffer -net_name core_rst_n_buffered
+set_dont_touch core_rst_n_buffer
+puts "port buffer: core_rst_n_buffer on core_rst_n"
+
+# Repair with scan_en free
+# Both modes hold scan_en constant, and repair leaves a constant net
+# alone. The case is lifted for this repair so that the 7,800 scan
+# enable pins get a buffer tree, and set again for the checks.
+unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design -slew_margin $REPAIR_SLEW_MARGIN -cap_margin $REPAIR_CAP_MARGIN
+set_case_analysis [dict get $SCAN_ENABLE_CASE func] [get_ports $SCAN_ENABLE_PORT]
 adopt_region_cells
 global_connect
 

@@ -38,9 +38,15 @@ set GRT_CAP_MARGIN 10
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.12
 global_route -start_incremental
-repair_design -slew_margin $GRT_SLEW_MARGIN -cap_margin $GRT_CAP_MARGIN
+repair_design_scan_free -slew_margin $GRT_SLEW_MARGIN -cap_margin $GRT_CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Repair the slew of hold buffers
+# A hold buffer is placed by its driver and can be left driving a long
+# wire, which sign-off saw at 1.3 ns. The hold margin covers the delay
+# that a larger buffer gives up.
+repair_design_scan_free -slew_margin $GRT_SLEW_MARGIN -cap_margin $GRT_CAP_MARGIN
 legalize
 set congestion_report [file join $REPORTS_DIR global_route_congestion_repaired.rpt]
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -85,6 +85,7 @@ set TOP_SUPPLY_LAYER met5
 set SCAN_CHAINS 8
 set SCAN_CLOCK_CHAIN hclk
 set SCAN_ENABLE_PORT scan_en
+set SCAN_ENABLE_CASE {func 0 shift 1}
 set SCAN_CLOCK_PORT scan_clk
 set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
@@ -106,6 +107,7 @@ set PLACE_SEED 1
 set TIE_PADDING_SITES 1
 set TIE_SEPARATION 5
 set TIE_CELL [lindex $kit_tie 0]
+set PORT_BUFFER_CELL ${kit_lib_prefix}buf_4
 set REPAIR_SLEW_MARGIN 20
 set REPAIR_CAP_MARGIN 20
 set PLACE_UTILIZATION_MAX 0.62
