@@ -71,3 +71,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 789,177
+   * - :doc:`signoff_03_scan_enable`
+     - 08e9840
+     - sign-off, 27 checks passed
+     - +0.659
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 768,372

@@ -14,36 +14,36 @@ Software configures the block over AHB-Lite. The block is one flat level,
 ![Routed layout](doc/images/mdet_routed.png)
 
 The picture (`make picture_routed`) shows the routed design of commit
-`8095ed6`: the eight macros in the north and south rows, the band of logic
+`08e9840`: the eight macros in the north and south rows, the band of logic
 between them, the equalizer in the west region with the register block at
 its south end, and the core_clk pin in the north middle channel.
 
 ## Targets and results
 
 The block is **not signed off**. The last whole sign-off run, on a clean
-build of commit `8095ed6`, passed 27 checks and failed three (electrical,
-clocks and record), and the project's clock report fails the insertion and
-skew limits. Every open item stands in `signoff/pending` with its figure.
-Figures come from that run (record "Sign-off of a clean build" in `runs/`)
-unless the last column names another.
+build of commit `08e9840`, passed 27 checks, left electrical (four pins) and
+record open, and failed clocks only on a pending row that it made stale,
+which is now removed. The project's clock report fails the insertion limit.
+Every open item stands in `signoff/pending` with its figure. Figures come
+from that run (record "Sign-off after the scan enable tree" in `runs/`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| core_clk setup | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | +0.490 ns worst slack, both modes, every corner | met |
-| Hold at ss and ff | 50 ps uncertainty | +0.068 ns worst (shift, ff), +0.114 ns (func, ff) | met |
+| core_clk setup | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | +0.659 ns worst slack, both modes, every corner | met |
+| Hold at ss and ff | 50 ps uncertainty | +0.094 ns worst (shift, ff), +0.105 ns (func, ff) | met |
 | hclk, scan_clk | 20 ns, 40 ns in shift mode | met in both modes at every corner | met |
-| core_clk insertion delay | at most 3.5 ns at ss | 3.769 ns (latest sink), 3.152 ns mean | open |
-| core_clk skew | at most 0.6 ns at ss | 0.694 ns (own script), 0.661 ns (sign-off's figure) | open |
-| Slew, capacitance, fanout | Liberty and 0.75 ns in the constraints | 656 pins over at ss, all on the scan enable tree | open |
-| Clock pin slew | at most 150 ps at tt | 151.4 ps on 18 hclk leaves | open |
+| core_clk insertion delay | at most 3.5 ns at ss | 3.677 ns (latest sink), 3.202 ns mean | open |
+| core_clk skew | at most 0.6 ns at ss | 0.556 ns (own script), 0.530 ns (sign-off's figure) | met |
+| Slew, capacitance, fanout | Liberty and 0.75 ns in the constraints | 4 pins over at ss (0.833 ns), the constant ports hreadyout and hresp | open |
+| Clock pin slew | at most 150 ps at tt | 145.5 ps | met |
 | Throughput | at most 43 cycles a symbol | 43 (`FIGURE cycles_per_symbol 43`, workload run) | met |
-| Size | 38,000 cells planned, 76,000 ceiling | 65,475 cells synthesized, 0.628 mm2; 76,693 placed | within the ceiling, 1.7 times the plan |
+| Size | 38,000 cells planned, 76,000 ceiling | 65,475 cells synthesized, 0.628 mm2; 75,549 placed | within the ceiling, 1.7 times the plan |
 | Utilization at the floorplan | 45% of the area open to cells | 44.98% | met |
 | Outline | about twice as wide as tall | core 2,491 x 1,246 um, die 2,511 x 1,267 um (3.18 mm2) | met |
 | Routing layers | signals met1 to met4, met5 power | met1 to met4, 0 router violations, 0 antenna faults | met |
 | DRC and LVS | the kit's decks | 0 markers, LVS clean | met |
 | Static IR drop | at most 3% per rail, 6 mW per SRAM | 0.037% (0.67 mV), every met5 strap fed at its pins | met |
-| Power on the workload | | 117.7 mW, 59.6 mW of it in the macros (estimate: typical SRAM view) | |
+| Power on the workload | | 117.1 mW, 59.6 mW of it in the macros (estimate: typical SRAM view) | |
 | LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words equal, routed sky130 against IHP synthesis | met |
 | Bench, coverage, mutants | sign-off's bars | 12 runs pass, 99.3% lines, 98.2% branches, 96.7% and 90% of mutants | met |
 
@@ -62,9 +62,8 @@ routing, GDS and hand-off views, and the LLR comparison with the IHP
 reference. The block is one level, so flat timing across a hierarchy does not
 apply.
 
-Open: the scan enable's buffer tree (slew), the core_clk tree's insertion
-delay and skew, the clock slew of a few hclk leaves, the recorded figures of
-a whole run, and so sign-off. The cell count is about 1.7 times the plan.
+Open: the core_clk tree's insertion delay, the slew of the two constant AHB
+outputs, the recorded figures of a whole run, and so sign-off. The cell count is about 1.7 times the plan.
 Power and every path through an SRAM rest on the macro's typical view and
 are estimates.
 
