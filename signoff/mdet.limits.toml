@@ -84,3 +84,15 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 43
+
+# Outline at RTL freeze: 45% utilization of the area open to cells, die 2,511.48 x 1,266.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 3181200
+
+# About twice as wide as tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2
