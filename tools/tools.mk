@@ -14,10 +14,9 @@ PNR_OPTIONS := -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN = $(PNR) $(PNR_OPTIONS)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 
-# Simulation: a Verilator-compatible build, and the four-state simulator
-SIM_VERILATE := poppy verilate
-SIM := poppy sim
-SIM_VERSION := $(shell poppy --version 2>/dev/null)
+# Simulation, only through the front end
+SIMULATE := tools/simulate.sh
+SIM_VERSION := $(shell $(SIMULATE) version 2>/dev/null | head -n 1)
 
 # Equivalence
 EQUIV := eqcheck
@@ -25,7 +24,7 @@ EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_JOB := tools/equiv.yaml
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
-export SYNTH PNR SIM_VERILATE SIM EQUIV THREADS
+export SYNTH PNR EQUIV THREADS
 
 # Settings of the place-and-route tool beyond OpenROAD's commands, sourced by the back-end stages
 PNR_HOOKS := tools/pnr_hooks.tcl
