@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 LAYOUT_STAGES := floorplan scan_replace pdn global_place scan_stitch detail_place
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_VIEWS)
 LAYOUT_KEY = $(PNR_VERSION) $(THREADS)
-LAYOUT_ENV = RESULTS_DIR=$(BUILD) KIT_VIEWS=$(KIT_VIEWS) NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC)
+LAYOUT_ENV = RESULTS_DIR=$(BUILD) KIT_VIEWS=$(KIT_VIEWS) NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) PNR_HOOKS=$(PNR_HOOKS)
 
 # Run one stage script and keep its log
 define run_layout
@@ -35,7 +35,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 
 # Global placement and scan stitching
 $(BUILD)/global_place.hash: FORCE $(BUILD)/pdn.odb
-	$(call stamp,flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(BUILD)/pdn.odb,$(LAYOUT_KEY))
+	$(call stamp,flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(PNR_HOOKS) $(BUILD)/pdn.odb,$(LAYOUT_KEY))
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.hash
 	$(call run_layout,global_place,place)

@@ -8,8 +8,16 @@ set_layer_ranges
 set_wire_rc -signal -layers $WIRE_RC_SIGNAL_LAYERS
 set_wire_rc -clock -layers $WIRE_RC_CLOCK_LAYERS
 
+# Take the tool's own placement options from the hook file
+proc tool_place_options {seed} {
+    return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
 # Place timing- and routability-driven
-set options [list -density $PLACE_DENSITY -random_seed $PLACE_SEED]
+set options [list -density $PLACE_DENSITY {*}[tool_place_options $PLACE_SEED]]
 if {$GPL_TIMING_DRIVEN} {
     lappend options -timing_driven
 }

@@ -2,11 +2,10 @@
 # Testbench with four candidate evaluators
 set -u
 
-: "${SIM_VERILATE:?set SIM_VERILATE to the simulator build command defined in tools/}"
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${BENCH_WORK:-$root/build/bench_num_eval4}
 jobs=${BENCH_JOBS:-4}
-cells=${CELL_MODELS:--f tb/models/sky130_cells.f}
+cells=${CELL_MODELS:-@tb/models/sky130_cells.f}
 cd "$root" || exit 1
 mkdir -p "$work"
 
@@ -25,9 +24,9 @@ for macro in design.get("macros") or []:
     if not os.path.exists(model):
         sys.exit("no model %s for macro %s" % (model, macro))
     models.append(model)
+if design.get("inc") or bench.get("inc"):
+    sys.exit("design.json lists include folders, which the simulation script does not take")
 with open(os.path.join(work, "sources.f"), "w") as handle:
-    for folder in (design.get("inc") or []) + (bench.get("inc") or []):
-        handle.write("-I%s\n" % folder)
     for path in models + design["files"]:
         handle.write(path + "\n")
 with open(os.path.join(work, "runs.txt"), "w") as handle:
@@ -51,9 +50,9 @@ fi
 
 # Build
 echo "building the bench with NUM_EVAL = 4 in $work"
-if ! $SIM_VERILATE --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-    --x-assign unique --build-jobs "$jobs" --top-module mdet_tb -Mdir "$work/obj" -o bench $cells \
-    -f "$work/sources.f" "$work/mdet_tb.sv" > "$work/build.log" 2>&1; then
+# shellcheck disable=SC2086
+if ! tools/simulate.sh build top=mdet_tb out="$work/obj" jobs="$jobs" -- $cells "@$work/sources.f" "$work/mdet_tb.sv" \
+    > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "FAIL: the bench does not build; see $work/build.log"
   exit 1
@@ -68,17 +67,17 @@ while read -r run; do
   log="$work/run$number.log"
   start=$(date +%s)
   # shellcheck disable=SC2086
-  timeout 600 "$work/obj/bench" $run +set=s32 +period_ns="$period" > "$log" 2>&1
+  timeout 600 "$work/obj/mdet_tb" $run +set=s32 +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(($(date +%s) - start))
-  verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$' "$log" | tail -1)
-  if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if [ $code -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     echo "pass $run ($seconds s) $(grep '^FIGURE ' "$log" | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     echo "FAIL $run ($seconds s, exit $code); see $log"
-    grep -e 'ERROR' -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log" | head -5
+    grep -i -e 'error' -e 'fatal' -e 'BENCH FAIL' "$log" | head -5
   fi
 done < "$work/runs.txt"
 

@@ -29,29 +29,13 @@ ihp=${2:-$build/ihp/synth.v}
 [ -f "$ihp" ] || fail "missing IHP netlist $ihp"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-# Take the simulators from the environment or the tool settings
-setting() {
-    make -s --no-print-directory -f tools/tools.mk --eval "print-setting: ; @echo \$($1)" print-setting 2>/dev/null
-}
+# Check the simulation modes
 modes=${COMPARE_MODES-fourstate twostate}
 [ -n "${modes// /}" ] || fail "COMPARE_MODES names no simulation mode"
 for mode in $modes; do
     case $mode in
-        fourstate)
-            [ -n "${SIM:-}" ] || SIM=$(setting SIM)
-            [ -n "${SIM:-}" ] || fail "SIM is not set and tools/tools.mk does not define it"
-            read -r -a four_state <<< "$SIM"
-            command -v "${four_state[0]}" > /dev/null || fail "simulator ${four_state[0]} not found"
-            ;;
-        twostate)
-            [ -n "${SIM_VERILATE:-}" ] || SIM_VERILATE=$(setting SIM_VERILATE)
-            [ -n "${SIM_VERILATE:-}" ] || fail "SIM_VERILATE is not set and tools/tools.mk does not define it"
-            read -r -a two_state <<< "$SIM_VERILATE"
-            command -v "${two_state[0]}" > /dev/null || fail "simulator ${two_state[0]} not found"
-            ;;
-        *)
-            fail "unknown mode $mode in COMPARE_MODES (fourstate, twostate)"
-            ;;
+        fourstate | twostate) ;;
+        *) fail "unknown mode $mode in COMPARE_MODES (fourstate, twostate)" ;;
     esac
 done
 
@@ -73,21 +57,10 @@ done
 
 # Check the sources
 bench=(tb/mdet_tb.sv tests/ihp/mdet_llr_log.sv)
-models_ihp=(-f tb/models/ihp_cells.f)
-models_sky130=(-f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
-for path in "${bench[@]}" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
+models_ihp=(@tb/models/ihp_cells.f)
+models_sky130=(@tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
+for path in "${bench[@]}" tb/models/ihp_cells.f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
     [ -f "$path" ] || fail "missing source $path"
-done
-for list in tb/models/ihp_cells.f tb/models/sky130_cells.f; do
-    [ -f "$list" ] || fail "missing model list $list"
-    while read -r line; do
-        case $line in
-            -D*|+*|"") continue ;;
-            "-v "*) line=${line#-v } ;;
-        esac
-        path=$(eval echo "$line")
-        [ -f "$path" ] || fail "$list names a missing model $path"
-    done < "$list"
 done
 
 # Check that each netlist is a whole block of its own kit
@@ -137,24 +110,22 @@ run_bench() {
 
     if [ "$mode" = fourstate ]; then
         echo "compare_ihp: $label: running from unknown state, log $log"
-        timeout "$limit" "${four_state[@]}" "$@" "$netlist" "${bench[@]}" --top mdet_tb +nospecify --timescale 1ns/1ps \
-            --threads "$jobs" "${plusargs[@]}" > "$log" 2>&1 &
+        timeout "$limit" tools/simulate.sh run top=mdet_tb jobs="$jobs" nospecify -- "$@" "$netlist" "${bench[@]}" \
+            -- "${plusargs[@]}" > "$log" 2>&1 &
     else
         echo "compare_ihp: $label: building, log $folder/build.log"
-        timeout "$limit" "${two_state[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            --x-initial unique --x-assign unique --build-jobs "$jobs" --top-module mdet_tb -Mdir "$folder/obj" -o bench \
-            "$@" "$netlist" "${bench[@]}" > "$folder/build.log" 2>&1
+        timeout "$limit" tools/simulate.sh build top=mdet_tb out="$folder/obj" jobs="$jobs" random_start \
+            -- "$@" "$netlist" "${bench[@]}" > "$folder/build.log" 2>&1
         status=$?
-        if [ $status -ne 0 ] || [ ! -x "$folder/obj/bench" ]; then
+        if [ $status -ne 0 ] || [ ! -x "$folder/obj/mdet_tb" ]; then
             echo "compare_ihp: $label: build failed, exit code $status"
-            grep -m 3 -E '%Error|error' "$folder/build.log" | sed 's/^/compare_ihp:   /'
+            grep -m 3 -i -E 'error|^simulate:' "$folder/build.log" | sed 's/^/compare_ihp:   /'
             verdict[$label]="no build"
             seconds[$label]=$((SECONDS - start))
             return
         fi
         echo "compare_ihp: $label: running from a random start, seed $seed, log $log"
-        timeout "$limit" "$folder/obj/bench" "${plusargs[@]}" +verilator+rand+reset+2 "+verilator+seed+$seed" \
-            > "$log" 2>&1 &
+        timeout "$limit" "$folder/obj/mdet_tb" "${plusargs[@]}" "+start_seed=$seed" > "$log" 2>&1 &
     fi
     runner=$!
     tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^BENCH|^FIGURE' | sed -u "s/^/compare_ihp: $label: /"
@@ -170,7 +141,7 @@ run_bench() {
     figure[$label]=$(sed -nE 's/^FIGURE cycles_per_symbol ([0-9]+)$/\1/p' "$log" | tail -n 1)
     local taken errors bench_errors
     taken=$(wc -l < "$folder/words.txt")
-    errors=$(grep -c -E 'BENCH FAIL|\] ERROR: |%Error|%Fatal' "$log")
+    errors=$(grep -c -E 'BENCH FAIL|\] ERROR: ' "$log")
     bench_errors=$(sed -nE 's/^BENCH FAIL: .*, ([0-9]+) errors$/\1/p' "$log" | tail -n 1)
     if [ $status -eq 124 ]; then
         verdict[$label]="time-out after $limit s"

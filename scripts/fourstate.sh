@@ -12,14 +12,6 @@ fail() {
     exit 1
 }
 
-# Take the simulator from the environment or the tool settings
-if [ -z "${SIM:-}" ]; then
-    SIM=$(make -s --no-print-directory -f tools/tools.mk --eval 'print-sim: ; @echo $(SIM)' print-sim 2>/dev/null)
-fi
-[ -n "${SIM:-}" ] || fail "SIM is not set and tools/tools.mk does not define it"
-read -r -a simulator <<< "$SIM"
-command -v "${simulator[0]}" > /dev/null || fail "simulator ${simulator[0]} not found"
-
 work=${FOURSTATE_WORK:-$root/build/fourstate}
 rtl=${FOURSTATE_RTL:-rtl}
 case_folder=${FOURSTATE_CASE:-tests/cases/s43/short}
@@ -28,20 +20,16 @@ bench=tests/fourstate/mdet_fourstate_tb.sv
 mkdir -p "$work" || fail "cannot create $work"
 
 # List the sources
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+cells=tb/models/sky130_cells.f
+[ -f "$cells" ] || fail "missing cell model list $cells"
 sources=$work/sources.f
 {
-    cat tb/models/sky130_cells.f
     ls "$rtl"/*.sv "$rtl"/sky130/*.sv
     echo tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
     echo "$bench"
 } > "$sources" || fail "cannot list the sources"
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-while read -r line; do
-    case $line in
-        -D*|+*|"") continue ;;
-        "-v "*) line=${line#-v } ;;
-    esac
-    path=$(eval echo "$line")
+while read -r path; do
     [ -f "$path" ] || fail "missing source $path"
 done < "$sources"
 for name in setup.txt samples.txt; do
@@ -51,10 +39,11 @@ echo "fourstate: $(grep -c '\.sv$' "$sources") SystemVerilog files from $rtl, ca
 
 # Run the bench, printing its progress
 log=$work/fourstate.log
-echo "fourstate: running ${simulator[*]}, log $log, limit $limit s"
-timeout "$limit" "${simulator[@]}" -f "$sources" --top mdet_fourstate_tb "+case=$case_folder" "$@" > "$log" 2>&1 &
+echo "fourstate: running the four-state simulation, log $log, limit $limit s"
+timeout "$limit" tools/simulate.sh run top=mdet_fourstate_tb -- "@$cells" "@$sources" -- "+case=$case_folder" "$@" \
+    > "$log" 2>&1 &
 runner=$!
-tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^RESULT|FAIL|UNKNOWN|rror'
+tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^RESULT|FAIL|UNKNOWN|rror|^simulate:'
 wait $runner
 status=$?
 

@@ -19,14 +19,6 @@ listing=${2:-$(dirname "$netlist")/scan_chains.txt}
 [ -s "$listing" ] || fail "missing or empty chain listing $listing"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-# Take the simulator build from the environment or the tool settings
-if [ -z "${SIM_VERILATE:-}" ]; then
-    SIM_VERILATE=$(make -s --no-print-directory -f tools/tools.mk --eval 'print-sim: ; @echo $(SIM_VERILATE)' print-sim 2>/dev/null)
-fi
-[ -n "${SIM_VERILATE:-}" ] || fail "SIM_VERILATE is not set and tools/tools.mk does not define it"
-read -r -a simulator <<< "$SIM_VERILATE"
-command -v "${simulator[0]}" > /dev/null || fail "simulator ${simulator[0]} not found"
-
 work=${SCAN_WORK:-$root/build/scan_shift}
 limit=${SCAN_SECONDS:-1800}
 jobs=${SCAN_JOBS:-4}
@@ -137,22 +129,21 @@ done < "$summary"
 # Build the gate-level bench
 build=$work/obj
 log=$work/build.log
-echo "scan_shift: building with ${simulator[*]}, log $log"
+echo "scan_shift: building the gate-level bench, log $log"
 rm -rf "$build"
-timeout "$limit" "${simulator[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique --top-module mdet_scan_tb --Mdir "$build" -j "$jobs" \
-    -f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv "$netlist" tests/scan/mdet_scan_tb.sv \
+timeout "$limit" tools/simulate.sh build top=mdet_scan_tb out="$build" jobs="$jobs" random_start \
+    -- @tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv "$netlist" tests/scan/mdet_scan_tb.sv \
     > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "build time-out after $limit s"
-[ $status -eq 0 ] || fail "build exit code $status, $(grep -m 3 -E '%Error|error' "$log")"
-binary=$build/Vmdet_scan_tb
+[ $status -eq 0 ] || fail "build exit code $status, $(grep -m 3 -i -E 'error|^simulate:' "$log")"
+binary=$build/mdet_scan_tb
 [ -x "$binary" ] || fail "no bench binary $binary"
 
 # Shift from a random start, printing progress
 log=$work/shift.log
 echo "scan_shift: shifting, log $log"
-timeout "$limit" "$binary" +verilator+rand+reset+2 +verilator+seed+1 "${plusargs[@]}" > "$log" 2>&1 &
+timeout "$limit" "$binary" +start_seed=1 "${plusargs[@]}" > "$log" 2>&1 &
 runner=$!
 tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^RESULT'
 wait $runner

@@ -2,7 +2,6 @@
 # Detector unit test against the model
 set -u
 
-: "${SIM_VERILATE:?set SIM_VERILATE to the simulator build command defined in tools/}"
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_WORK:-$root/build/unit/detector}
 jobs=${UNIT_JOBS:-4}
@@ -17,9 +16,8 @@ failed=0
 build() {
   count=$1
   echo "building detector_tb with NUM_EVAL=$count"
-  if $SIM_VERILATE --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
-      --top-module detector_tb -GNUM_EVAL="$count" -Mdir "$work/eval$count" -o detector_tb \
-      -f tb/models/sky130_cells.f rtl/sky130/mdet_clock_gate.sv \
+  if tools/simulate.sh build top=detector_tb out="$work/eval$count" jobs="$jobs" param:NUM_EVAL="$count" assertions \
+      -- @tb/models/sky130_cells.f rtl/sky130/mdet_clock_gate.sv \
       rtl/mdet_det_mult.sv rtl/mdet_det_candidate.sv rtl/mdet_cand_eval.sv rtl/mdet_bit_min.sv \
       rtl/mdet_det_track.sv rtl/mdet_qr.sv rtl/mdet_det_issue.sv rtl/mdet_detector.sv \
       tests/unit/detector/detector_tb.sv > "$work/eval$count.build.log" 2>&1; then

@@ -5,14 +5,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/equalizer
-out=${BUILD_DIR:-$root/build/unit/equalizer}
+out=${UNIT_WORK:-${BUILD_DIR:-$root/build/unit/equalizer}}
 symbols=${SYMBOLS:-2500}
-
-if [ -z "${SIM_VERILATE:-}" ]; then
-    echo "run.sh: SIM_VERILATE is not set (the simulator command from tools/)" >&2
-    echo "0 passed, 1 failed"
-    exit 1
-fi
 
 rtl="rtl/mdet_equalizer.sv rtl/mdet_sched.sv rtl/mdet_sched_seq.sv rtl/mdet_delay_line.sv
      rtl/mdet_eq_taps.sv rtl/mdet_eq_lane.sv rtl/mdet_pn_track.sv rtl/mdet_pn_sine_rom.sv
@@ -29,10 +23,9 @@ for num_eval in 4 3; do
     echo "run.sh: building the bench for NUM_EVAL $num_eval"
     build=$out/obj_$num_eval
     # shellcheck disable=SC2086
-    if ! $SIM_VERILATE --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-            --x-assign unique --x-initial unique --top-module tb_equalizer -GNUM_EVAL=$num_eval -Mdir "$build" \
-            -f tb/models/sky130_cells.f $rtl "$here/tb_equalizer.sv" > "$out/build_$num_eval.log" 2>&1 \
-            || [ ! -x "$build/Vtb_equalizer" ]; then
+    if ! tools/simulate.sh build top=tb_equalizer out="$build" jobs=4 param:NUM_EVAL=$num_eval random_start \
+            -- @tb/models/sky130_cells.f $rtl "$here/tb_equalizer.sv" > "$out/build_$num_eval.log" 2>&1 \
+            || [ ! -x "$build/tb_equalizer" ]; then
         echo "run.sh: build failed, see $out/build_$num_eval.log"
         failed=$((failed + 1))
         continue
@@ -52,7 +45,7 @@ for num_eval in 4 3; do
         fi
         log=$vectors/sim.log
         # random start state, so that nothing relies on an initial value
-        "$build/Vtb_equalizer" "+vectors=$vectors" +verilator+rand+reset+2 "+verilator+seed+$seed" > "$log" 2>&1
+        "$build/tb_equalizer" "+vectors=$vectors" "+start_seed=$seed" > "$log" 2>&1
         if [ "$(grep -E '^(PASS|FAIL)' "$log" | tail -1)" = "PASS" ] && ! grep -q MISMATCH "$log"; then
             echo "PASS $name: $(grep 'checked' "$log" | tail -1 | sed 's/^tb_equalizer: //')"
             passed=$((passed + 1))

@@ -18,7 +18,7 @@ def main():
         print(f"{name}: FAIL ({error})", flush=True)
         return 1
     lines = result.stdout.splitlines() + result.stderr.splitlines()
-    failures = [line for line in lines if "ERROR" in line or "%Error" in line or "RESULT FAIL" in line]
+    failures = [line for line in lines if "ERROR" in line or "Error" in line or "RESULT FAIL" in line]
     passed = result.returncode == 0 and not failures and "RESULT PASS" in lines
     for line in lines:
         if line.startswith(("regs_tb", "registers", "apply", "status", "resets")) or line in failures[:20]:

@@ -116,7 +116,7 @@ def check(args):
             summary = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
         elif fields[0] == "PROGRESS":
             print("  " + line, flush=True)
-        elif "ERROR" in line or "%Error" in line or "error" in line.lower():
+        elif "ERROR" in line or "error" in line.lower():
             failures.append(line.strip())
     if summary is None:
         failures.append("no END line from the testbench")

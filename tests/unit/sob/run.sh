@@ -2,7 +2,6 @@
 # Soft-output buffer, register and crossing unit tests
 set -u
 
-: "${SIM_VERILATE:?set SIM_VERILATE to the simulator build command defined in tools/}"
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_WORK:-$root/build/unit/sob}
 jobs=${UNIT_JOBS:-4}
@@ -17,9 +16,8 @@ build() {
   name=$1
   shift
   echo "building $name"
-  if $SIM_VERILATE --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs "$jobs" \
-      --top-module "$name" -Mdir "$work/$name" -o "$name" \
-      -f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+  if tools/simulate.sh build top="$name" out="$work/$name" jobs="$jobs" assertions \
+      -- @tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
       rtl/sky130/mdet_sram_256x32.sv rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_sync.sv \
       "$@" > "$work/$name.build.log" 2>&1; then
     return 0
