@@ -1,15 +1,85 @@
 Integration notes
 =================
 
-FUMITORY-MDET is placed in the chip as one hard block of about 2,395 by
-1,210 um (a first estimate, replaced once the floorplan is built from the
-first synthesis). The front end sits next to its west edge and delivers the
-samples, the LDPC decoder sits across a routing channel to the east and
-takes the LLR stream, and the AHB-Lite fabric reaches the registers on the
-south edge. The block uses every signal layer from met1 to met4 and its own
-met5 straps, so no chip wire may cross it.
+FUMITORY-MDET is placed in the chip as one hard block with a die of 2,511.48
+by 1,266.64 um. The front end sits next to its west edge and delivers the
+samples, the LDPC decoder sits across a routing channel to the east and takes
+the LLR stream, and the AHB-Lite fabric reaches the registers on the south
+edge. The block uses every signal layer from met1 to met4 and its own met5
+supply straps, so no chip wire may cross it.
 
 The behaviour at the ports and registers is specified in :doc:`interface`.
+The block is not signed off yet. Figures in this page that come from the
+latest routed build are marked so, and are replaced by those of the sign-off
+run.
+
+
+Hand-off views
+--------------
+
+``make views`` (or ``make handoff``) writes every view into ``views/`` of the
+build folder, from the signed-off database. It writes each corner in
+OpenROAD sessions of its own, because with several corners loaded the fast
+view took the slow clock-to-output and hid hold. The step fails when a view
+is missing or empty. CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95,
+and MODE is ``func`` or ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content and use
+   * - ``mdet.gds``
+     - The routed block merged with the standard cells and the eight SRAM
+       macros. Pin shapes are drawn on the drawing datatype as well as the
+       pin datatype, so your wires end on metal. Use it for the chip's GDS,
+       DRC and LVS.
+   * - ``mdet.lef``
+     - The abstract for place and route: outline, signal pins on the edges
+       with their antenna data, and the ``vccd1`` and ``vssd1`` pins on
+       met5. Every layer up to met4 is obstructed over the whole block. On
+       met5 the obstruction covers the span of the straps only, which leaves
+       the 10 um at the west and east ends open for your met5 to reach the
+       strap ends.
+   * - ``mdet_MODE_CORNER.lib``
+     - Timing model of the block in one mode at one corner, for chip timing
+       with the block as a cell. It carries the port checks, the
+       clock-to-output arcs and the clock tree delay of each clock
+       (``min_clock_tree_path`` and ``max_clock_tree_path``). It is written
+       without the driving cells of the constraints, so it counts from the
+       pin and you add your own driver.
+   * - ``mdet.v``
+     - The netlist without physical cells (fill, taps, decaps and antenna
+       diodes), with the scan chains and the macro instances. Use it for
+       simulation, equivalence and flat timing.
+   * - ``mdet_power.v``
+     - Every instance with its ``vccd1`` and ``vssd1`` connections, for LVS
+       and power-aware simulation.
+   * - ``mdet_CORNER.spef``
+     - Parasitics at each corner, extracted with the kit's maximum,
+       nominal and minimum rules for ss, tt and ff, and the via resistance
+       of the kit's nominal technology LEF, as sign-off extracts.
+   * - ``mdet_MODE_CORNER.sdc``
+     - The mode's constraints as read at that corner, flattened. Use them to
+       time the block alone from ``mdet.v`` and the SPEF.
+   * - ``manifest.txt``
+     - The size of every view, written once all of them are checked
+
+The SPEF lists the pins of the two antenna diodes, which ``mdet.v`` leaves
+out. A timer that reads the two together warns about them and drops their
+load, about 1 fF each.
+
+The port budgets in the SDC count from the register whose clock arrives
+nearest the mean arrival at that corner, so each corner has its own file.
+The views step picks that register again from its own extraction. It was
+seen to pick another register than sign-off did, with an arrival within
+10 ps of sign-off's choice. The driving cells in each SDC name the cells of
+the block's constraints, read from that corner's library.
+
+The SRAM macro has a typical Liberty view only. Every view at every corner
+uses it with the 10% derate of the constraints, so the macro's arcs in the
+timing models are estimates (see `SRAM figures`_).
 
 
 Clocks
@@ -25,21 +95,56 @@ Clocks
    * - ``core_clk``
      - 75 MHz
      - The clock of the front end and the decoder, from the same source.
-       Their trees must be balanced to this block's insertion delay, which
-       is at most 3.5 ns at ss.
+       Their registers at this block's ports must see core_clk at the
+       block's mean arrival (see below).
    * - ``hclk``
      - 50 MHz
      - The AHB-Lite clock, asynchronous to core_clk
    * - ``scan_clk``
-     - 25 MHz
+     - 25 MHz at most
      - The shift clock, used only while ``scan_mode`` is 1. Hold it low in
        functional mode.
 
-The port budgets below count from the mean arrival of core_clk at the
-block's registers. The front end and the decoder exchange data with the
-block synchronously, so their registers must see core_clk at that same
-time. The insertion delay is estimated at 2.9 ns. The measured figure from
-the signed-off layout replaces that estimate and is the one to balance to.
+The port budgets count from the mean arrival of core_clk at the block's
+registers, so the front end and the decoder must be balanced to that mean.
+The table gives the core_clk tree on the latest routed build, in functional
+mode. Arrivals are late arrivals with the 5% derate, from the port driven by
+a sky130_fd_sc_hd__clkbuf_4 to every register and macro clock pin. The mean
+is the one that sign-off measures for the port budgets (registers only,
+midway between early and late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk insertion, earliest to latest sink
+     - core_clk skew
+     - core_clk mean arrival
+     - hclk insertion
+   * - ss_100C_1v60
+     - 3.098 to 3.655 ns
+     - 0.557 ns
+     - 3.203 ns
+     - 1.495 to 1.583 ns
+   * - tt_025C_1v80
+     - 1.722 to 1.984 ns
+     - 0.262 ns
+     - 1.792 ns
+     - 0.804 to 0.862 ns
+   * - ff_n40C_1v95
+     - 1.161 to 1.323 ns
+     - 0.161 ns
+     - 1.202 ns
+     - 0.528 to 0.569 ns
+
+The specification limits the core_clk insertion delay to 3.5 ns and the skew
+to 0.6 ns at ss. The insertion delay is still over the limit (3.677 ns at the
+latest sink with sign-off's parasitics), and the figures above change with
+the final tree. The timing models count from the pin without a driver, so
+their ``max_clock_tree_path`` of core_clk at zero input slew is about 0.26 ns
+less than the latest sink above at ss (3.397 ns). In shift mode scan_clk
+reaches the registers in 4.143 to 4.702 ns at ss and 1.550 to 1.748 ns at
+ff.
 
 
 Resets
@@ -63,10 +168,10 @@ Resets
      - 187 ns with both clocks running
 
 Both resets are active low. The minimum length is 8 core_clk cycles plus 4
-hclk cycles. A longer reset is always allowed, and the two may overlap in any
-way. The block takes samples from the third core_clk edge after
-``core_rst_n`` rises, and it takes an AHB transfer in the first hclk cycle
-after ``hresetn`` rises.
+hclk cycles. A longer reset is always allowed, the two need no order, and
+they may overlap in any way. The block takes samples from the third core_clk
+edge after ``core_rst_n`` rises, and it takes an AHB transfer in the first
+hclk cycle after ``hresetn`` rises.
 
 A core reset alone leaves the core disabled with no valid taps. After it,
 software must load the taps and apply the configuration again, and any
@@ -78,10 +183,9 @@ while ``scan_mode`` is 1.
 Ports and budgets
 -----------------
 
-Budgets are given for the functional mode except for the scan ports, which
-are timed in shift mode only. The outside share is what the chip may spend
-between its own register and the block's pin. The inside share is what
-remains of the period for the block.
+The outside share is what the chip may spend between its own register and
+the block's pin. The inside share is what remains of the period for the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +227,17 @@ remains of the period for the block.
      - 9 ns, 0 ns
      - 11 ns
      - 10 fF
-   * - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``
+   * - ``scan_in[0]``, ``scan_out[0]``
      - south
-     - scan_clk
-     - 16 ns, 0 ns
-     - 24 ns
+     - hclk
+     - 6.7 ns, 0 ns
+     - 13.3 ns
+     - buf_4, 10 fF
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - south
+     - core_clk
+     - 6.7 ns, 0 ns
+     - 6.6 ns
      - buf_4, 10 fF
    * - ``core_clk``, ``core_rst_n``
      - north
@@ -154,8 +264,9 @@ met by a register that the block places near its pin, so the inside share
 holds little more than that register, a buffer and the wire from the pin.
 The minimum outside delay of 0 ns means that the chip may change an input
 right at the clock edge, and the block keeps its own hold margin for that.
-In shift mode every data port is timed at 16 ns against scan_clk, like the
-scan ports.
+``core_rst_n`` and ``scan_mode`` are asynchronous and are not timed against
+a clock. In shift mode every data and scan port is timed at 16 ns, both
+ways, against scan_clk.
 
 The samples have no ready signal. The front end must deliver two T/2
 samples of each antenna per symbol, at least 8 core_clk cycles apart, and
@@ -168,69 +279,99 @@ time. If it stalls so long that a new codeword starts while both buffers
 still hold unread codewords, the new codeword is discarded whole and the
 overflow counter is incremented.
 
-``core_rst_n`` and ``scan_mode`` are asynchronous and are not timed against a
-clock. Hold ``scan_mode``, ``scan_en`` and ``scan_in`` at 0 in functional
-mode.
+Pins
+~~~~
 
-Pin sides follow the floorplan (:doc:`plan`, Floorplan). The samples and
-LLRs are centred on the band between the macro rows, on met3. The AHB-Lite
-pins take the west part of the south edge, and ``core_clk`` with
-``core_rst_n`` and the scan pins enter the middle channels of the north and
-south macro rows, on met2.
+The table below is generated from the routed layout. The pins are placed
+with the floorplan, so they stay where they are from one layout to the
+next.
+
+.. include:: integration_pins.inc
 
 
 Power
 -----
 
 The supply nets are ``vccd1`` and ``vssd1`` at 1.8 V. Their pins are the
-block's horizontal met5 straps, 1.6 um wide at a pitch of 27.2 um for each
-net, which run the full width of the core and end 10 um inside the west and
-east die edges. Connect every strap of both nets.
+block's horizontal met5 straps (see the table above), which run the full
+width of the core and end 10 um inside the west and east die edges. Connect
+every strap of both nets at both ends.
 
-The static IR drop inside the block is at most 3% on each rail (54 mV),
-counting each of the eight macros at 6 mW, and is measured from the met5
-pins. The block is one level, so that limit is its own. The drop in the
-chip's grid up to those pins is not part of it. The block draws about 39 mA
-(about 70 mW, an estimate until the workload's power is measured). Straps
-fed at both ends drop about 5 mV along their length, and straps fed at one
-end about 19 mV, so feed each strap at both the west and the east edge.
+The specification allows a static IR drop of 3% on each rail (54 mV),
+counting each of the eight macros at 6 mW. The block is one level, so the
+whole 3% is shared between the chip's grid up to the block's pins and the
+block itself, and the two drops add. Sign-off measured 0.037% (0.67 mV) in
+the block, with every strap fed along its whole length as sign-off feeds the
+pins of a block. Fed at its ends only, a strap drops more along its
+length. The block drew 117.1 mW on the workload (65 mA), 59.6 mW of it in
+the macros. A strap of about 44 ohm carries about 1.4 mA, so it drops about
+8 mV (0.44%) at its middle when fed at both ends and about 32 mV (1.8%) when
+fed at one end. These two figures are estimates from the strap resistance and
+the workload current. Feed both ends of every strap, and keep the chip's
+own drop up to the pins under 2.5%.
 
 
-Hand-off views
---------------
+Scan
+----
 
-The block is handed over with the views below, each built by the Makefile
-from a clean checkout.
+The block has eight scan chains. Chain 0 holds the hclk flip-flops and
+chains 1 to 7 the core_clk flip-flops, each chain on one clock tree, so no
+chain has a lockup latch. The 16 flip-flops of the two-flop synchronizers
+are left out of the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
 
-   * - View
-     - Content
-   * - GDS
-     - The routed block merged with the cells and the eight macros
-   * - LEF
-     - Outline, signal pins on met2 and met3, supply pins on met5, and
-       obstructions on met1 to met4 over the whole block
-   * - Liberty
-     - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-       written from its own corner
-   * - Netlist
-     - The signed-off Verilog netlist with scan chains and macro instances
-   * - SPEF
-     - Extracted parasitics for each corner
-   * - SDC
-     - Constraints for the functional and the shift mode
-   * - Scan chains
-     - The order of the flip-flops in each of the eight chains
-   * - IHP reference
-     - The synthesized IHP SG13G2 netlist, for the LLR comparison of
-       :doc:`port_note`
+   * - Chain
+     - Input
+     - Output
+     - Functional clock
+     - Length (flip-flops)
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - hclk
+     - 228
+   * - 1, 2, 4, 6
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - core_clk
+     - 1,600
+   * - 3, 5, 7
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - core_clk
+     - 1,601
 
-Timing views and parasitics come from the signed-off layout. Figures in the
-plan that are marked as estimates are replaced by measured ones as the
-layout is built.
+The lengths are those of the latest routed build. The flow stitches the
+chains by location, so they can change by a few flip-flops with the layout
+and are read from the build's ``scan_chains.txt``, which lists every
+flip-flop from scan input to scan output.
+
+To shift, hold ``scan_mode`` at 1 for the whole test, which puts both clock
+trees on scan_clk and holds both resets inactive, and set ``scan_en`` to 1,
+which also opens every clock gate. Each rising edge of scan_clk moves every
+chain by one flip-flop, so a bit applied at ``scan_in[n]`` appears at
+``scan_out[n]`` after exactly the chain's length in rising edges, without
+inversion. A full load of the longest chain takes 1,601 edges, 64 us at
+25 MHz. With ``scan_en`` at 0 and ``scan_mode`` at 1, one scan_clk edge
+captures the functional response. Only the shift mode is timed, and only
+shift has been simulated (through every chain, on the placed netlist).
+
+
+SRAM figures
+------------
+
+The sky130 SRAM macro comes with a typical Liberty view only. Every figure
+that rests on it is an estimate:
+
+- the half-cycle read from each macro to its capture register (4.4 ns of
+  planned slack, :doc:`plan`, Half-cycle SRAM read), and hold into the
+  macros at ff,
+- the macro arcs in every timing model, which use the typical view with a
+  10% derate at all three corners,
+- the 59.6 mW of macro power on the workload, out of 117.1 mW, and the
+  current and strap drop derived from it.
 
 
 Checklist
@@ -240,7 +381,8 @@ Before you release the chip around the block, check that it does the
 following:
 
 - It clocks the front end, the block and the decoder from one core_clk
-  source, with trees balanced to the block's insertion delay.
+  source, with the front end and the decoder balanced to the block's mean
+  arrival.
 - It keeps valid samples at least 8 core_clk cycles apart and starts them at
   a symbol and codeword boundary after each enable.
 - It asserts each reset for at least 187 ns with both clocks running, and

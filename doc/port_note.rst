@@ -3,10 +3,11 @@ Port note
 
 FUMITORY-MDET shipped on IHP SG13G2 and is rebuilt here on
 sky130_fd_sc_hd with the same function, core clock and interfaces. Four
-wrapper modules hold everything that depends on the kit. Each kit has its own
-file of each wrapper, with the same module name and ports, and all other RTL
-is common to both kits. The views, don't-use lists and layer directions of
-each kit are set up by script from the installed kit at build time.
+wrapper modules hold everything in the RTL that depends on the kit. Each kit
+has its own file of each wrapper, with the same module name and ports, and
+all other RTL is common to both kits. The views, don't-use lists and layer
+directions of each kit are set up by script from the installed kit at build
+time.
 
 The IHP version is only synthesized, as the reference. On the sustained
 64-QAM workload its netlist and the signed-off sky130 netlist must give LLR
@@ -18,30 +19,44 @@ Remapped cells
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 27 27 26
+   :widths: 18 28 28 26
 
    * - Wrapper
      - IHP SG13G2
      - sky130
-     - Difference
+     - Change in behaviour
    * - ``mdet_sram_256x32``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, single port, BIST ports tied
-       off, ``A_DLY`` tied high
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 only, port 1 tied off
-       (``csb1`` high, ``clk1`` and ``addr1`` low)
-     - Read data after the falling edge, about 3.9 times the area
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, single port. ``A_MEN`` from
+       ``cs``, ``A_WEN`` from ``we``, ``A_REN`` from ``~we``, bit mask
+       ``A_BM`` all ones, ``A_DLY`` tied high as the kit requires, and the
+       eight BIST ports tied low.
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 only, with ``csb0``
+       from ``~cs``, ``web0`` from ``~we`` and byte mask ``wmask0`` all
+       ones. Port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low,
+       ``dout1`` open).
+     - Read data comes after the falling edge instead of the rising edge,
+       and is held only until the next rising edge, where the IHP macro
+       holds it until the next read. The macro has 3.9 times the area.
    * - ``mdet_clock_gate``
      - ``sg13g2_slgcp_1``
      - ``sky130_fd_sc_hd__sdlclkp_2``
-     - None in function, both with a test enable on ``scan_en``
+     - None. Both are latch-based gates with the test enable (``SCE``) on
+       ``scan_en``.
    * - ``mdet_clock_mux``
      - ``sg13g2_mux2_2``
      - ``sky130_fd_sc_hd__mux2_2``
-     - The sky130 library has no dedicated clock mux
+     - None. Neither library has a clock mux cell.
    * - ``mdet_sync``
-     - two ``sg13g2_dfrbp_1``
+     - two ``sg13g2_dfrbp_1``, ``Q_N`` open
      - two ``sky130_fd_sc_hd__dfrtp_1``
      - None
+
+The sky130 layout resizes the clock cells after the wrapper has placed them.
+The clock tree step makes the core clock mux a ``mux2_8``, so that it drives
+the trunk, and every clock gate a ``sdlclkp_4``. Repair may then resize a
+gate or the hclk mux again (the latest build has 70 ``sdlclkp_4``, six
+``sdlclkp_2``, two ``sdlclkp_1`` and a ``mux2_4`` for hclk). The two flops of
+each synchronizer stay out of the scan chains.
 
 
 Memories
@@ -53,13 +68,16 @@ port 0 and a read-only port 1. Only port 0 is used, because a buffer is
 either filling or draining and a macro is never read and written in one
 cycle.
 
-The read timing differs. The IHP macro drives its read data about 5.1 ns
-after the rising edge at its slow corner. The sky130 macro drives it 0.34 to
-0.48 ns after the falling edge in its typical view, which is about 7.2 ns
-after the rising edge. In both kits the data is captured at the next rising
-edge by a 30-bit register beside each macro, so the RTL is the same. On
-sky130 that path has half a period, and :doc:`plan` (Clocks, Half-cycle SRAM
-read) gives its budget.
+The read timing differs. The IHP macro drives its read data 5.0 to 5.4 ns
+after the rising edge at its slow corner and holds it until the next read,
+because its read enable is low during a write. The sky130 macro drives it
+0.34 to 0.48 ns after the falling edge in its typical view, which is about
+7.2 ns after the rising edge, and the kit's model makes it unknown again
+shortly after every rising edge. In both kits the data is captured at the
+next rising edge by a 30-bit register beside each macro, so the RTL is the
+same and never reads the macro output later than that. On sky130 that path
+has half a period, and :doc:`plan` (Clocks, Half-cycle SRAM read) gives its
+budget.
 
 The sky130 macro measures 479.78 by 397.5 um against 416.64 by 118.78 um on
 IHP, 3.9 times the area. The eight macros take 1.526 mm2 instead of
@@ -67,22 +85,25 @@ IHP, 3.9 times the area. The eight macros take 1.526 mm2 instead of
 with the north and south core edges, so port 1's pins, which R0 and MX
 place on the core edge, are tied off through a 10 um die margin.
 
-The sky130 macro comes with a typical Liberty view only. Its timing is
-therefore derated by 10% at every corner, and every figure that rests on it
-is an estimate.
+The sky130 macro comes with a typical Liberty view only, where the IHP macro
+has a slow view. Its timing is therefore derated by 10% at every corner, and
+every figure that rests on it is an estimate. The flow reads run-time copies
+of its views. The Liberty copy drops the 0.04 ns slew limit of the address
+and mask pins, and the LEF copy gives every input pin a gate area of
+0.06 um2, so that antenna repair sees the nets into the macro.
 
 
 Changed constraints
 -------------------
 
 Both kits read the same constraint files, which pick the kit's cells by the
-kit's name. Clock periods, uncertainties, port delays, loads, the 5% derates
-and the bounds on the clock crossings and on ``core_rst_n`` are the same in
-both. The following constraints differ.
+kit's name. Clock periods, uncertainties, port delays, loads, the 5% derates,
+the 0.75 ns slew limit and the bounds on the clock crossings and on
+``core_rst_n`` are the same in both. The following differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 26 28
+   :widths: 20 24 28 28
 
    * - Constraint
      - IHP SG13G2
@@ -90,28 +111,62 @@ both. The following constraints differ.
      - Reason
    * - Corners
      - slow_1p08V_125C, for synthesis only
-     - ss_100C_1v60 for synthesis, and ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95 at sign-off
-     - The specification's targets name the sky130 slow corner. The IHP
-       version is not laid out, so only its synthesis is timed.
-   * - Driving cells
-     - ``sg13g2_buf_4`` on every input
-     - ``sky130_fd_sc_hd__buf_4`` on data inputs and
-       ``sky130_fd_sc_hd__clkbuf_4`` on the clocks, ``core_rst_n`` and
-       ``scan_mode``
-     - The cells of each kit, as the specification names them for sky130
-   * - Derate on the macros
+     - ss_100C_1v60 for synthesis, ss_100C_1v60 and ff_n40C_1v95 in the
+       layout, and all three of ss, tt_025C_1v80 and ff at sign-off
+     - The specification's targets name the sky130 slow corner with hold at
+       ff. The IHP version is not laid out, so only its synthesis is timed.
+   * - Driving cells of data inputs
+     - ``sg13g2_buf_4``
+     - ``sky130_fd_sc_hd__buf_4``
+     - The kit's cell of the same strength
+   * - Driving cells of the clocks, ``core_rst_n`` and ``scan_mode``
+     - ``sg13g2_buf_4``
+     - ``sky130_fd_sc_hd__clkbuf_4``
+     - The specification names clkbuf_4 for sky130. IHP SG13G2 has no
+       clock buffer cell.
+   * - Derate on the SRAM macro
      - 5%, like every cell
      - 10% early and late
      - The sky130 macro has a typical view only.
-   * - Transition at the macro inputs
-     - The macro's own limits
-     - 0.2 ns on every macro input, in place of the 0.04 ns that the
-       macro's Liberty sets on its address and mask pins
-     - No cell meets 0.04 ns at the slow corner, so the run-time copy of
-       the macro's Liberty drops that limit and the constraint binds
-       instead.
+   * - Slew limit at the macro's address and mask pins
+     - The macro's own Liberty limits and the 0.75 ns of the constraints
+     - 0.75 ns of the constraints. The macro's 0.04 ns is dropped from its
+       run-time Liberty and listed with its reason in the sign-off
+       configuration.
+     - No cell meets 0.04 ns at the slow corner, and the limit stopped
+       repair.
+   * - Clocks
+     - Ideal
+     - Propagated once the tree is built, with the port budgets counted
+       from the mean arrival
+     - Only sky130 has a clock tree.
    * - Shift mode
      - None
      - scan_clk at 40 ns, and every data port at 16 ns against it
      - Scan is inserted only in the sky130 layout.
+   * - Tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - ``sky130_fd_sc_hd__conb_1``, kept one site apart from its
+       neighbours in the layout
+     - A conb_1 beside some cells breaks the poly spacing rule npc.2.
+   * - Don't-use cells
+     - ``sighold`` and ``dfrbp_2``, and in synthesis also scan flops,
+       latches, clock gates, delay cells, three-state drivers, antenna,
+       fill and decap cells
+     - The ``probe`` and ``lpflow`` cells, and in synthesis also scan and
+       enable flops, latches, clock gates, delay cells, three-state
+       drivers, the spare cell, diodes and decaps
+     - Synthesis leaves out what layout inserts or only a wrapper may
+       instantiate, in each kit's names.
+
+The rest of the flow's settings exist for sky130 only, because the IHP
+version is not laid out: the site and tap cell, the fill cells, the antenna
+diode, the hold delay cell of the ECO, the port and scan-out buffers, the
+scan twins of each flop, the clock tree cells, the padding of ``and2_0``,
+the routing layers (signals on met1 to met4, power on met5) and the power
+grid. The sign-off configuration is for the sky130 layout alone, with the
+macro's 6 mW for static IR drop and the scan ports listed as inserted.
+
+This note was checked line by line against the constraint files, both sets
+of wrappers, the kit set-up, the flow's settings and stage scripts, and the
+sign-off configuration.

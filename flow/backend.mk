@@ -76,18 +76,62 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 gds: $(BUILD)/final.gds
 
 # Hand-off views
-# Each corner's timing view comes from a session of its own.
-$(BUILD)/views.hash: FORCE $(BUILD)/$(LAYOUT_FINAL).odb
-	$(call stamp,flow/views.tcl $(BACKEND_COMMON) $(SDC_FILES) $(BUILD)/$(LAYOUT_FINAL).odb,$(LAYOUT_KEY))
+# Each corner has sessions of its own. The first session of a corner
+# extracts it, the constraints sessions write each mode's SDC as signed
+# off, and the model sessions write the timing views from those files.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_CORNERS = $(foreach lib,$(KIT_LIB_SLOW) $(KIT_LIB_TYPICAL) $(KIT_LIB_FAST),$(patsubst $(KIT_LIB_PREFIX)%,%,$(basename $(notdir $(lib)))))
+VIEWS_FILES = mdet.gds mdet.lef mdet.v mdet_power.v \
+    $(foreach corner,$(VIEWS_CORNERS),mdet_$(corner).spef $(foreach mode,func shift,mdet_$(mode)_$(corner).sdc mdet_$(mode)_$(corner).lib))
 
-$(BUILD)/views/mdet.lef: $(BUILD)/views.hash
-	$(call run_backend,views,views_slow,VIEWS_STAGE=$(LAYOUT_FINAL) VIEWS_CORNER=slow VIEWS_LAYOUT=1)
-	$(call run_backend,views,views_typical,VIEWS_STAGE=$(LAYOUT_FINAL) VIEWS_CORNER=typical)
-	$(call run_backend,views,views_fast,VIEWS_STAGE=$(LAYOUT_FINAL) VIEWS_CORNER=fast)
-	$(call run_backend,views,views_shift,VIEWS_STAGE=$(LAYOUT_FINAL) VIEWS_CORNER=slow SDC_FILE=$(SDC_SHIFT))
+# One views session
+# Words: step, mode, corner role, extra settings.
+define views_session
+$(call run_backend,views,views_$(1)_$(2)_$(3),VIEWS_STAGE=$(LAYOUT_FINAL) VIEWS_STEP=$(1) VIEWS_CORNER=$(3) SDC_FILE=$(if $(filter shift,$(2)),$(SDC_SHIFT),$(SDC_FUNC)) $(4))
+endef
 
-.PHONY: views
-views: $(BUILD)/views/mdet.lef
+$(BUILD)/views.hash: FORCE $(BUILD)/$(LAYOUT_FINAL).odb $(BUILD)/final.gds
+	$(call stamp,flow/views.tcl $(BACKEND_COMMON) $(sort $(SDC_FILES) $(SDC_FUNC) $(SDC_SHIFT)) $(SIGNOFF_HOME)/sdc.tcl $(KIT_MACRO_LIB) $(BUILD)/$(LAYOUT_FINAL).odb $(BUILD)/final.gds,$(LAYOUT_KEY) $(VIEWS_FILES))
+
+$(VIEWS_DIR)/manifest.txt: $(BUILD)/views.hash
+	rm -rf $(VIEWS_DIR) $(BUILD)/views_work
+	$(call views_session,constraints,func,slow,VIEWS_EXTRACT=1 VIEWS_LAYOUT=1)
+	$(call views_session,constraints,func,typical,VIEWS_EXTRACT=1)
+	$(call views_session,constraints,func,fast,VIEWS_EXTRACT=1)
+	$(call views_session,constraints,shift,slow)
+	$(call views_session,constraints,shift,typical)
+	$(call views_session,constraints,shift,fast)
+	$(call views_session,model,func,slow)
+	$(call views_session,model,func,typical)
+	$(call views_session,model,func,fast)
+	$(call views_session,model,shift,slow)
+	$(call views_session,model,shift,typical)
+	$(call views_session,model,shift,fast)
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/mdet.gds
+	@echo "views: checking $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+	@cd $(VIEWS_DIR) && failed=0 && for view in $(VIEWS_FILES); do \
+	    case $$view in \
+	        *.lib) marker='timing_type : setup_rising' ;; \
+	        *.lef) marker='^ *PIN ' ;; \
+	        *.v) marker='^module ' ;; \
+	        *.spef) marker='^[*]D_NET ' ;; \
+	        *.sdc) marker='^create_clock ' ;; \
+	        *) marker='' ;; \
+	    esac; \
+	    if [ ! -s $$view ]; then \
+	        echo "views: FAIL $$view is missing or empty"; failed=$$((failed + 1)); \
+	    elif [ -n "$$marker" ] && ! grep -q -m 1 "$$marker" $$view; then \
+	        echo "views: FAIL $$view has no line matching '$$marker'"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "views: $$failed of $(words $(VIEWS_FILES)) views failed"; exit 1; fi
+	cd $(VIEWS_DIR) && stat -c '%s %n' $(VIEWS_FILES) > $(abspath $@).new
+	mv $@.new $@
+	@echo "views: $(words $(VIEWS_FILES)) views written to $(VIEWS_DIR)"
+
+.PHONY: views handoff
+views: $(VIEWS_DIR)/manifest.txt
+handoff: views
 
 # Routed layout picture
 $(BUILD)/layout_routed.png: $(BUILD)/$(LAYOUT_FINAL).odb flow/picture_routed.tcl
