@@ -165,3 +165,23 @@ all: synth ihp place equiv finish gds views picture_routed
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) $(KIT_FOLDER)
+
+# IHP reference timing at the slow corner, ideal clocks and no wires
+# Each mode is timed in a run of its own, and the report fails if a section of either is missing.
+IHP_REPORT_SECTIONS := Size,Wrapper cells,Setup,Worst paths,High fan-out nets
+
+$(BUILD)/ihp/timing_%.rpt: $(BUILD)/ihp/synth.v flow/ihp_timing.tcl $(SDC_FILES) $(IHP_VIEWS)
+	rm -f $@
+	KIT_VIEWS=$(IHP_VIEWS) NETLIST=$< MODE=$* SDC_FILE=constraints/mdet_$*.sdc REPORT=$@ \
+	    $(PNR_RUN) flow/ihp_timing.tcl 2>&1 | tee $(BUILD)/ihp/timing_$*.log
+
+$(BUILD)/ihp/timing.rpt: $(BUILD)/ihp/timing_func.rpt $(BUILD)/ihp/timing_shift.rpt
+	rm -f $@
+	IFS=,; sections='$(IHP_REPORT_SECTIONS)'; for part in $^; do for section in $$sections; do \
+	    grep -qx "== $$section" $$part || { echo "ihp_report: no section '$$section' in $$part"; exit 1; }; \
+	done; done
+	cat $^ > $@
+	@echo "ihp_report: every section of both modes written to $@"
+
+.PHONY: ihp_report
+ihp_report: $(BUILD)/ihp/timing.rpt

@@ -5,6 +5,127 @@ The block shipped on IHP SG13G2, and the IHP reference netlist is synthesized fr
 wrappers (``rtl/ihp/``). It is not laid out. The port is complete only when the reference and the signed-off
 sky130 netlist give bit-identical LLR streams on the sustained workload. ``scripts/compare_ihp.sh`` checks this.
 
+IHP reference synthesis
+-----------------------
+
+You synthesize the reference and time it at IHP's slow corner with:
+
+.. code-block:: sh
+
+   make ihp ihp_report
+
+``make ihp`` writes the netlist ``$BUILD/ihp/synth.v``. ``make ihp_report`` times it with ``flow/ihp_timing.tcl``
+in the place-and-route tool, once in each mode, and writes ``$BUILD/ihp/timing.rpt`` (the two parts are
+``timing_func.rpt`` and ``timing_shift.rpt``). The script reads the standard cells' slow Liberty
+(``sg13g2_stdcell_slow_1p08V_125C``) and the SRAM's own slow view (``RM_IHPSG13_1P_256x32_c2_bm_bist`` at
+``slow_1p08V_125C``), both named in the IHP kit views that ``flow/kit.tcl`` writes. Clocks are ideal and no net has
+wire capacitance, so the figures describe the netlist as synthesis leaves it. The target fails when the script
+stops, when a constraint warns or matches nothing, when one of the eight nets of highest fan-out shows wire
+capacitance, or when a mode's report lacks one of its sections (Size, Wrapper cells, Setup, Worst paths and High
+fan-out nets).
+
+Constraints
+~~~~~~~~~~~
+
+The reference is timed with the same constraint files as sky130, ``constraints/mdet_func.sdc`` and
+``constraints/mdet_shift.sdc``, which both source ``constraints/mdet_common.sdc``. Only the cell names differ. The
+common file picks its driving cells and SRAM name by the Tcl variable ``mdet_kit``, which the IHP synthesis and the
+timing script set to ``ihp-sg13g2``. Every input is then driven by ``sg13g2_buf_4``, and the 10% derate that sky130
+puts on its SRAM is left out, because that derate stands in for the slow view that only IHP has. The clocks,
+uncertainties, derates, port delays, loads, slew limit, case analysis and the bounds on ``core_rst_n`` and on the
+crossings apply unchanged, and no line is dropped. The script captures what each file prints and stops on any
+warning or unmatched name, so a constraint that cannot apply on IHP fails the report instead of being skipped. With
+``mdet_kit`` set to sky130, for example, the run stops at ``set_driving_cell`` on ``sky130_fd_sc_hd__clkbuf_4``.
+
+Shift mode reads without a miss, but the IHP netlist has no scan chains, because scan is inserted only in the
+sky130 layout, and ``scan_out`` is tied to 0. It therefore times the functional paths on ``scan_clk`` through the
+clock muxes and is given for completeness.
+
+Results
+~~~~~~~
+
+The figures come from the RTL, constraints and synthesis scripts of commit ``c9441a8``, built with ``make
+BUILD=build/h5 THREADS=4 ihp ihp_report``. Slacks are setup slacks at ``slow_1p08V_125C``. The clock gates are
+counted among the standard cells, and areas are the Liberty areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Figure
+     - Value
+   * - Standard cells
+     - 90,187, of them 78 clock gates
+   * - SRAM macros
+     - 8
+   * - Flip-flops
+     - 11,447
+   * - Standard cell area
+     - 1,300,898 um2
+   * - SRAM area
+     - 395,908 um2
+   * - Total area
+     - 1,696,806 um2
+   * - Worst setup slack, functional mode
+     - -4.140 ns, recovery at the reset pins of the core_clk domain
+   * - TNS, functional mode
+     - -2,230.468 ns over 543 endpoints
+   * - Worst slack by group, functional mode
+     - core_clk +2.990 ns, hclk +8.450 ns, crossings and ``core_rst_n`` bound +11.707 ns, recovery -4.140 ns
+   * - Worst setup slack, shift mode
+     - +13.330 ns (``core_rst_n`` bound), +20.357 ns on ``scan_clk``, TNS 0
+
+The wrappers in ``rtl/ihp/`` instantiate the following cells. The slacks are those of the functional mode into
+the cells (setup, recovery or clock gating check) and out of them. The clock muxes lie on the ideal clock paths, so
+no data path meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 10 12 12 12
+
+   * - Wrapper
+     - Cell
+     - Instances
+     - Area (um2)
+     - Slack in (ns)
+     - Slack out (ns)
+   * - ``mdet_sram_256x32``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 8
+     - 395,908
+     - +12.022
+     - +7.348
+   * - ``mdet_clock_gate``
+     - ``sg13g2_slgcp_1``
+     - 78
+     - 2,405.9
+     - +10.616
+     - none
+   * - ``mdet_clock_mux``
+     - ``sg13g2_mux2_2``
+     - 2
+     - 39.9
+     - none
+     - none
+   * - ``mdet_sync``
+     - ``sg13g2_dfrbp_1``, two in each
+     - 16
+     - 841.9
+     - -4.140
+     - -4.140
+
+Every failing endpoint lies on one net. The core reset (the synchronizer's output ORed with ``scan_mode``) is a
+single ``sg13g2_or2_1`` that drives 543 reset pins, 2.890 pF without any wire. They are 541 flops of the core_clk
+domain and the two ``hclk`` flops of the synchronizer that shows the core reset on the bus side. The gate's output
+slew is 17.9 ns and its delay 13.2 ns, which leaves the recovery checks 4.140 ns short, and 3.740 ns short on the
+two ``hclk`` flops under the bound on the crossings. Synthesis leaves such nets to the buffering of layout, which
+the reference never gets. The sky130 netlist gets its buffers there, and its timing is reported by sign-off. Every
+data path of the reference meets, with 2.990 ns to spare on core_clk. The synthesis report's own estimate
+(``synth_results.txt``, -2.318 ns) differs, because it models wires by fan-out and adds a 10% derate for layout.
+
+OpenROAD 26Q2, run on the same script, gave the same cells, worst slack and 543 failing endpoints. It counts the two
+``hclk`` flops in the group of the crossings rather than of the recovery checks, and sums the TNS to -2,230.367 ns.
+
 Running the comparison
 ----------------------
 
