@@ -185,3 +185,8 @@ $(BUILD)/ihp/timing.rpt: $(BUILD)/ihp/timing_func.rpt $(BUILD)/ihp/timing_shift.
 
 .PHONY: ihp_report
 ihp_report: $(BUILD)/ihp/timing.rpt
+
+# Single-gate changes in the bit minimums and evaluators of the routed netlist, each seen by a bench run
+.PHONY: gate_faults
+gate_faults: $(BUILD)/final.odb
+	BUILD=$(BUILD) GATE_FAULT_JOBS=$(THREADS) scripts/gate_faults.py $(BUILD)/final.v

@@ -72,9 +72,9 @@
     "seconds": 9,
     "plusargs": [
       "+test=workload",
-      "+test=qpsk",
+      "+test=streams",
+      "+test=detector",
       "+test=qam16",
-      "+test=mixed",
       "+test=jitter",
       "+test=backpressure",
       "+test=modchange",

@@ -60,7 +60,8 @@ that has not finished after 6 ms of simulated time.
 
 ``core_clk`` runs at ``+period_ns``. ``hclk`` runs at 20 ns with its first rising edge 7.29 ns after time 0, so the
 edges of the two clocks are apart at the start and their phase then drifts slowly. In run both_resets the phase of
-``hclk`` is chosen at random. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+``hclk`` is chosen at random. ``scan_clk``, ``scan_en`` and ``scan_in`` stay at 0, and so does ``scan_mode`` except at the end of run ahb_reset. That run
+changes ``scan_mode`` only while ``core_clk``, ``hclk`` and ``scan_clk`` are all low, so the clock muxes make no edge.
 
 Both resets are asserted 0.5 ns after time 0, before any clock edge, and held for the minimum length of 187 ns.
 ``hresetn`` is always released 1 ns after a rising edge of ``hclk``, as the system releases it synchronously.
@@ -104,10 +105,17 @@ Runs
      - Prints ``FIGURE cycles_per_symbol N`` (the cycles between the two ``llr_last`` words over 512 symbol pairs,
        rounded), and N is at most 43 and equals S. Gives the activity for power
      - R2, S5
-   * - qpsk
-     - qpsk
-     - QPSK on both streams, one codeword
-     - Bit-exact stream
+   * - streams
+     - qpsk, mixed
+     - QPSK on both streams for one codeword. Then the datapath is disabled, and 64-QAM on stream 0 with 16-QAM
+       on stream 1 (10 LLRs a pair, so codewords end inside a pair) follows from a new set-up
+     - Both streams bit-exact, and CODEWORD_COUNT adds up over both cases
+     - S4
+   * - detector
+     - detector
+     - Constructed symbols for the detector's minimums in three codewords with three configurations, most of the
+       fill skipped (see Directed detector case)
+     - Bit-exact stream with the zero LLRs of skipped symbols, OVERRUN_COUNT, EVENTS.OVERRUN and APPLIED_CODEWORD 2
      -
    * - qam16
      - qam16
@@ -116,11 +124,6 @@ Runs
      - No word of the partial codeword is sent. The replay is bit-exact, so the sample count, phase loops, channel
        estimate and delay line restart cleanly
      - S2
-   * - mixed
-     - mixed
-     - 64-QAM on stream 0 and 16-QAM on stream 1, 10 LLRs a pair, so codewords end inside a pair
-     - Bit-exact stream
-     - S4
    * - jitter
      - jitter
      - Symbols late and early by the slack and by one sample more, and a late burst, so that 11 symbols are skipped
@@ -152,9 +155,11 @@ Runs
    * - ahb_reset
      - short
      - ``hresetn`` alone for exactly 187 ns while samples arrive, with a write to IRQ_ENABLE inside it. In the first
-       ``hclk`` cycle after it, a write to CONFIG and a read of CONFIG back to back
+       ``hclk`` cycle after it, a write to CONFIG and a read of CONFIG back to back. At the end, from the idle core,
+       both resets for 187 ns while ``scan_mode`` is 1
      - The read returns the written value, the write inside the reset changed nothing, every register is at its reset
-       value and ``irq`` is 0, the core stays enabled, and the stream is bit-exact
+       value and ``irq`` is 0, the core stays enabled, and the stream is bit-exact. The resets in scan mode change no
+       register, count or core state
      - R6
    * - both_resets
      - short
@@ -183,14 +188,153 @@ Runs
        bit-exact case, which shows that the tap writes while enabled were dropped
      - S1
 
+Directed detector case
+----------------------
+
+Run detector drives symbols that are built for the minimum and LLR unit and the candidate evaluators, which the
+channel cases reach only by chance. ``model/detector_cases.py`` builds the case, and ``model/gen_cases.py`` writes it
+with the others. The taps make z = 2 x[2n+1] + x[2n] on each stream's own antenna, so every integer z from -1,533 to
+1,533 can be sent, and the unused taps are written as 0. EQ_MU = 31 freezes the taps, PN_KP = PN_KI = 15 nearly stop the
+phase loops, and DET_MU = 3 lets the channel estimate follow the symbols. The symbols pass through a fixed channel
+whose columns are far from orthogonal, so r12 of both orderings is about 0.9 after the first refresh and the sliced
+layer's error changes with the enumerated point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Codeword
+     - Streams 0, 1
+     - LLR_SHIFT
+     - Symbols
+   * - 0
+     - 16-QAM, 16-QAM
+     - 4
+     - 100 on the grid to train the channel estimate, 200 directed, 468 fill
+   * - 1
+     - QPSK, 64-QAM
+     - 7
+     - 200 directed, 568 fill
+   * - 2
+     - 64-QAM (MOD code 3), QPSK
+     - 9
+     - 200 directed, 568 fill
+
+Each codeword ends on a symbol, so the next configuration, sent 32 symbols into the codeword, loads at the boundary.
+Directed symbols come at the nominal rate. A directed symbol moves each component of the transmitted point (four in
+five symbols) or of the received point: onto a decision boundary or within a quarter grid unit of one, within half a
+grid unit of the point, anywhere, or to full scale. Fill symbols lie on the grid and arrive every 8 cycles, so most
+of them are skipped. The three codewords take about 0.8 ms of simulated time.
+
+The generator replays the detector model on the case and counts what the symbols reach. A minimum counts for a lane
+only where replacing its candidate by the next best one of the same bit value changes the LLR, so that a fault that
+loses the winner is seen at the port. Where equal metrics meet, the first candidate in number order wins, as the
+specification's rule for the hard decision gives. The value of a minimum does not depend on that rule, but the
+decision does, and it reaches the port through the channel update and the next refresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - Item
+     - Reached when
+     - s43
+     - s32
+   * - lane_wins
+     - For each enumerated modulation, ordering, bit slot, bit value and lane that holds such a candidate, the lane's
+       candidate is the minimum
+     - 136
+     - 152
+   * - sliced_decides
+     - For each enumerated modulation, ordering, bit slot and bit value, the minimum is not the candidate with the
+       least enumerated-layer error, so the sliced layer decides it
+     - 48
+     - 48
+   * - slice_index
+     - Every lane's winning candidate has every sliced level index of every sliced modulation
+     - 66
+     - 88
+   * - llr_clamped
+     - Every LLR slot of both streams clamps at +15 and at -15
+     - 24
+     - 24
+   * - llr_limit
+     - Each stream has the raw values -16, -15, 15 and 16 before the clamp
+     - 8
+     - 8
+   * - metric_saturated, error_clamped
+     - Every lane has a metric above 65,535 and an error term clamped high and low
+     - 9
+     - 12
+   * - decision_order, decision_tie
+     - The hard decision comes from each ordering, and a tie with another decision falls in one issue cycle, across
+       cycles of one ordering and across the orderings
+     - 5
+     - 5
+
+``model/gen_cases.py`` writes the case only when every item is reached, and otherwise lists the missing items and
+exits with an error. ``python3 model/detector_cases.py`` prints the counts. The generator also checks that the stream
+is the same whether an APPLY reaches the core 1 or 2,000 cycles after its sample. A first version of the case sent
+the configuration right at the start of a codeword, just after the fill, and its APPLY raced the boundary: the model
+loaded it with 40 cycles of latency, the RTL a few cycles sooner, and the streams differed.
+
+Gate changes
+~~~~~~~~~~~~
+
+``make gate_faults`` changes single gates of the sky130 netlist in the bit minimums (``u_detector.u_bit_min``) and
+the evaluators (``u_detector.g_eval[*].u_eval``) and runs the workload and detector runs on each changed netlist in
+the four-state simulator, through the simulation front end of tools/. It draws 24 combinational cells, half in each
+part, from a seed, and lists them in ``faults.txt`` of its work folder. A cell takes the dual function with the same
+inputs (and and or, nand and nor, xor and xnor, AND-OR-invert and OR-AND-invert), or, where no such cell exists, one
+of its inputs inverted. Both runs must first pass on the unchanged netlist. The script fails when a change is caught
+by no run, or when it cannot run. You call it with options to change the netlist, runs, count or seed::
+
+   scripts/gate_faults.py build/mdet/final.v --runs workload,detector --count 24 --seed 1
+
+The script was run on the routed netlist of the last layout (76,484 cells) with seed 1. It drew 12 cells of 5,330 in
+the bit minimums and 12 of 13,540 in the evaluators, and every change was caught. The workload alone missed one
+change, so the script failed on it as it must. That change (an ``a21oi`` turned into an ``o21ai`` in the bit minimums)
+is caught by the detector run, and one change in the LLR subtraction of stream 0, slot 3 (a ``nand2`` turned into a
+``nor2``) is caught by the workload alone. Each pair of runs took about 35 s in the four-state simulator, and the
+whole script 3.5 minutes with four simulations side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs
+     - Bit minimums
+     - Evaluators
+     - Result
+   * - workload
+     - 11 of 12
+     - 12 of 12
+     - fail
+   * - workload, detector
+     - 12 of 12
+     - 12 of 12
+     - pass
+
 Results
 -------
 
 Before the default changed from 4 to 3 evaluators, every run passed at ``NUM_EVAL`` = 4 with the ``s32`` cases
 (``FIGURE cycles_per_symbol 32``), and every run passed at ``NUM_EVAL`` = 3 with the ``s43`` cases
-(``FIGURE cycles_per_symbol 43``). The twelve runs took 7 to 9 s of processor time together in Verilator. The bench
-is seen to fail on a bad input: one flipped bit in an expected word fails the run at that word, and a wrong overrun
-count in ``info.txt`` fails run jitter.
+(``FIGURE cycles_per_symbol 43``). With runs streams and detector in place of qpsk and mixed, the twelve runs took 6 to
+10 s of processor time together in Verilator, 0.7 s of it in run detector. The bench is seen to fail on a bad input:
+one flipped bit in an expected word fails the run at that word, and a wrong overrun count in ``info.txt`` fails run
+jitter.
+
+Sign-off's mutants check caught 29 of 30 drawn mutants and 18 of 20 in control logic before run detector and the
+scan-mode step of run ahb_reset, and 30 of 30 and 18 of 20 after them. The new step catches ``scan_mode`` stuck at 0
+in the bus reset. Two mutants in the channel tracker stay, because no legal input reaches them:
+
+- ``!dp_start`` stuck at 1 in ``snapshot_valid``. A start is loaded only when the descriptor queue is empty, that is
+  after the LLRs of the last symbol left at 50 + S cycles, while that symbol's channel update begins at 50 + N
+  cycles or, behind a running update, by cycle 63, so the start never falls in the cycle that takes the snapshot.
+- ``done_step[1:0] == 2'd3`` stuck at 1 above the saturation of a rotated value. It also writes the partial sums of
+  the first three products, but a partial sum of a unit-norm column stays below 28,400 and never saturates, and the
+  last product overwrites the value before any evaluator reads it.
 
 Not checked here: the scan ports, which the scan shift simulation covers, and the netlists, which the sign-off
 command runs through the same bench.

@@ -1080,6 +1080,44 @@ module mdet_tb;
     check_irq(1'b0, "overrun interrupt cleared");
   endtask
 
+  // Two stream cases in one run, with the datapath disabled and enabled between them
+  task automatic test_streams();
+    string names[2] = '{"qpsk", "mixed"};
+    int    codewords = 0;
+    foreach (names[i]) begin
+      if (i > 0)
+        disable_core({"disable before case ", names[i]});
+      load_case(names[i]);
+      run_setup();
+      play_case_strict(names[i]);
+      codewords += expect_codewords;
+      check_counts(info_overruns, 0, codewords, names[i]);
+      expect_register(ADDR_EVENTS, 32'h7, 32'h1 << EVENT_APPLIED, names[i]);
+      expect_register(ADDR_STATUS, 32'hFFFF_001F, 32'h1 << STATUS_CORE_ENABLED, names[i]);
+    end
+  endtask
+
+  // Constructed symbols for the detector's minimums, one configuration a codeword, with skipped fill
+  task automatic test_detector();
+    logic [31:0] status;
+    int          applied;
+
+    load_case(case_name);
+    if (event_sample.size() == 0 || info_overruns <= 0)
+      fail("the case needs configuration changes and skipped symbols");
+    applied = (info_applied_codeword.size() > 0) ? info_applied_codeword[$] : -1;
+    run_setup();
+    play_case_strict(test_name);
+    check_counts(info_overruns, 0, expect_codewords, test_name);
+    expect_register(ADDR_EVENTS, 32'h7, (32'h1 << EVENT_OVERRUN) | (32'h1 << EVENT_APPLIED), test_name);
+    ahb_read(ADDR_STATUS, status);
+    $display("[%t] STATUS %08x: applied codeword %0d", $realtime, status, status[31:16]);
+    if (status[31:16] != 16'(applied))
+      fail($sformatf("APPLIED_CODEWORD is %0d, expected %0d", status[31:16], applied));
+    if (status[STATUS_CONFIG_PENDING] || !status[STATUS_CORE_ENABLED])
+      fail($sformatf("STATUS %08x at the end: expected enabled and nothing pending", status));
+  endtask
+
   // Configuration change in mid-codeword
   task automatic test_modchange();
     int          boundary_codeword;
@@ -1326,6 +1364,35 @@ module mdet_tb;
     ahb_read(ADDR_STATUS, status);
     if (!status[STATUS_CORE_ENABLED])
       fail($sformatf("STATUS %08x: the core stopped", status));
+    check_scan_mode_resets();
+  endtask
+
+  // Both resets while scan_mode is 1, from an enabled and idle core
+  // scan_mode changes only while core_clk, hclk and scan_clk are all low, so the clock muxes make no edge.
+  task automatic check_scan_mode_resets();
+    logic [31:0] status;
+
+    software_write(ADDR_IRQ_ENABLE, 32'h5);
+    do
+      @(negedge core_clk);
+    while (hclk !== 1'b0);
+    scan_mode = 1'b1;
+    $display("[%t] scan_mode set, both resets asserted", $realtime);
+    #(HCLK_PERIOD_NS);
+    reset_pulse(1'b1, 1'b1);
+    #(HCLK_PERIOD_NS);
+    do
+      @(negedge core_clk);
+    while (hclk !== 1'b0);
+    scan_mode = 1'b0;
+    $display("[%t] scan_mode cleared", $realtime);
+
+    expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h5, "IRQ_ENABLE after resets in scan mode");
+    expect_register(ADDR_CONFIG, CONFIG_MASK, case_config, "CONFIG after resets in scan mode");
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_CORE_IN_RESET] || !status[STATUS_CORE_ENABLED])
+      fail($sformatf("STATUS %08x after resets in scan mode: the core was reset", status));
+    check_counts(info_overruns, 0, expect_codewords, "counts after resets in scan mode");
   endtask
 
   // Both resets from a random state
@@ -1746,7 +1813,7 @@ module mdet_tb;
       hclk_phase_ns = 1.0 + real'(random_range(0, 1700)) / 100.0;
 
     case (test_name)
-      "workload", "qpsk", "qam16", "mixed", "jitter", "modchange": default_case = test_name;
+      "workload", "qpsk", "qam16", "mixed", "jitter", "modchange", "detector": default_case = test_name;
       "backpressure":                                              default_case = "workload";
       default:                                                     default_case = "short";
     endcase
@@ -1763,8 +1830,8 @@ module mdet_tb;
     wait_core_out_of_reset("after power-up reset");
 
     case (test_name)
-      "workload", "qpsk", "qam16", "mixed", "jitter", "backpressure", "modchange", "core_reset", "ahb_reset",
-      "both_resets", "apply_resets", "registers":
+      "workload", "qpsk", "qam16", "mixed", "streams", "detector", "jitter", "backpressure", "modchange", "core_reset",
+      "ahb_reset", "both_resets", "apply_resets", "registers":
         test_started = 1'b1;
       default:
         stop_bench($sformatf("unknown test %s", test_name));
@@ -1784,6 +1851,22 @@ module mdet_tb;
     wait (test_started);
     if (test_name == "qpsk" || test_name == "mixed") begin
       test_stream(1'b0);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "streams") begin
+      test_streams();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "detector") begin
+      test_detector();
       finish_bench();
     end
   end

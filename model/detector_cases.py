@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+# Directed detector case
+
+import argparse
+import os
+import random
+import sys
+from unittest import mock
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mdet_model
+from detector import (AXIS_BITS, AXIS_LEVELS, GRID_SHIFT, DetectorModel, clamp, evaluate, level_of, llr_value,
+                      point_bits, rotate, sat_signed, square_term)
+from mdet_model import (CONFIG, CTRL, CTRL_APPLY, CTRL_ENABLE, CTRL_TAP_WRITE, CODEWORD_LLRS, TAP_IM, TAP_INDEX,
+                        TAP_RE, BlockModel, slot_cycles)
+
+QPSK, QAM16, QAM64, QAM64_CODE3 = 0, 1, 2, 3
+SETS = {'s32': 4, 's43': 3}
+GRID_UNIT = {0: 512, 1: 256, 2: 128, 3: 128}
+
+# Residual channel that the symbols are built through. Its columns are far from orthogonal, so r12 of
+# both orderings is about 0.9 and the sliced layer's error moves with the enumerated point.
+CHANNEL = ((1.0, complex(0.5, 0.2)), (complex(0.45, -0.15), 0.95))
+
+# Each stream's own antenna with z = 2 x[2n+1] + x[2n], so that every integer z in range can be sent.
+# The other taps are written as 0, because taps have no reset value.
+TAPS = {(0, 0, 0): 65536, (0, 0, 1): 32768, (1, 1, 0): 65536, (1, 1, 1): 32768}
+Z_LIMIT = 1533
+
+# EQ_MU 31 freezes the taps, and PN_KP = PN_KI = 15 nearly stops the phase loops.
+FIELDS = dict(eq_mu=31, pn_kp=15, pn_ki=15, det_mu=3)
+
+# One codeword each. Every modulation is enumerated and sliced in both orderings, and the last one
+# uses MOD code 3. The LLR shifts toggle every bit of the shifter.
+SEGMENTS = (
+    dict(mods=(QAM16, QAM16), llr_shift=4, training=100, directed=200),
+    dict(mods=(QPSK, QAM64), llr_shift=7, training=0, directed=200),
+    dict(mods=(QAM64_CODE3, QPSK), llr_shift=9, training=0, directed=200),
+)
+SEED = 211
+
+
+def config_word(mods, llr_shift):
+    fields = dict(FIELDS, llr_shift=llr_shift)
+    return (mods[0] | mods[1] << 2 | fields['eq_mu'] << 4 | fields['pn_kp'] << 9 | fields['pn_ki'] << 13
+            | fields['det_mu'] << 17 | fields['llr_shift'] << 22)
+
+
+def pair_bits(mods):
+    return 2 * (AXIS_BITS[mods[0]] + AXIS_BITS[mods[1]])
+
+
+# Symbol construction
+def random_point(rng, mod):
+    levels = AXIS_LEVELS[mod]
+    return complex(2 * rng.randrange(levels) - (levels - 1), 2 * rng.randrange(levels) - (levels - 1)) * GRID_UNIT[mod]
+
+
+def through_channel(d0, d1):
+    return (CHANNEL[0][0] * d0 + CHANNEL[0][1] * d1, CHANNEL[1][0] * d0 + CHANNEL[1][1] * d1)
+
+
+def directed_axis(rng, value, mod):
+    """One component near a decision boundary, near a point, anywhere, or at full scale."""
+    unit = GRID_UNIT[mod]
+    levels = AXIS_LEVELS[mod]
+    draw = rng.random()
+    if draw < 0.4:
+        edge = 2 * unit * rng.randrange(1 - levels // 2, levels // 2) if levels > 2 else 0
+        return edge + rng.choice((0, 0, rng.uniform(-unit / 4, unit / 4)))
+    if draw < 0.7:
+        return value + rng.uniform(-unit / 2, unit / 2)
+    if draw < 0.9:
+        return rng.uniform(-Z_LIMIT, Z_LIMIT)
+    return rng.choice((-Z_LIMIT, Z_LIMIT))
+
+
+def directed_point(rng, point, mod):
+    return complex(directed_axis(rng, point.real, mod), directed_axis(rng, point.imag, mod))
+
+
+def to_grid(value):
+    return clamp(int(round(value)), -Z_LIMIT, Z_LIMIT)
+
+
+def sample_words(z0, z1):
+    """The two samples of one symbol that give z0 and z1 through TAPS."""
+    first = []
+    second = []
+    for z in (z0, z1):
+        parts = []
+        for component in (to_grid(z.real), to_grid(z.imag)):
+            high = clamp(component >> 1, -512, 511)
+            parts.append((high, component - 2 * high))
+        first.append((parts[0][1], parts[1][1]))
+        second.append((parts[0][0], parts[1][0]))
+    return pack(first), pack(second)
+
+
+def pack(pair):
+    (i0, q0), (i1, q1) = pair
+    return (i0 & 0x3FF) | (q0 & 0x3FF) << 10 | (i1 & 0x3FF) << 20 | (q1 & 0x3FF) << 30
+
+
+def nominal_spacing(slot, index):
+    half = slot // 2
+    return half + (slot % 2 if index % 2 == 0 else 0)
+
+
+class DirectedCase:
+    """Constructed symbols in three codewords, written like the channel cases."""
+
+    name = 'detector'
+
+    def __init__(self, set_name):
+        self.set_name = set_name
+        self.num_eval = SETS[set_name]
+        self.slot = slot_cycles(self.num_eval)
+        rng = random.Random(SEED)
+
+        # Load the taps, then the first configuration
+        self.setup = []
+        for s in range(2):
+            for a in range(2):
+                for k in range(12):
+                    value = TAPS.get((s, a, k), 0)
+                    self.setup += [(TAP_INDEX, s << 5 | a << 4 | k), (TAP_RE, value & 0x3FFFF), (TAP_IM, 0),
+                                   (CTRL, CTRL_TAP_WRITE)]
+        self.setup += [(CONFIG, config_word(SEGMENTS[0]['mods'], SEGMENTS[0]['llr_shift'])),
+                       (CTRL, CTRL_ENABLE | CTRL_APPLY)]
+
+        # Each codeword: training, directed symbols at the nominal rate, then fill at the fastest sample
+        # rate, so that most of the fill is skipped. The next configuration is sent 32 symbols into the
+        # codeword, once the slots have caught up with the fill before it.
+        self.samples = []
+        self.events = []
+        for number, segment in enumerate(SEGMENTS):
+            mods = segment['mods']
+            if CODEWORD_LLRS % pair_bits(mods):
+                raise ValueError('codewords of %s do not end on a symbol' % (mods,))
+            if number + 1 < len(SEGMENTS):
+                following = SEGMENTS[number + 1]
+                sample = len(self.samples) + 64
+                self.events += [(sample, CONFIG, config_word(following['mods'], following['llr_shift'])),
+                                (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
+            nominal = segment['training'] + segment['directed']
+            for n in range(CODEWORD_LLRS // pair_bits(mods)):
+                d0 = random_point(rng, mods[0])
+                d1 = random_point(rng, mods[1])
+                if segment['training'] <= n < nominal:
+                    if rng.random() < 0.8:
+                        d0 = directed_point(rng, d0, mods[0])
+                        d1 = directed_point(rng, d1, mods[1])
+                        z0, z1 = through_channel(d0, d1)
+                    else:
+                        z0, z1 = through_channel(d0, d1)
+                        z0 = directed_point(rng, z0, mods[0])
+                        z1 = directed_point(rng, z1, mods[1])
+                else:
+                    z0, z1 = through_channel(d0, d1)
+                for word in sample_words(z0, z1):
+                    if not self.samples:
+                        delta = 16
+                    elif n < nominal:
+                        delta = nominal_spacing(self.slot, len(self.samples))
+                    else:
+                        delta = 8
+                    self.samples.append((delta, word))
+
+    def run(self, apply_latency=mdet_model.APPLY_LATENCY):
+        self.result = BlockModel(self.num_eval, apply_latency).run(self.setup, self.samples, self.events)
+        return self.result
+
+    def record(self):
+        """Run again and keep what the detector saw for every processed symbol."""
+        seen = []
+
+        class RecordingDetector(DetectorModel):
+            def symbol(self, z, ctx):
+                banks = self.banks[self.bank_of(ctx['index'] & 0xFFFF)]
+                llrs = super().symbol(z, ctx)
+                seen.append(dict(z=z, ctx=dict(ctx), banks=banks, llrs=llrs))
+                return llrs
+
+        with mock.patch.object(mdet_model, 'DetectorModel', RecordingDetector):
+            result = BlockModel(self.num_eval).run(self.setup, self.samples, self.events)
+        if result.words != self.result.words:
+            raise RuntimeError('recording run differs from the plain run')
+        return seen
+
+    def measure(self):
+        self.reached = reached_items(self.record(), self.num_eval)
+        self.wanted = wanted_items(self.num_eval)
+        self.missing = sorted(self.wanted - set(self.reached), key=str)
+        return self.missing
+
+    def info(self):
+        result = self.result
+        lines = [('symbols', len(self.samples) // 2), ('codewords', result.codewords()), ('overruns', result.overruns),
+                 ('cycles_per_symbol', self.slot), ('samples', len(self.samples)),
+                 ('sample_cycles', sum(delta for delta, _ in self.samples)), ('words', len(result.words)),
+                 ('processed', sum(1 for symbol in result.symbols if symbol['kind'] == 'processed')),
+                 ('applied_codeword', result.applied[-1][1] if result.applied else 0)]
+        for group in sorted({item[0] for item in self.wanted}):
+            wanted = [item for item in self.wanted if item[0] == group]
+            lines.append(('%s_wanted' % group, len(wanted)))
+            lines.append(('%s_reached' % group, sum(1 for item in wanted if item in self.reached)))
+        return lines
+
+
+# Coverage of the minimum and LLR logic
+def evaluate_terms(bank, rotated, level_re, level_im, enum_mod, slice_mod):
+    """evaluate() with its error terms kept apart."""
+    y1_re, y1_im, y2_re, y2_im = rotated
+    r12_re, r12_im = bank['r12']
+    r22_re, r22_im = bank['r22']
+    shift2 = 9 - GRID_SHIFT[enum_mod]
+    a_re = (r12_re * level_re - r12_im * level_im) >> shift2
+    a_im = (r12_re * level_im + r12_im * level_re) >> shift2
+    b_re = (r22_re * level_re - r22_im * level_im) >> shift2
+    b_im = (r22_re * level_im + r22_im * level_re) >> shift2
+    v_re = sat_signed(y1_re - a_re, 17)
+    v_im = sat_signed(y1_im - a_im, 17)
+    k1 = GRID_SHIFT[slice_mod]
+    m1 = AXIS_LEVELS[slice_mod]
+    index_re = clamp((((v_re >> 3) * bank['inv']) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
+    index_im = clamp((((v_im >> 3) * bank['inv']) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
+    e1 = (v_re - ((bank['r11'] * level_of(index_re, m1)) >> (9 - k1)),
+          v_im - ((bank['r11'] * level_of(index_im, m1)) >> (9 - k1)))
+    e2 = (y2_re - b_re, y2_im - b_im)
+    return dict(sliced=square_term(e1[0]) + square_term(e1[1]), enumerated=square_term(e2[0]) + square_term(e2[1]),
+                slice=(index_re, index_im), errors=e1 + e2,
+                overflow=any(abs(value) > 65535 for value in (y1_re - a_re, y1_im - a_im)))
+
+
+def candidate_list(entry):
+    z, ctx, banks = entry['z'], entry['ctx'], entry['banks']
+    mods = (ctx['mod0'] & 3, ctx['mod1'] & 3)
+    candidates = []
+    for order in range(2):
+        enum_mod = mods[1 - order]
+        slice_mod = mods[order]
+        levels = AXIS_LEVELS[enum_mod]
+        rotated = rotate(banks[order], z)
+        for point in range(levels * levels):
+            level_re = level_of(point // levels, levels)
+            level_im = level_of(point % levels, levels)
+            terms = evaluate_terms(banks[order], rotated, level_re, level_im, enum_mod, slice_mod)
+            metric = min(65535, terms['sliced'] + terms['enumerated'])
+            if metric != evaluate(banks[order], rotated, level_re, level_im, enum_mod, slice_mod)[0]:
+                raise RuntimeError('metric terms differ from the detector model')
+            terms.update(metric=metric, order=order, enum_mod=enum_mod, slice_mod=slice_mod,
+                         bits=point_bits(point // levels, point % levels, enum_mod))
+            candidates.append(terms)
+    return candidates
+
+
+def reached_items(seen, num_eval):
+    reached = set()
+    for entry in seen:
+        candidates = candidate_list(entry)
+        shift = entry['ctx']['llr_shift'] & 15
+
+        for number, candidate in enumerate(candidates):
+            lane = number % num_eval
+            if candidate['sliced'] + candidate['enumerated'] > 65535:
+                reached.add(('metric_saturated', lane))
+            for value in candidate['errors']:
+                if value >> 5 > 255:
+                    reached.add(('error_clamped', lane, 'high'))
+                if value >> 5 < -256:
+                    reached.add(('error_clamped', lane, 'low'))
+
+        # Minimums: the winner is the first candidate with the least metric
+        for order in range(2):
+            enum_mod = candidates[0 if order == 0 else -1]['enum_mod']
+            for slot in range(2 * AXIS_BITS[enum_mod]):
+                minimum = []
+                runner_up = []
+                winner = []
+                members = []
+                for value in range(2):
+                    group = [n for n, c in enumerate(candidates) if c['order'] == order and c['bits'][slot] == value]
+                    least = min(candidates[n]['metric'] for n in group)
+                    first = next(n for n in group if candidates[n]['metric'] == least)
+                    members.append(group)
+                    minimum.append(least)
+                    winner.append(first)
+                    runner_up.append(min(candidates[n]['metric'] for n in group if n != first))
+                llr = llr_value(minimum[1], minimum[0], shift)
+                raw = (minimum[1] - minimum[0]) >> shift
+                stream = 1 - order
+                if raw > 15:
+                    reached.add(('llr_clamped', stream, slot, 'high'))
+                if raw < -15:
+                    reached.add(('llr_clamped', stream, slot, 'low'))
+                if raw in (-16, -15, 15, 16):
+                    reached.add(('llr_limit', stream, raw))
+
+                # Count a winner only where losing it would change the LLR
+                for value in range(2):
+                    changed = list(minimum)
+                    changed[value] = runner_up[value]
+                    if llr_value(changed[1], changed[0], shift) == llr:
+                        continue
+                    best = candidates[winner[value]]
+                    lane = winner[value] % num_eval
+                    reached.add(('lane_wins', enum_mod, order, slot, value, lane))
+                    least = min(candidates[n]['enumerated'] for n in members[value])
+                    if winner[value] != next(n for n in members[value] if candidates[n]['enumerated'] == least):
+                        reached.add(('sliced_decides', enum_mod, order, slot, value))
+                    reached.add(('slice_index', lane, best['slice_mod'], best['slice'][0]))
+
+        # Hard decision: ties between candidates with different decisions
+        least = min(c['metric'] for c in candidates)
+        tied = [n for n, c in enumerate(candidates) if c['metric'] == least]
+        reached.add(('decision_order', candidates[tied[0]]['order']))
+        first = candidates[tied[0]]
+        for number in tied[1:]:
+            other = candidates[number]
+            if (other['order'], other['bits'], other['slice']) == (first['order'], first['bits'], first['slice']):
+                continue
+            if other['order'] != first['order']:
+                reached.add(('decision_tie', 'orderings'))
+            elif number // num_eval == tied[0] // num_eval:
+                reached.add(('decision_tie', 'cycle'))
+            else:
+                reached.add(('decision_tie', 'cycles'))
+    return reached
+
+
+def wanted_items(num_eval):
+    wanted = set()
+    for segment in SEGMENTS:
+        mods = tuple(mod & 3 for mod in segment['mods'])
+        number = 0
+        for order in range(2):
+            enum_mod = mods[1 - order]
+            levels = AXIS_LEVELS[enum_mod]
+            for point in range(levels * levels):
+                for slot, value in enumerate(point_bits(point // levels, point % levels, enum_mod)):
+                    wanted.add(('lane_wins', enum_mod, order, slot, value, number % num_eval))
+                    wanted.add(('sliced_decides', enum_mod, order, slot, value))
+                number += 1
+            slice_mod = mods[order]
+            for lane in range(num_eval):
+                for index in range(AXIS_LEVELS[slice_mod]):
+                    wanted.add(('slice_index', lane, slice_mod, index))
+    for lane in range(num_eval):
+        wanted.add(('metric_saturated', lane))
+        for side in ('high', 'low'):
+            wanted.add(('error_clamped', lane, side))
+    for stream in range(2):
+        for slot in range(6):
+            for side in ('high', 'low'):
+                wanted.add(('llr_clamped', stream, slot, side))
+        for raw in (-16, -15, 15, 16):
+            wanted.add(('llr_limit', stream, raw))
+    for order in range(2):
+        wanted.add(('decision_order', order))
+    for kind in ('cycle', 'cycles', 'orderings'):
+        wanted.add(('decision_tie', kind))
+    return wanted
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Show what the directed detector case reaches.')
+    parser.add_argument('--set', dest='sets', action='append', choices=sorted(SETS), help='case set (default: both)')
+    args = parser.parse_args()
+    for set_name in args.sets or sorted(SETS):
+        case = DirectedCase(set_name)
+        case.run()
+        missing = case.measure()
+        for key, value in case.info():
+            print('%s/%s %s %d' % (set_name, case.name, key, value))
+        for item in missing:
+            print('%s/%s missing %s' % (set_name, case.name, item))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+# Single-gate changes in the detector netlist
+
+import argparse
+import concurrent.futures
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PREFIX = 'sky130_fd_sc_hd__'
+SCOPES = {
+    'bit_min': re.compile(r'^u_detector\.u_bit_min\.'),
+    'evaluator': re.compile(r'^u_detector\.g_eval\[\d+\]\.u_eval\.'),
+}
+
+# Storage, clock, tie and physical cells are left alone
+SKIPPED = re.compile(r'^(s?df|s?dl|conb|tap|fill|decap|diode|clk)')
+
+INSTANCE = re.compile(r'^[ \t]*' + PREFIX + r'(\w+)[ \t]+\\(\S+)[ \t]+\((.*?)\);', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)')
+
+
+def say(message):
+    print('gate_faults: ' + message, flush=True)
+
+
+def stop(message):
+    say(message)
+    say('FAIL')
+    sys.exit(1)
+
+
+def cell_ports(library):
+    """{cell: (inputs, outputs)} from the kit's Verilog models, first definition of each cell."""
+    ports = {}
+    name = None
+    for line in open(library):
+        match = re.match(r'\s*module\s+' + PREFIX + r'(\w+)', line)
+        if match:
+            name = match.group(1) if match.group(1) not in ports else None
+            if name:
+                ports[name] = ([], [])
+            continue
+        if name is None:
+            continue
+        if line.strip().startswith('endmodule'):
+            name = None
+            continue
+        match = re.match(r'\s*(input|output)\s+(\w+)\s*;', line)
+        if match and match.group(2) not in ('VPWR', 'VGND', 'VPB', 'VNB'):
+            ports[name][0 if match.group(1) == 'input' else 1].append(match.group(2))
+    return ports
+
+
+def neighbour(cell):
+    """The cell of the dual function with the same inputs: and/or, nand/nor, xor/xnor, AOI/OAI."""
+    base, drive = re.match(r'^(.*?)(_\d+)$', cell).groups()
+    swaps = [(r'^nand', 'nor'), (r'^nor', 'nand'), (r'^and', 'or'), (r'^or', 'and'), (r'^xnor', 'xor'),
+             (r'^xor', 'xnor')]
+    for pattern, replacement in swaps:
+        if re.match(pattern, base):
+            return re.sub(pattern, replacement, base) + drive
+    match = re.match(r'^a([0-9b]+)(oi|o)$', base)
+    if match:
+        return 'o%s%s%s' % (match.group(1), 'ai' if match.group(2) == 'oi' else 'a', drive)
+    match = re.match(r'^o([0-9b]+)(ai|a)$', base)
+    if match:
+        return 'a%s%s%s' % (match.group(1), 'oi' if match.group(2) == 'ai' else 'o', drive)
+    return None
+
+
+def plan_change(cell, pins, ports, rng):
+    """Swap the function where the dual cell takes the same inputs, else invert one input."""
+    inputs, outputs = ports[cell]
+    other = neighbour(cell)
+    if other in ports and sorted(ports[other][0]) == sorted(inputs) and len(ports[other][1]) == len(outputs) == 1:
+        return dict(kind='swap', cell=other, output=(outputs[0], ports[other][1][0]),
+                    text='%s -> %s' % (cell, other))
+    connected = [pin for pin in inputs if pin in pins]
+    pin = rng.choice(sorted(connected))
+    return dict(kind='invert', pin=pin, text='%s input %s inverted' % (cell, pin))
+
+
+def apply_change(body, start, end, change, net_name):
+    old = body[start:end]
+    if change['kind'] == 'swap':
+        new = re.sub(r'^([ \t]*)' + PREFIX + r'\w+', r'\1' + PREFIX + change['cell'], old, count=1)
+        before, after = change['output']
+        if before != after:
+            new = new.replace('.%s(' % before, '.%s(' % after, 1)
+        return body[:start] + new + body[end:]
+    pins = dict(PIN.findall(old))
+    net = pins[change['pin']]
+    new = re.sub(r'\.%s\(\s*%s\s*\)' % (change['pin'], re.escape(net.strip())), '.%s(%s)' % (change['pin'], net_name),
+                 old, count=1)
+    inverter = ' wire %s;\n %sinv_1 gate_fault_inverter (.A(%s), .Y(%s));\n' % (net_name, PREFIX, net.strip() + ' ',
+                                                                               net_name)
+    return body[:start] + inverter + new + body[end:]
+
+
+def run_bench(netlist, test, folder, seconds):
+    """One run of the testbench on a netlist in the four-state simulator; True when it passes."""
+    log = os.path.join(folder, 'run.%s.log' % test)
+    command = ['tools/simulate.sh', 'run', 'top=mdet_tb', 'jobs=1', 'nospecify', '--',
+               '@tb/models/sky130_cells.f', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist,
+               'tb/mdet_tb.sv', '--', '+test=%s' % test]
+    started = time.time()
+    with open(log, 'w') as handle:
+        try:
+            status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=seconds).returncode
+        except subprocess.TimeoutExpired:
+            return dict(passed=False, text='time-out after %d s' % seconds, seconds=seconds, log=log)
+    lines = [line.rstrip('\n') for line in open(log, errors='replace')]
+    verdicts = [line for line in lines if line.startswith('BENCH ')]
+    passed = status == 0 and verdicts == ['BENCH PASS']
+    if passed:
+        text = 'pass'
+    elif verdicts and verdicts[-1].startswith('BENCH FAIL'):
+        text = verdicts[-1]
+    else:
+        text = 'exit code %d, no verdict' % status
+    return dict(passed=passed, text=text, seconds=time.time() - started, log=log)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Change single gates of the bit minimums and evaluators and '
+                                                 'check that the bench runs see each change.')
+    parser.add_argument('netlist', nargs='?', help='sky130 netlist (default: final.v, detail_place.v or synth.v '
+                                                  'of $BUILD)')
+    parser.add_argument('--runs', default='workload,detector', help='bench runs, comma-separated')
+    parser.add_argument('--count', type=int, default=24, help='gates to change, half in each scope')
+    parser.add_argument('--seed', type=int, default=1, help='seed of the draw')
+    parser.add_argument('--jobs', type=int, default=int(os.environ.get('GATE_FAULT_JOBS', '4')),
+                        help='simulations side by side')
+    parser.add_argument('--work', default=None, help='work folder (default: $BUILD/gate_faults)')
+    parser.add_argument('--seconds', type=int, default=900, help='limit of each run')
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    # Find the netlist and the kit's models
+    build = os.environ.get('BUILD', 'build/mdet')
+    netlist = args.netlist
+    if not netlist:
+        for stage in ('final', 'detail_place', 'synth'):
+            if os.path.isfile(os.path.join(build, stage + '.v')):
+                netlist = os.path.join(build, stage + '.v')
+                break
+    if not netlist or not os.path.isfile(netlist):
+        stop('no netlist: give one, or build final.v, detail_place.v or synth.v in %s' % build)
+    if not os.environ.get('PDK_ROOT'):
+        stop('PDK_ROOT is not set')
+    library = os.path.join(os.environ['PDK_ROOT'], 'sky130A', 'libs.ref', 'sky130_fd_sc_hd', 'verilog',
+                           'sky130_fd_sc_hd.v')
+    if not os.path.isfile(library):
+        stop('missing cell models %s' % library)
+    runs = [run for run in args.runs.split(',') if run]
+    if not runs:
+        stop('no bench run given')
+    if args.count < 2:
+        stop('--count must be 2 or more')
+    work = os.path.abspath(args.work or os.path.join(build, 'gate_faults'))
+    os.makedirs(work, exist_ok=True)
+    say('netlist %s, runs %s, %d gates from seed %d, %d jobs, work folder %s' % (
+        netlist, ' '.join(runs), args.count, args.seed, args.jobs, work))
+
+    # Collect the combinational cells of both scopes
+    body = open(netlist).read()
+    if not re.search(r'^module mdet\b', body, re.M):
+        stop('%s holds no module mdet' % netlist)
+    ports = cell_ports(library)
+    found = {scope: [] for scope in SCOPES}
+    for match in INSTANCE.finditer(body):
+        cell, instance = match.group(1), match.group(2)
+        for scope, pattern in SCOPES.items():
+            if pattern.match(instance) and not SKIPPED.match(cell) and cell in ports:
+                found[scope].append((instance, cell, match.start(), match.end(), dict(PIN.findall(match.group(3)))))
+    for scope, cells in found.items():
+        say('%s: %d combinational cells' % (scope, len(cells)))
+        if len(cells) < args.count // 2:
+            stop('%s: too few cells to draw from; is %s a flat netlist with instance names kept?' % (scope, netlist))
+
+    # Draw the gates and plan each change
+    rng = random.Random(args.seed)
+    faults = []
+    for scope in sorted(SCOPES):
+        cells = sorted(found[scope])
+        share = args.count // 2 if scope == 'bit_min' else args.count - args.count // 2
+        for instance, cell, start, end, pins in rng.sample(cells, share):
+            change = plan_change(cell, pins, ports, rng)
+            faults.append(dict(number=len(faults) + 1, scope=scope, instance=instance, cell=cell, start=start, end=end,
+                               change=change))
+    with open(os.path.join(work, 'faults.txt'), 'w') as handle:
+        for fault in faults:
+            line = '%2d %-9s %-52s %s' % (fault['number'], fault['scope'], fault['instance'], fault['change']['text'])
+            handle.write(line + '\n')
+            say('fault ' + line)
+
+    # Unchanged netlist first: every run must pass on it
+    baseline = os.path.join(work, 'baseline')
+    os.makedirs(baseline, exist_ok=True)
+    say('running the unchanged netlist')
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = dict(zip(runs, pool.map(lambda run: run_bench(netlist, run, baseline, args.seconds), runs)))
+    for run, outcome in outcomes.items():
+        say('unchanged netlist, run %s: %s (%.0f s)' % (run, outcome['text'], outcome['seconds']))
+    if not all(outcome['passed'] for outcome in outcomes.values()):
+        stop('the unchanged netlist fails a run, so no change can be judged')
+
+    # Write each changed netlist, then run the bench on it
+    def judge(fault):
+        folder = os.path.join(work, 'fault%02d' % fault['number'])
+        os.makedirs(folder, exist_ok=True)
+        changed = apply_change(body, fault['start'], fault['end'], fault['change'],
+                               'gate_fault_net')
+        if changed == body:
+            return fault, {run: dict(passed=True, text='change not applied', seconds=0) for run in runs}
+        path = os.path.join(folder, 'netlist.v')
+        with open(path, 'w') as handle:
+            handle.write(changed)
+        results = {}
+        for run in runs:
+            results[run] = run_bench(path, run, folder, args.seconds)
+        os.remove(path)
+        return fault, results
+
+    rows = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for fault, results in pool.map(judge, faults):
+            caught = [run for run in runs if not results[run]['passed']]
+            rows.append((fault, results, caught))
+            say('fault %d (%s, %s): %s' % (fault['number'], fault['instance'], fault['change']['text'],
+                                          'caught by ' + ', '.join(caught) if caught else 'NOT CAUGHT'))
+
+    # Summarize
+    say('%-3s %-9s %-52s %-34s %s' % ('#', 'scope', 'instance', 'change', '  '.join('%-10s' % run for run in runs)))
+    missed = 0
+    for fault, results, caught in rows:
+        marks = '  '.join('%-10s' % ('caught' if not results[run]['passed'] else 'passes') for run in runs)
+        say('%-3d %-9s %-52s %-34s %s' % (fault['number'], fault['scope'], fault['instance'], fault['change']['text'],
+                                          marks))
+        missed += not caught
+    for run in runs:
+        count = sum(1 for _, results, _ in rows if not results[run]['passed'])
+        say('run %s catches %d of %d changes' % (run, count, len(rows)))
+    if missed:
+        stop('%d of %d changes are caught by no run' % (missed, len(rows)))
+    say('every one of %d changes is caught' % len(rows))
+    say('PASS')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
