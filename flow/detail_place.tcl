@@ -11,6 +11,37 @@ estimate_parasitics -placement
 
 # Buffer ports and repair slew and load
 buffer_ports -inputs -outputs
+
+# Buffer the constant outputs at their pins
+# Port buffering passes by an output behind a tie cell, so hreadyout and
+# hresp keep the small buffer of synthesis wherever placement left it,
+# and it missed the slew limit on the wire to the pin. Each takes the
+# port buffer cell at its pin, and the tie repair below then places a
+# tie cell beside it.
+set core [[block] getCoreArea]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set source [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] getName] ne $TIE_CELL} {
+        continue
+    }
+    set buffer [$driver getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $PORT_BUFFER_CELL]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [$buffer getName]
+    puts "port buffer: [$buffer getName] ($PORT_BUFFER_CELL) on constant output [$bterm getName]"
+}
 repair_tie_fanout -separation $TIE_SEPARATION
 
 # Buffer the core reset port
