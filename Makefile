@@ -141,10 +141,13 @@ ci:
 
 # Sign-off
 # The command judges the routed layout, then the project's own scripts cover what it does not measure.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: all
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	BUILD=$(BUILD) scripts/own_checks.sh || status=1; \
 	exit $$status
 

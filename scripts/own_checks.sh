@@ -29,6 +29,8 @@ step "floorplan and scan targets" make check_floorplan BUILD="$build"
 step "scan shift on the routed netlist" scripts/scan_shift.sh "$build/final.v" "$build/scan_chains.txt"
 step "clock insertion delay and skew" make clock_report BUILD="$build"
 step "LLR stream against the IHP reference" make compare_ihp BUILD="$build"
+step "single-gate changes in the detector netlist" make gate_faults BUILD="$build"
+step "IHP reference synthesis report" make ihp_report BUILD="$build"
 
 for name in "${missed[@]}"; do
   echo "checks: missed: $name"
