@@ -105,8 +105,8 @@ def square_term(error):
     return clamp(error >> 5, -256, 255) ** 2
 
 
-def evaluate(bank, rotated, level_re, level_im, enum_mod, slice_mod):
-    """Metric and sliced level indices of one candidate."""
+def evaluate_terms(bank, rotated, level_re, level_im, enum_mod, slice_mod):
+    """Error terms and sliced level indices of one candidate."""
     y1_re, y1_im, y2_re, y2_im = rotated
     r12_re, r12_im = bank["r12"]
     r22_re, r22_im = bank["r22"]
@@ -121,11 +121,18 @@ def evaluate(bank, rotated, level_re, level_im, enum_mod, slice_mod):
     m1 = AXIS_LEVELS[slice_mod]
     index_re = clamp((((v_re >> 3) * bank["inv"]) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
     index_im = clamp((((v_im >> 3) * bank["inv"]) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
-    e1_re = v_re - ((bank["r11"] * level_of(index_re, m1)) >> (9 - k1))
-    e1_im = v_im - ((bank["r11"] * level_of(index_im, m1)) >> (9 - k1))
-    metric = (square_term(e1_re) + square_term(e1_im)
-              + square_term(y2_re - b_re) + square_term(y2_im - b_im))
-    return min(metric, 65535), index_re, index_im
+    e1 = (v_re - ((bank["r11"] * level_of(index_re, m1)) >> (9 - k1)),
+          v_im - ((bank["r11"] * level_of(index_im, m1)) >> (9 - k1)))
+    e2 = (y2_re - b_re, y2_im - b_im)
+    return dict(sliced=square_term(e1[0]) + square_term(e1[1]), enumerated=square_term(e2[0]) + square_term(e2[1]),
+                slice=(index_re, index_im), errors=e1 + e2,
+                overflow=any(abs(value) > 65535 for value in (y1_re - a_re, y1_im - a_im)))
+
+
+def evaluate(bank, rotated, level_re, level_im, enum_mod, slice_mod):
+    """Metric and sliced level indices of one candidate."""
+    terms = evaluate_terms(bank, rotated, level_re, level_im, enum_mod, slice_mod)
+    return min(terms["sliced"] + terms["enumerated"], 65535), terms["slice"][0], terms["slice"][1]
 
 
 def llr_value(min_one, min_zero, shift):

@@ -10,8 +10,8 @@ from unittest import mock
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mdet_model
-from detector import (AXIS_BITS, AXIS_LEVELS, GRID_SHIFT, DetectorModel, clamp, evaluate, level_of, llr_value,
-                      point_bits, rotate, sat_signed, square_term)
+from detector import (AXIS_BITS, AXIS_LEVELS, DetectorModel, clamp, evaluate, evaluate_terms, level_of, llr_value,
+                      point_bits, rotate)
 from mdet_model import (CONFIG, CTRL, CTRL_APPLY, CTRL_ENABLE, CTRL_TAP_WRITE, CODEWORD_LLRS, TAP_IM, TAP_INDEX,
                         TAP_RE, BlockModel, slot_cycles)
 
@@ -210,30 +210,6 @@ class DirectedCase:
 
 
 # Coverage of the minimum and LLR logic
-def evaluate_terms(bank, rotated, level_re, level_im, enum_mod, slice_mod):
-    """evaluate() with its error terms kept apart."""
-    y1_re, y1_im, y2_re, y2_im = rotated
-    r12_re, r12_im = bank['r12']
-    r22_re, r22_im = bank['r22']
-    shift2 = 9 - GRID_SHIFT[enum_mod]
-    a_re = (r12_re * level_re - r12_im * level_im) >> shift2
-    a_im = (r12_re * level_im + r12_im * level_re) >> shift2
-    b_re = (r22_re * level_re - r22_im * level_im) >> shift2
-    b_im = (r22_re * level_im + r22_im * level_re) >> shift2
-    v_re = sat_signed(y1_re - a_re, 17)
-    v_im = sat_signed(y1_im - a_im, 17)
-    k1 = GRID_SHIFT[slice_mod]
-    m1 = AXIS_LEVELS[slice_mod]
-    index_re = clamp((((v_re >> 3) * bank['inv']) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
-    index_im = clamp((((v_im >> 3) * bank['inv']) >> (9 + k1)) + m1 // 2, 0, m1 - 1)
-    e1 = (v_re - ((bank['r11'] * level_of(index_re, m1)) >> (9 - k1)),
-          v_im - ((bank['r11'] * level_of(index_im, m1)) >> (9 - k1)))
-    e2 = (y2_re - b_re, y2_im - b_im)
-    return dict(sliced=square_term(e1[0]) + square_term(e1[1]), enumerated=square_term(e2[0]) + square_term(e2[1]),
-                slice=(index_re, index_im), errors=e1 + e2,
-                overflow=any(abs(value) > 65535 for value in (y1_re - a_re, y1_im - a_im)))
-
-
 def candidate_list(entry):
     z, ctx, banks = entry['z'], entry['ctx'], entry['banks']
     mods = (ctx['mod0'] & 3, ctx['mod1'] & 3)
