@@ -4,7 +4,10 @@ Design review
 The plan in :doc:`plan` was reviewed before design work began. Each finding
 below was shown with a concrete failing case, and the plan was fixed for
 every one of them. Findings R1 to R11 come from the review of the first
-plan. Findings S1 to S6 come from a second review of the fixed plan. A
+plan. Findings S1 to S6 come from a second review of the fixed plan. C1 to
+C5 come from the review of the core_clk distribution, given with the plan
+and the clock tree script before its first routed run. L1 to L4 are
+findings on the work after the first full pass. A
 finding is high when the LLR stream goes wrong, the block hangs, or the
 layout cannot be completed, and medium otherwise.
 
@@ -215,3 +218,142 @@ drain time against the fill time, the half-cycle SRAM read, the facing of
 port 0, the edge pin counts, the port budgets with registers at the edges,
 the reset minimum length, scan in shift mode and static IR with the grid fed
 from met5.
+
+
+Clock distribution
+------------------
+
+The distribution of :doc:`plan` (Clock distribution) was reviewed after the
+trials at the clock tree step and before its first routed run, on the
+database of that step. The reviewer worked the latest sink, the slew at a
+far leaf, hold at ff between gated and free registers and between the
+copies of one gate, scan_clk through the same muxes, and equivalence, power
+and placement of the leaf gates. Skew, hold at ff (+0.121 ns), the slew
+proxy (0.22 ns at ss gave at most 139 ps at tt on the real pins), the port
+budgets and the test enable of every leaf gate were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The trees were built only below the trunk and the bus mux, so
+       scan_clk's two branches were no longer balanced. In shift mode the
+       236 registers of the hclk tree came at 1.85 ns against a scan_clk
+       mean of 4.18 ns at ss, 2.33 ns from the mean where ports allow
+       1.2 ns, and hold repair needed 360 buffers.
+     - Delay cells ahead of the bus mux's scan input bring the mean of the
+       bus registers within 0.25 ns of the core registers on scan_clk.
+       Functional hclk does not pass them. The first routed run showed that
+       setup repair had then rebuffered the net from the scan_clk port to
+       the muxes and left the bus registers 1.16 ns from the mean, so that
+       path is kept after the balance.
+     - Sign-off clocks items port_skew/shift at ss, tt and ff, in the run
+       record of the closing sign-off run, and the "scan clock" lines of the
+       clock tree log.
+   * - C2
+     - medium
+     - The slew mend ran before macro buffering, repair and the last
+       legalization, which moved and added cells. 36 register clock pins
+       were over 0.22 ns at ss in the saved database, and the worst pin was
+       149.6 ps at tt before routing.
+     - The mend runs after repair and the last legalization, and the stage
+       fails if any register clock pin is left over 0.20 ns at ss. At
+       0.22 ns the first routed run had seven hclk pins at 150.9 ps.
+     - Sign-off clocks items slew/func and slew/shift at tt, and the
+       stage's own count in the clock tree log.
+   * - C3
+     - low
+     - The plan said that every leaf gate is sdlclkp_4, but the tree
+       builder sizes gates by load and left 124 of 909 as sdlclkp_1.
+       Halving by count also left 115 gates with one register. The gates
+       take 20,007 um2 against 1,757 um2 for 78 gates, and the clock power
+       at tt rose by about a quarter (1.3% of the total).
+     - The plan now says that the builder sizes leaf gates by load, and
+       the mend takes a gate back to sdlclkp_4 when its registers see too
+       much slew. The area and power are accepted, since no limit is near.
+     - Sign-off electrical and power in the closing run; the leaf gate
+       count in the clock tree log.
+   * - C4
+     - low
+     - The macro clock step checked the tolerance on the early side only,
+       so banks 1 and 5 ended 0.094 and 0.087 ns after the mean, past the
+       0.08 ns tolerance.
+     - A buffer that would overshoot the tolerance on the late side is
+       left out, judged by the delay that the last buffer at that pin
+       added.
+     - The "macro clock" lines of the clock tree log, and sign-off's hold
+       and setup into the macros.
+   * - C5
+     - low
+     - The clock tree step quoted figures from its own session, while a
+       reload of the saved database read the latest sink 0.034 ns later.
+     - The plan quotes the step's figures as taken in its session, and the
+       limit is judged on the routed layout with sign-off's parasitics by
+       the project's clock report.
+     - ``make clock_report`` in the own checks of the closing run.
+
+
+Findings on the landed work
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - Scripts outside tools/ passed the simulator's own options (top
+       module, timing checks off, threads, build folder, warnings), so a
+       change of simulator meant edits all over the repository.
+     - tools/simulate.sh takes project words (top, output folder, jobs,
+       parameters, defines, random start) and holds every option of the
+       simulator and of its Verilator interface. The IHP comparison, the
+       four-state run, the scan shift, the four-evaluator bench and the
+       unit harnesses call only it. The placement seed option moved into
+       the hook file.
+     - Each script was run again on the same netlists with the same passes
+       and logs; the own checks of the closing run.
+   * - L2
+     - medium
+     - Three single-gate changes in the sky130 bit minimums and one in an
+       evaluator left the workload's LLR stream unchanged, and sign-off's
+       mutants left three survivors.
+     - The bench run detector plays three codewords built from the model so
+       that every bit's minimum is won by each evaluator and by the sliced
+       layer, both orderings decide, metrics tie, LLRs saturate at both
+       ends, for each modulation. Run ahb_reset checks the resets in scan
+       mode. Two mutants in the channel tracker stay, because no legal input
+       reaches them (:doc:`verification`).
+     - Bench run detector, ``make gate_faults`` (24 of 24 drawn changes
+       caught) and sign-off mutants (30 of 30 and 18 of 20).
+   * - L3
+     - low
+     - The IHP comparison document reported a run on the placed netlist at
+       an older commit and said that the routed netlist was not compared,
+       while the README reported a pass on the routed netlist.
+     - The document gives the comparison on the routed netlist of the
+       closing run, in both simulation modes, with its commit, netlists,
+       word counts and time.
+     - ``make compare_ihp`` in the own checks of the closing run.
+   * - L4
+     - low
+     - The specification still planned 38,000 cells, while the first
+       synthesis gave 65,475 cells, 11,447 registers and 0.628 mm2 with
+       three evaluators.
+     - The plan's unit table now plans the first synthesis, with the first
+       estimate beside it and the reason for each difference. The design
+       was neither padded nor cut.
+     - The README's size row against the corrected plan and the 76,000
+       ceiling.

@@ -12,7 +12,7 @@ from which they leave in code-bit order, six to a word, towards the decoder.
 Software configures the block over AHB-Lite.
 
 The block is one flat level named ``mdet`` in sky130_fd_sc_hd, clocked at
-75 MHz. It holds about 39,000 standard cells and eight
+75 MHz. It holds about 65,500 standard cells and eight
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It is a port of the IHP SG13G2
 design with the same function, clock and interfaces, and :doc:`port_note`
 lists what the port changed. No unit is hardened as a partition, because the
@@ -60,60 +60,85 @@ has been detected, about one codeword period after its first sample arrived.
 Units
 -----
 
-Cell counts are first estimates for sky130_fd_sc_hd. The first synthesis
-replaces them.
+The planned size is the first synthesis with three evaluators (slow corner,
+registers kept by name), which replaced the first estimates. The first
+estimates of 38,000 cells and 0.50 mm2 are kept in the last column for
+comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 20 44 12 12 12
 
    * - Unit
      - Function
-     - Cells (estimate)
-   * - ``mdet_cand_eval`` (NUM_EVAL copies)
+     - Cells (plan)
+     - First estimate
+     - Reason for the difference
+   * - ``mdet_cand_eval`` (3 copies)
      - One candidate of one ordering a cycle, nine pipeline stages. Each
        candidate carries the bank of the R set it reads.
-     - 2,800 each
+     - 15,747
+     - 8,400
+     - Two complex slicing multipliers and the metric adders of every stage
+       are wider than estimated
    * - ``mdet_bit_min``
      - 24 running minimums (2 orderings x 6 bits x bit value), each fed by
        every evaluator in a cycle, and the LLR from the two minimums of a bit
+     - 6,225
      - 5,000
+     - Saturating compare-and-select on every input
    * - ``mdet_det_track``, ``mdet_qr``
      - Residual channel tracking, Q^H z for both orderings, and the sequential
        QR unit with two banks of Q, R and 1/r11
+     - 13,630
      - 3,500
-   * - ``mdet_eq_lane`` (2 copies)
-     - Complex multiply-accumulate of one output stream and the LMS tap update
-     - 2,400 each
+     - The complex multiply-accumulate of the LMS update and the Newton
+       iteration of the reciprocal
+   * - ``mdet_eq_lane`` (2 copies), ``mdet_pn_track`` (2 copies)
+     - Complex multiply-accumulate of one output stream and the LMS tap
+       update. Derotator, slicer, phase detector, proportional-integral loop,
+       16-bit NCO and the rotator of the error
+     - 17,966
+     - 10,800
+     - Four real 18 x 10 multipliers in each lane plus the LMS update path
    * - ``mdet_eq_taps``
      - 4 sub-filters x 12 taps x 2 components x 18 bits (1,728 flip-flops),
        one clock gate for each tap
+     - 4,949
      - 3,000
+     - Write and read multiplexers of 48 taps
    * - ``mdet_delay_line``
      - Two 20-entry rings of complex 10-bit samples (800 flip-flops) with a
        filter and an update read port
+     - 2,002
      - 2,300
-   * - ``mdet_pn_track`` (2 copies)
-     - Derotator, slicer, phase detector, proportional-integral loop, 16-bit
-       NCO and the rotator of the error
-     - 3,000 each
-   * - ``mdet_sob``
-     - Packer, the eight macros, interleaved reader, capture registers,
-       read bus and output skid buffer
-     - 1,500
-   * - ``mdet_regs``, ``mdet_cdc_handshake``
-     - AHB-Lite slave, registers on hclk and the handshakes to core_clk
-     - 1,500
+     -
    * - ``mdet_sched``
      - Slot scheduler, sample write pointer, skips and configuration loading
+     - 964
      - 500
+     - Skip and configuration rules
+   * - ``mdet_sob``, ``mdet_regs``, ``mdet_cdc_handshake``, rest
+     - Packer, the eight macros, interleaved reader, capture registers, read
+       bus and output skid buffer. AHB-Lite slave, registers on hclk and the
+       handshakes to core_clk
+     - 3,992
+     - 3,000
+     -
+   * - Total
+     -
+     - 65,475
+     - 38,000
+     -
 
-With four evaluators this is about 39,000 cells and 7,200 flip-flops before
-scan, clock tree and repair, and about 0.50 mm2 of cell area. The equalizer
-units form the group ``mdet_equalizer`` and the detector units the group
-``mdet_detector``. Memories, clock gates, clock muxes and synchronizers are
-instantiated only through the kit wrappers ``mdet_sram_256x32``,
-``mdet_clock_gate``, ``mdet_clock_mux`` and ``mdet_sync``.
+The planned size is 65,475 cells, 11,447 flip-flops and 0.628 mm2 of cell
+area before scan, clock tree and repair. Scan, the clock tree, the leaf
+clock gates and repair add about 15% in layout. The specification's ceiling
+for synthesized cells is 76,000. The equalizer units form the group
+``mdet_equalizer`` and the detector units the group ``mdet_detector``.
+Memories, clock gates, clock muxes and synchronizers are instantiated only
+through the kit wrappers ``mdet_sram_256x32``, ``mdet_clock_gate``,
+``mdet_clock_mux`` and ``mdet_sync``.
 
 
 Symbol schedule
@@ -308,8 +333,8 @@ slot length. The slot stays S cycles for every modulation.
 
 The specification accepts three or four evaluators, that is, at most 43
 cycles a symbol. The block is built with three. The first synthesis gave
-70,159 cells with four evaluators, far above the planned 38,000, and three
-evaluators come nearest the plan at about 65,000 cells. The record of that
+70,159 cells with four evaluators and 65,475 with three, both far above the
+first estimate of 38,000, and three evaluators came nearest it. The record of that
 run in runs/ gives the count by unit. The testbench measures the figure at the LLR port in the
 sustained 64-QAM workload and prints ``FIGURE cycles_per_symbol N``, which
 sign-off holds to 43. The buffer sends at most two words in any five
@@ -353,43 +378,93 @@ One tree is built below each mux. All clock gates are ``mdet_clock_gate``
 on ``scan_en``. There are 78 of them: one for each of the 48 taps, one for
 each of the 20 ring entries (both antennas together), one for each of the two
 banks of R registers and one for the capture register of each macro. Gated
-clocks drive only the flip-flops behind their gate.
+clocks drive only the flip-flops behind their gate. The layout copies each
+gate for groups of nearby registers, as described below.
 
-Insertion delay and skew
-~~~~~~~~~~~~~~~~~~~~~~~~
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
 The core_clk insertion delay must stay at or under 3.5 ns and the skew at or
 under 0.6 ns at the slow corner, because the front end and the decoder
-balance their own trees to this figure. The pin enters the north middle
-channel so that the root lies near the centre of the band. The longest
-branch, to the taps and delay line in the south-west corner, is then about
-2.5 mm. To keep that branch near 3 ns, the tree is planned as a trunk of
-large buffers on met3 and met4 from the mux to the regions, with the tree
-builder below it. The estimate from the ss
-Liberty tables and the flow's wire figures is below.
+balance their own trees to this figure. The clock tree step aims at about
+3.35 ns, so that routing and repair do not push the routed figure over the
+limit.
+
+The pin enters the north middle channel, so that the root lies near the
+centre of the band. The longest branches run about 1,450 um west and 600 um
+north or south to the delay line and the taps in the west region. Those
+registers are also the gated ones. In the first tree, which the builder
+made for the whole clock at once, each of the 78 gates sat at the level of
+the leaf buffers and drove a tree of its own (an inverter pair) to its 30 to
+312 registers. A gated register was then a gate and two inverters, about
+1.0 ns, below a point that a free register reached with one leaf buffer
+(0.3 ns). The latest sinks came 3.677 ns after the clock edge on the routed
+block. The distribution is therefore built in four parts:
+
+#. Root. The clock mux (``mux2_8``) stands at the pin, and one clkbuf_16
+   trunk buffer stands in the middle of the band below the channel. The net
+   between them runs down the channel on met3 and met4 with double width and
+   spacing.
+#. Leaf gates. The registers of each clock gate are divided by halving the
+   longer side of their box until a group holds at most 8 registers within
+   100 um of half perimeter. Each group beyond the first gets a copy of the
+   gate, with the same clock, enable and test inputs, at the group's centre.
+   Every gate then drives its registers directly and within the clock-pin
+   slew limit. The 78 gates become about 900 leaf gates, which take about
+   20,000 um2 against 1,800 um2 before and add about a quarter to the clock
+   power (1.3% of the total).
+#. Tree. The tree builder makes one tree below the trunk, whose sinks are
+   the free registers, the macros and the leaf gates. It counts each gate's
+   own delay, so it reaches a leaf gate about 0.4 ns before the registers
+   beside it, and gated and free registers arrive together. It also sizes
+   each leaf gate by its load. Its slew aim is 0.17 ns at ss, which keeps
+   most clock pins under 150 ps at tt.
+#. Macros. Each macro clock pin gets small buffers until it is within 0.08 ns
+   of the mean register arrival, because the half-cycle read below spends the
+   skew between a macro and its capture register.
+#. Slew. After repair and the last legalization, a leaf whose registers see
+   more than 0.20 ns at ss (about 126 ps at tt) gets a twin beside it on the
+   same input net for the farther half of its registers, and a leaf gate
+   takes ``sdlclkp_4`` again. The step fails if any register clock pin is
+   left over.
+
+hclk has a tree of its own below its mux. In shift mode scan_clk reaches the
+core tree through the core mux and the hclk tree through the bus mux. The
+hclk tree is far shallower, so delay cells ahead of the bus mux's scan input
+bring its registers within 0.25 ns of the core registers on scan_clk, and the
+path from the scan_clk port to both muxes is kept from then on, so that later
+repair cannot rebuffer it. Ports in shift mode allow 1.2 ns between a port
+register and the mean.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the longest branch
-     - Delay at ss (estimate)
-   * - Port buffer and wire to the clock mux
-     - 0.2 ns
-   * - Clock mux
-     - 0.5 ns
-   * - Trunk, 2.5 mm in four clkbuf_16 stages of about 600 um
-     - 1.2 ns
-   * - Clock gate
-     - 0.3 ns
-   * - Leaf buffers, two levels
-     - 0.7 ns
-   * - Total
-     - 2.9 ns
+   * - Longest branch at ss, clock tree step
+     - Before (one tree, gated subtrees)
+     - After (leaf gates)
+   * - Port and clock mux
+     - 0.52 ns
+     - 0.52 ns
+   * - Trunk buffer
+     - 0.36 ns
+     - 0.36 ns
+   * - Tree to the gate or the leaf
+     - 1.44 ns
+     - 1.6 to 1.9 ns
+   * - Gate and its own tree
+     - 1.0 ns
+     - 0.4 to 0.5 ns
+   * - Latest register
+     - 3.570 ns
+     - 3.283 ns
+   * - Skew
+     - 0.576 ns
+     - 0.266 ns
 
-That leaves about 0.6 ns below the limit. Ungated branches are delayed to
-match the gated ones. The macro clock pins must be balanced with the
-registers like any other sink, because the half-cycle read below spends the
-skew between a macro and its capture register.
+The figures come from the clock tree step on placement parasitics, read in
+that step's session. A reload of the saved database reads the latest sink
+about 0.03 ns later. The limit is judged on the routed layout with
+sign-off's parasitics, and those figures stand in the run records.
 
 Stage budget
 ~~~~~~~~~~~~

@@ -48,72 +48,124 @@ set mux_y [expr {[microns [$core yMax]] - 2 * $row_height}]
 $mux setLocation [dbu [expr {$trunk_x - 5.0}]] [dbu $mux_y]
 $mux setPlacementStatus PLACED
 
-# Build the trunk
-# A large buffer in the middle of the band takes core_clk from the mux
-# down the channel, and the tree starts there. A second trunk buffer
-# beside the mux cost 0.14 ns of insertion delay and gained nothing.
-# The trunk net drives no register, so it routes on the clock layers,
-# with double width and spacing.
-set TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set trunk_net [[$mux findITerm X] getNet]
-set trunk [insert_buffer -net [$trunk_net getName] -buffer_cell $TRUNK_CELL \
-    -location [list $trunk_x $band_middle] -buffer_name core_clk_trunk -net_name core_clk_trunk]
-set trunk [[block] findInst [get_full_name $trunk]]
-set trunk_net [[$mux findITerm X] getNet]
-puts [format "trunk: %s at %.2f %.2f um" [$trunk getName] $trunk_x $band_middle]
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-assign_ndr -ndr clock_trunk -net [$trunk_net getName]
-
-# Move the clock gates to their registers
-# Placement leaves a tap's gate at the west edge, with its 36 registers
-# over 200 by 300 um. Below a gate so far from its registers the tree
-# grew four levels deep and those registers came 0.4 ns after the rest.
-set gates [get_cells -hierarchical -filter "ref_name =~ $kit_clock_gate"]
-foreach gate $gates {
-    set inst [[block] findInst [get_full_name $gate]]
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] sink_x sink_y
-            set x [expr {$x + $sink_x}]
-            set y [expr {$y + $sink_y}]
-            incr count
-        }
-    }
-    if {$count > 0} {
-        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-        $inst setPlacementStatus PLACED
+# Size the clock gates
+set CLOCK_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
+set gate_master [[ord::get_db] findMaster $CLOCK_GATE_CELL]
+set gate_insts {}
+foreach inst [[block] getInsts] {
+    if {[string match $kit_clock_gate [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        lappend gate_insts $inst
     }
 }
-puts "clock gates: [llength $gates] moved to the middle of their registers"
 
-# Legalize the moved cells
+# Split the clock gates into leaf gates
+# A gate's registers are divided by halving the longer side of their
+# box until each group holds at most GATE_GROUP_SIZE registers within
+# GATE_GROUP_SPAN of half perimeter. Every group beyond the first gets
+# a copy of the gate, with the same clock, enable and test inputs, at
+# the group's centre. Each gate then drives its registers directly,
+# within the clock-pin slew limit, and a gated register is one cell
+# below the tree instead of three.
+set GATE_GROUP_SIZE 8
+set GATE_GROUP_SPAN [dbu 100.0]
+proc split_group {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $::GATE_GROUP_SIZE && $width + $height <= $::GATE_GROUP_SPAN)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+set leaf_gates {}
+foreach inst $gate_insts {
+    set gclk [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set number 0
+    foreach group [split_group $sinks] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        if {$number == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create [block] $gate_master "[$inst getName]_leaf$number"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create [block] "[$gclk getName]_leaf$number"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend leaf_gates $gate
+        incr number
+    }
+}
+set leaf_gate_names [lmap inst $leaf_gates {$inst getName}]
+puts "clock gates: [llength $gate_insts] split into [llength $leaf_gates] leaf gates of at most $GATE_GROUP_SIZE registers"
+legalize
+
+# Build the trunk
+# A large buffer in the middle of the band takes core_clk from the mux
+# down the channel, and the tree starts there. The mux's net drives no
+# register, so it routes on met3 and met4 with double width and
+# spacing.
+set TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
+set trunk [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $TRUNK_CELL \
+    -location [list $trunk_x $band_middle] -buffer_name core_clk_trunk -net_name core_clk_trunk]
+set trunk [[block] findInst [get_full_name $trunk]]
+puts [format "trunk: %s at %.2f %.2f um" [$trunk getName] $trunk_x $band_middle]
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+assign_ndr -ndr clock_trunk -net [[[$mux findITerm X] getNet] getName]
+
+# Legalize the root
 legalize
 foreach inst [list $mux $trunk] {
     $inst setPlacementStatus FIRM
 }
-set_dont_touch [list $CLOCK_MUX [$trunk getName]]
+set_dont_touch [list [$mux getName] [$trunk getName]]
 
 # Build the trees
-# The builder starts at the clock ports and keeps the trunk, which is
-# dont_touch, so core_clk's tree hangs below the last trunk buffer. It
-# balances the branches behind the clock gates and the macros with the
-# flip-flops, which it does not when given the nets below the gates.
-# Inverters in the upper levels take about 0.6 ns off the insertion
-# delay of a tree of buffers alone, and clusters of up to 300 um wide
-# another 0.3 ns.
+# A tree is built below the trunk and below the bus clock mux. The leaf
+# gates are sinks of the core_clk tree, which reaches each of them
+# earlier by the gate's own delay, and they are not listed, so each
+# keeps driving its registers. Inverters in the upper levels take about
+# 0.6 ns off the insertion delay of a tree of buffers alone, and
+# clusters of up to 300 um wide another 0.3 ns. The slew aim of 0.17 ns
+# at ss leaves few leaves to mend for the 150 ps limit at tt.
+set BUS_CLOCK_MUX u_bus_clock_mux.u_cell
+set bus_mux [[block] findInst $BUS_CLOCK_MUX]
+if {$bus_mux eq "NULL"} {
+    stage_fail "no bus clock mux $BUS_CLOCK_MUX"
+}
+set tree_nets [list [[$trunk findITerm X] getNet] [[$bus_mux findITerm X] getNet]]
 set CTS_MAX_SKEW 0.3
-set CTS_MAX_SLEW 0.2
+set CTS_MAX_SLEW 0.17
 set CTS_CLUSTER_DIAMETER 300
 set CTS_CELLS {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__clkbuf_16
 }
-clock_tree_synthesis -buf_list $CTS_CELLS {*}[tool_tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW] \
-    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $CTS_CELLS \
+    {*}[tool_tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW] -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 report_cts -out_file [file join $REPORTS_DIR cts_tree.rpt]
+set_dont_touch [lmap inst $leaf_gates {$inst getName}]
 
 # Time with the built tree
 # The constraints are read again so that port budgets count from the
@@ -122,92 +174,234 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 
-# Split slow leaves
-# Sign-off holds clock pins to 150 ps of slew at the typical corner,
-# about 0.237 ns at the slow one. A leaf buffer whose registers see
-# more gets a twin beside it on the same input net, which takes the
-# half of the registers farther from it.
-set CLOCK_SLEW_LIMIT 0.22
-proc split_leaf {driver} {
-    set inst [[block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    set origin [$inst getLocation]
-    set sinks {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
-            lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $distance $x $y]
-        }
-    }
-    set far [lrange [lsort -integer -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-    set x [tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]
-    set y [tcl::mathop::+ {*}[lmap sink $far {lindex $sink 3}]]
-    set location [list [microns [expr {$x / [llength $far]}]] [microns [expr {$y / [llength $far]}]]]
-    set twin [insert_buffer -load_pins [lmap sink $far {lindex $sink 0}] -buffer_cell [[$inst getMaster] getName] \
-        -location $location -buffer_name clock_split -net_name clock_split]
-    set input [[[block] findInst [get_full_name $twin]] findITerm A]
-    $input disconnect
-    $input connect [[$inst findITerm A] getNet]
-}
-set leaves [dict create]
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $CLOCK_SLEW_LIMIT} {
+# Compare gated and free registers
+proc report_gated_arrivals {step} {
+    set arrivals [dict create gated {} free {}]
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[string match *clkbuf* [get_property [get_cells -of_objects $driver] ref_name]]} {
-            dict set leaves [get_full_name $driver] $driver
+        set kind [expr {[string match $::kit_clock_gate [get_property [get_cells -of_objects $driver] ref_name]] ? "gated" : "free"}]
+        set arrival [clock_arrival core_clk [get_full_name $pin] func_slow]
+        if {$arrival ne ""} {
+            dict lappend arrivals $kind $arrival
         }
     }
+    dict for {kind values} $arrivals {
+        puts [format "clock %s: %-5s %5d registers from %.3f to %.3f ns, mean %.3f ns" $step $kind [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
 }
-dict for {name driver} $leaves {
-    split_leaf $driver
-}
-estimate_parasitics -placement
-puts "clock leaves: [dict size $leaves] split for slew"
+report_gated_arrivals tree
+
 
 # Delay early macro clocks
 # A stock tree clocked the SRAMs well before the flip-flops. Each macro
 # clock pin gets buffers until it is within the tolerance of the mean
 # register arrival, so that the half-cycle read and the address paths
-# keep the budgets of the flip-flops.
+# keep the budgets of the flip-flops. A buffer that would overshoot the
+# tolerance on the late side is left out.
 set MACRO_CLOCK_TOLERANCE 0.08
 set MACRO_CLOCK_CELL sky130_fd_sc_hd__clkbuf_2
 set MACRO_CLOCK_STEPS 4
+set MACRO_CLOCK_STEP_DELAY 0.17
 set arrivals [register_arrivals core_clk func_slow]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 foreach macro [macro_instances] {
     set pin [$macro getName]/clk0
+    set step_delay $MACRO_CLOCK_STEP_DELAY
     for {set step 0} {$step < $MACRO_CLOCK_STEPS} {incr step} {
         set arrival [clock_arrival core_clk $pin func_slow]
         if {$arrival eq ""} {
             stage_fail "core_clk does not reach $pin"
         }
         set gap [expr {$mean - $arrival}]
-        if {$gap <= $MACRO_CLOCK_TOLERANCE} {
+        if {$gap <= $MACRO_CLOCK_TOLERANCE || $gap - $step_delay < -$MACRO_CLOCK_TOLERANCE} {
             break
         }
         set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $MACRO_CLOCK_CELL \
             -buffer_name macro_clock -net_name macro_clock]
         set_dont_touch [list [get_full_name $buffer]]
         estimate_parasitics -placement
+        set step_delay [expr {[clock_arrival core_clk $pin func_slow] - $arrival}]
     }
     puts [format "macro clock: %s %.3f ns from the mean after %d buffers" \
         $pin [expr {[clock_arrival core_clk $pin func_slow] - $mean}] $step]
 }
 
-# Repair in both modes at both corners
+# Repair slew and load in both modes
+# This comes ahead of the scan clock's balance, which keeps the path
+# from the scan_clk port to the muxes as it then stands.
 set CTS_SLEW_MARGIN 20
 set CTS_CAP_MARGIN 20
+repair_design_scan_free -slew_margin $CTS_SLEW_MARGIN -cap_margin $CTS_CAP_MARGIN
+estimate_parasitics -placement
+
+# Balance scan_clk between the two trees
+# In shift mode scan_clk passes both muxes, and the bus tree is far
+# shallower than the core tree, so its registers came 2.3 ns before the
+# mean at ss, against 1.2 ns allowed at ports. Delay cells ahead of the
+# bus mux's scan input bring the bus registers within the tolerance of
+# the core registers. Functional hclk does not pass them.
+set SCAN_BALANCE_CELL sky130_fd_sc_hd__clkdlybuf4s25_2
+set SCAN_BALANCE_TOLERANCE 0.25
+set SCAN_BALANCE_STEPS 8
+proc scan_arrival_mean {clock} {
+    set_mode func
+    set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival scan_clk [get_full_name $pin] shift_slow]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        stage_fail "scan_clk reaches no register of $clock in shift mode"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set scan_pin "[$bus_mux getName]/A1"
+set core_mean [scan_arrival_mean core_clk]
+for {set step 0} {$step < $SCAN_BALANCE_STEPS} {incr step} {
+    set bus_mean [scan_arrival_mean hclk]
+    puts [format "scan clock: core registers at %.3f ns, bus registers at %.3f ns on scan_clk" $core_mean $bus_mean]
+    if {$core_mean - $bus_mean <= $SCAN_BALANCE_TOLERANCE} {
+        break
+    }
+    set delay [insert_buffer -load_pins [list $scan_pin] -buffer_cell $SCAN_BALANCE_CELL \
+        -location [lmap value [$bus_mux getLocation] {microns $value}] -buffer_name scan_clock_delay -net_name scan_clock_delay]
+    set_dont_touch [list [get_full_name $delay]]
+    estimate_parasitics -placement
+}
+set_mode func
+
+# Keep the scan clock's path
+# Setup repair after this step rebuffered the ordinary net from the
+# scan_clk port to the two muxes and took 1.2 ns off the way to the bus
+# mux, which undid the balance. The buffers and nets of that path are
+# kept from here on.
+set scan_nets [list [[[block] findBTerm scan_clk] getNet]]
+set scan_cells {}
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+    foreach iterm [[lindex $scan_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || $inst eq $mux || $inst eq $bus_mux} {
+            continue
+        }
+        if {![is_repeater $inst] && ![string match *clkdlybuf* [[$inst getMaster] getName]]} {
+            stage_fail "scan_clk meets [$inst getName] before the clock muxes"
+        }
+        lappend scan_cells [$inst getName]
+        lappend scan_nets [[$inst getFirstOutput] getNet]
+    }
+}
+set_dont_touch $scan_cells
+set_dont_touch [get_nets [lmap net $scan_nets {$net getName}]]
+puts "scan clock: [llength $scan_cells] cells and [llength $scan_nets] nets kept from the port to the muxes"
+
+# Repair timing in both modes at both corners
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.12
-repair_design_scan_free -slew_margin $CTS_SLEW_MARGIN -cap_margin $CTS_CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+report_gated_arrivals repair
 
 # Legalize
 legalize
-check_placement -verbose -report_file_name [file join $REPORTS_DIR cts_placement.rpt]
 estimate_parasitics -placement
+
+# Mend slow leaves
+# Sign-off holds register clock pins to 150 ps of slew at the typical
+# corner. 0.20 ns at ss is about 126 ps at tt, which leaves room for
+# routing, since at 0.22 ns seven routed hclk pins read 150.9 ps. A leaf
+# gate whose registers see more, which the builder sized by load, takes
+# the largest gate again. A leaf buffer, inverter or gate of the largest
+# size gets a twin beside it on the same input nets, which takes the
+# half of the registers farther from it. A twin placed among those
+# registers came 0.25 ns late on its long input wire. The mend runs
+# after repair and the last legalization, which move and add cells, and
+# the stage fails on any pin left over.
+set CLOCK_SLEW_LIMIT 0.20
+set CLOCK_MEND_ROUNDS 2
+set split_count 0
+proc split_leaf {inst} {
+    set output [$inst getFirstOutput]
+    lassign [$inst getLocation] origin_x origin_y
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
+        }
+    }
+    set far [lrange [lsort -integer -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    set name clock_split_[incr ::split_count]
+    set twin [odb::dbInst_create [block] [$inst getMaster] $name]
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$twin findITerm [[$output getMTerm] getName]] connect $net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        set sink_name [[$iterm getInst] getName]
+        unset_dont_touch [list $sink_name]
+        $iterm disconnect
+        $iterm connect $net
+        if {[lsearch -exact $::leaf_gate_names $sink_name] >= 0} {
+            set_dont_touch [list $sink_name]
+        }
+    }
+    $twin setLocation $origin_x $origin_y
+    $twin setPlacementStatus PLACED
+}
+proc slow_leaves {} {
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $::CLOCK_SLEW_LIMIT} {
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+            dict set leaves [get_full_name $driver] [get_property $driver ref_name]
+        }
+    }
+    return $leaves
+}
+for {set round 1} {$round <= $CLOCK_MEND_ROUNDS} {incr round} {
+    set leaves [slow_leaves]
+    if {[dict size $leaves] == 0} {
+        break
+    }
+    set sized 0
+    set split 0
+    dict for {name master} $leaves {
+        set inst [[block] findInst $name]
+        if {[string match $kit_clock_gate $master] && $master ne $CLOCK_GATE_CELL} {
+            $inst swapMaster $gate_master
+            incr sized
+        } elseif {[string match $kit_clock_gate $master]} {
+            unset_dont_touch [list $name]
+            split_leaf $inst
+            set_dont_touch [list $name]
+            incr split
+        } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
+            split_leaf $inst
+            incr split
+        }
+    }
+    legalize
+    estimate_parasitics -placement
+    puts "clock leaves: round $round, $sized gates sized up and $split leaves split for slew"
+}
+set left [slow_leaves]
+if {[dict size $left] > 0} {
+    stage_fail "register clock pins still see more than $CLOCK_SLEW_LIMIT ns at ss behind [join [dict keys $left] {, }] ([join [lsort -unique [dict values $left]] {, }])"
+}
+puts "clock leaves: no register clock pin over $CLOCK_SLEW_LIMIT ns at ss"
+report_gated_arrivals mend
+check_placement -verbose -report_file_name [file join $REPORTS_DIR cts_placement.rpt]
 
 # Check the design with its tree
 report_clock_arrivals cts

@@ -80,3 +80,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 768,372
+   * - :doc:`clock_01_distribution`
+     - c5f90e9 with the leaf gate tree
+     - routed, clocks, electrical and slack checked
+     - +0.616
+     - 0
+     - +0.088
+     - 0
+     - 0 (router)
+     - not recorded
