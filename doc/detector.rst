@@ -354,8 +354,8 @@ first ``dp_start``, which always comes before the first ``z_valid``.
 Verification
 ------------
 
-Run the unit test from the repository root with the simulator build command of tools/ in
-``SIM_VERILATE``::
+Run the unit test from the repository root. It builds and runs through the simulator front end
+in tools/::
 
    tests/unit/detector/run.sh
 

@@ -374,7 +374,7 @@ Unit test
 ---------
 
 ``tests/unit/equalizer/run.sh`` builds the testbench ``tb_equalizer`` for NUM_EVAL = 4 and 3 with
-the simulator command in ``SIM_VERILATE`` (see tools/), generates vectors from the model with
+the simulator front end of tools/, generates vectors from the model with
 ``gen_vectors.py`` and compares every descriptor, z, context, ``dp_start``, ``overrun``, the applied
 codeword and the enabled state in every cycle, and the final overrun count. The cases are random
 arrivals with jitter, bursts and pauses (``jitter``), frequent configuration changes

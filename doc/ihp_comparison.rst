@@ -178,8 +178,10 @@ SRAM model. The IHP side uses ``tb/models/ihp_cells.f``, which takes the sg13g2 
 ``tb/models/sky130_cells.f`` and ``tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv``. The testbench holds the
 scan inputs at 0. Every netlist is simulated twice:
 
-- in four states from an unknown start, with the cells' timing paths and checks off (``SIM``)
-- compiled in two states from a random start of every register (``SIM_VERILATE``)
+- in four states from an unknown start, with the cells' timing paths and checks off
+- compiled in two states from a random start of every register
+
+Both go through the simulator front end in tools/.
 
 The testbench compares every LLR word with ``expect.txt`` of the case and prints only summaries, so the module
 ``tests/ihp/mdet_llr_log.sv`` is bound into it. It prints each word that the testbench takes, with its index,

@@ -36,7 +36,7 @@ and starts the samples once CORE_ENABLED is 1.
 Running the bench
 -----------------
 
-The sign-off command builds the bench with the simulator (Verilator, ``--binary --timing``) and runs it from the
+The sign-off command builds the bench with its own Verilator and runs it from the
 repository's root once for each entry of the bench's ``plusargs`` in ``design.json``, with ``+period_ns`` added
 last. Each run ends with the line ``BENCH PASS``, or ``BENCH FAIL`` with the number of errors. A watchdog ends a run
 that has not finished after 6 ms of simulated time.
@@ -72,7 +72,7 @@ The default ``NUM_EVAL`` is 3, so sign-off runs the bench with the ``s43`` cases
 ``scripts/bench_num_eval4.sh`` runs the same runs with ``NUM_EVAL`` = 4 and ``+set=s32`` (finding R1). Because the
 signed-off bench may not override parameters, the script builds a copy of the bench in ``build/bench_num_eval4/``
 whose ``dut`` instance sets ``NUM_EVAL`` = 4. It takes the files, runs and period from ``design.json`` and the
-simulator command from ``SIM_VERILATE``, which tools/ defines. It fails if any run fails.
+simulator front end in tools/. It fails if any run fails.
 
 What every run checks
 ---------------------
@@ -163,7 +163,7 @@ Runs
      - R6
    * - both_resets
      - short
-     - Starts from a random state (``+verilator+rand+reset+2``). After the power-up reset, random register writes and
+     - Starts from a random register state, set by its plusargs in ``design.json``. After the power-up reset, random register writes and
        APPLYs, random samples and random ``llr_ready`` for 2,000 to 6,000 cycles, then both resets together at a random
        time, an ID read in the first cycle after them, and the case
      - Every register holds its reset value after power-up and after the resets, and the case is bit-exact
