@@ -337,7 +337,7 @@ proc split_leaf {inst} {
     set far [lrange [lsort -integer -decreasing -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
     set name clock_split_[incr ::split_count]
     set twin [odb::dbInst_create [block] [$inst getMaster] $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
