@@ -190,19 +190,19 @@ words of ``expect.txt``, and, in each mode, the same word list from both netlist
 words left both netlists in the same cycles. That is expected, because each macro's read data is captured at the
 rising edge after the read on both kits, but it is not part of the requirement.
 
-Note that the comparison covers what the workload exercises and is no proof of equivalence. Three single-gate
-changes in the sky130 bit minimums and one in an evaluator left the workload's stream unchanged, while changes in
-the detector's channel tracker, in a lane and in the IHP bit minimums were found. Equivalence of the sky130
-netlists with the RTL is proven separately (``make equiv``).
+Note that the comparison covers what the workload exercises and is no proof of equivalence. On the signed-off
+netlist, 5 of 24 drawn single-gate changes in the bit minimums and evaluators left the workload's stream unchanged
+and 3 of them also the detector run (``make gate_faults``, see :doc:`verification`). Equivalence of the sky130
+netlists with the RTL is proven separately (``make equiv`` and sign-off's equiv and rtl checks).
 
 Results
 -------
 
-The comparison was run on the RTL, testbench and cases of commit ``05a1602``. The netlists were the IHP reference
-synthesis (90,187 cells) and the sky130 netlist after detailed placement with the scan chains stitched (91,439
-cells, 19,987 of them tap cells). Both gave the 2,048 words of the two codewords of ``tests/cases/s43/workload``,
-identical in both modes and in the same cycles, at 43 cycles a symbol. The whole comparison took 1 minute 38
-seconds.
+The comparison ran in the own checks of the closing sign-off run, on a clean
+checkout of commit ``00a39a9`` (``make signoff``). The netlists were the IHP
+reference synthesis (``build/mdet/ihp/synth.v``) and the routed sky130 netlist
+of the signed-off build (``build/mdet/final.v``), on the workload case
+``tests/cases/s43/workload``.
 
 .. list-table::
    :header-rows: 1
@@ -212,37 +212,36 @@ seconds.
      - Netlist
      - Words
      - Differ
+     - Cycles a symbol
      - Time
-     - Result
    * - IHP, four states
      - ``ihp/synth.v``
-     - 2048
+     - 2,048
      - 0
-     - 8 s
-     - pass
+     - 43
+     - 9 s
    * - sky130, four states
-     - ``detail_place.v``
-     - 2048
+     - ``final.v``
+     - 2,048
      - 0
-     - 8 s
-     - pass
+     - 43
+     - 11 s
    * - IHP, two states
      - ``ihp/synth.v``
-     - 2048
+     - 2,048
      - 0
-     - 62 s
-     - pass
+     - 43
+     - 60 s
    * - sky130, two states
-     - ``detail_place.v``
-     - 2048
+     - ``final.v``
+     - 2,048
      - 0
-     - 20 s
-     - pass
+     - 43
+     - 30 s
 
-The times include the build of the two-state simulation. The script was also run on netlists with one gate
-changed, and it failed on each of them. An ``a21oi`` turned into an ``o21ai`` in the IHP bit minimums changed 43
-words, and a ``nand2`` turned into a ``nor2`` in the sky130 lane of stream 0 changed 237 words. In both modes the
-testbench reported ``BENCH FAIL`` and the script listed the differing words.
+In both modes the two netlists gave the same 2,048 LLR words, equal to the
+case's ``expect.txt``, and every word left both netlists in the same cycle::
 
-The routed sky130 netlist has not been compared yet, because the build does not produce it yet. The comparison
-must be repeated on that netlist for sign-off.
+    compare_ihp: fourstate: the IHP and sky130 streams are identical, 2048 words
+    compare_ihp: twostate: the IHP and sky130 streams are identical, 2048 words
+    compare_ihp: PASS

@@ -18,3 +18,4 @@ two antennas into LLRs of two streams for the LDPC decoder.
    design_review
    port_note
    ihp_comparison
+   release_notes

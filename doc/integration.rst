@@ -122,30 +122,30 @@ midway between early and late).
      - core_clk mean arrival
      - hclk insertion
    * - ss_100C_1v60
-     - 3.098 to 3.655 ns
-     - 0.557 ns
-     - 3.203 ns
-     - 1.495 to 1.583 ns
+     - 3.080 to 3.367 ns
+     - 0.287 ns
+     - 3.065 ns
+     - 1.386 to 1.435 ns
    * - tt_025C_1v80
-     - 1.722 to 1.984 ns
-     - 0.262 ns
-     - 1.792 ns
-     - 0.804 to 0.862 ns
+     - 1.703 to 1.862 ns
+     - 0.159 ns
+     - 1.725 ns
+     - 0.756 to 0.789 ns
    * - ff_n40C_1v95
-     - 1.161 to 1.323 ns
-     - 0.161 ns
-     - 1.202 ns
-     - 0.528 to 0.569 ns
+     - 1.148 to 1.267 ns
+     - 0.119 ns
+     - 1.170 ns
+     - 0.500 to 0.524 ns
 
-The specification limits the core_clk insertion delay to 3.5 ns and the skew
-to 0.6 ns at ss. The insertion delay is still over the limit (3.677 ns at the
-latest sink with sign-off's parasitics), and the figures above change with
-the final tree. The timing models count from the pin without a driver, so
-their ``max_clock_tree_path`` of core_clk at zero input slew is about 0.26 ns
-less than the latest sink above at ss (3.397 ns). In shift mode scan_clk
-reaches the registers in 4.143 to 4.702 ns at ss and 1.550 to 1.748 ns at
-ff.
-
+These figures come from the views sessions of the signed-off build of commit
+``00a39a9``, with the views' own extraction. The mean is sign-off's figure
+from the same build. The specification limits the core_clk insertion delay
+to 3.5 ns and the skew to 0.6 ns at ss. With sign-off's parasitics the
+latest sink is at 3.418 ns and the skew 0.316 ns (the project's clock
+report). The timing models count from the pin without a driver, so their
+``max_clock_tree_path`` of core_clk at zero input slew is a little less than
+the latest sink above. In shift mode scan_clk reaches the registers at a
+mean of 4.407 ns at ss, 2.448 ns at tt and 1.638 ns at ff.
 
 Resets
 ------
@@ -303,8 +303,8 @@ whole 3% is shared between the chip's grid up to the block's pins and the
 block itself, and the two drops add. Sign-off measured 0.037% (0.67 mV) in
 the block, with every strap fed along its whole length as sign-off feeds the
 pins of a block. Fed at its ends only, a strap drops more along its
-length. The block drew 117.1 mW on the workload (65 mA), 59.6 mW of it in
-the macros. A strap of about 44 ohm carries about 1.4 mA, so it drops about
+length. The block drew 121.8 mW on the workload (68 mA), 59.6 mW of it in
+the macros (estimate). A strap of about 44 ohm carries about 1.4 mA, so it drops about
 8 mV (0.44%) at its middle when fed at both ends and about 32 mV (1.8%) when
 fed at one end. These two figures are estimates from the strap resistance and
 the workload current. Feed both ends of every strap, and keep the chip's
@@ -370,7 +370,7 @@ that rests on it is an estimate:
   macros at ff,
 - the macro arcs in every timing model, which use the typical view with a
   10% derate at all three corners,
-- the 59.6 mW of macro power on the workload, out of 117.1 mW, and the
+- the 59.6 mW of macro power on the workload, out of 121.8 mW, and the
   current and strap drop derived from it.
 
 

@@ -89,3 +89,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0 (router)
      - not recorded
+   * - :doc:`signoff_04_closing`
+     - 00a39a9
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +0.705
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 798,563
