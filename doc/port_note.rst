@@ -53,9 +53,11 @@ Remapped cells
 
 The sky130 layout resizes the clock cells after the wrapper has placed them.
 The clock tree step makes the core clock mux a ``mux2_8``, so that it drives
-the trunk, and every clock gate a ``sdlclkp_4``. Repair may then resize a
-gate or the hclk mux again (the latest build has 70 ``sdlclkp_4``, six
-``sdlclkp_2``, two ``sdlclkp_1`` and a ``mux2_4`` for hclk). The two flops of
+the trunk, and copies each of the 78 clock gates for groups of at most eight
+nearby registers. The tree builder sizes these leaf gates by load (the
+release build has 785 ``sdlclkp_4`` and 125 ``sdlclkp_1``, and a ``mux2_2``
+for hclk). Each copy has the same clock, enable and test inputs as its
+original, and IHP keeps one ``sg13g2_slgcp_1`` for each gate. The two flops of
 each synchronizer stay out of the scan chains.
 
 
