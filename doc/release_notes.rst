@@ -28,7 +28,9 @@ Sign-off
 four evaluators, the four-state run, the floorplan and scan targets, the
 scan shift through all eight chains of the routed netlist, the clock report,
 the LLR comparison with the IHP reference on the routed netlist and the IHP
-report.
+report. ``signoff run signoff/mdet.toml --release`` on the same build then
+gave ``SIGNOFF PASS mdet: 30 passed`` under the release bars, the recorded
+figures included (run record "Closing sign-off run").
 
 .. list-table::
    :header-rows: 1

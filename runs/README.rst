@@ -98,3 +98,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 798,563
+   * - :doc:`signoff_04_closing` (release bars)
+     - 00a39a9
+     - sign-off with --release, SIGNOFF PASS (30 checks)
+     - +0.705
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 798,563

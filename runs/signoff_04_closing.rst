@@ -71,3 +71,16 @@ and the miss stands in ``signoff/pending``.
    * - Mutants caught
      - 96.7% and 90%
      - 100% and 90%
+
+Release run
+-----------
+
+Then ``signoff run signoff/mdet.toml --release --out build/signoff/release
+-j 8`` ran on the same build of the same checkout, with the recorded
+figures in place. It applies the release bars, under which nothing may be
+open::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mdet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the closing run.
