@@ -19,9 +19,14 @@ QPSK, QAM16, QAM64, QAM64_CODE3 = 0, 1, 2, 3
 SETS = {'s32': 4, 's43': 3}
 GRID_UNIT = {0: 512, 1: 256, 2: 128, 3: 128}
 
-# Residual channel that the symbols are built through. Its columns are far from orthogonal, so r12 of
-# both orderings is about 0.9 and the sliced layer's error moves with the enumerated point.
+# Residual channels that the symbols are built through. Their columns are far from orthogonal, so r12 of
+# both orderings is about 0.9 and the sliced layer's error moves with the enumerated point. The first gives
+# r12 a positive real part, the second a negative one of more than one unit, so that the evaluators' level
+# sums reach the top of their range with both signs. The channel estimate starts from the identity after
+# each start of the datapath and settles on the equivalent channel nearest to it, so a slow change from one
+# sign to the other is taken up by a turn of the decisions; each channel has a case of its own.
 CHANNEL = ((1.0, complex(0.5, 0.2)), (complex(0.45, -0.15), 0.95))
+CHANNEL_NEGATIVE = ((1.0, complex(-0.85, 0.2)), (complex(-0.6, -0.15), 0.6))
 
 # Each stream's own antenna with z = 2 x[2n+1] + x[2n], so that every integer z in range can be sent.
 # The other taps are written as 0, because taps have no reset value.
@@ -31,14 +36,23 @@ Z_LIMIT = 1533
 # EQ_MU 31 freezes the taps, and PN_KP = PN_KI = 15 nearly stops the phase loops.
 FIELDS = dict(eq_mu=31, pn_kp=15, pn_ki=15, det_mu=3)
 
-# One codeword each. Every modulation is enumerated and sliced in both orderings, and the last one
-# uses MOD code 3. The LLR shifts toggle every bit of the shifter.
-SEGMENTS = (
-    dict(mods=(QAM16, QAM16), llr_shift=4, training=100, directed=200),
-    dict(mods=(QPSK, QAM64), llr_shift=7, training=0, directed=200),
-    dict(mods=(QAM64_CODE3, QPSK), llr_shift=9, training=0, directed=200),
-)
-SEED = 211
+# One codeword a segment. In the first case every modulation is enumerated and sliced in both orderings,
+# the last codeword uses MOD code 3, and the LLR shifts toggle every bit of the shifter. The second case
+# enumerates 64-QAM in both orderings through the channel with the negative r12.
+# Each configuration change takes effect on a symbol whose sequence number (processed symbols since the
+# start, modulo 4) is given, and one change in each case switches stream 1 between 64-QAM and a smaller
+# constellation on sequence number 1, while the ring of symbol settings holds both.
+CASES = {
+    'detector': dict(seed=228, channel=CHANNEL, segments=(
+        dict(mods=(QAM16, QAM16), llr_shift=4, training=100, directed=202),
+        dict(mods=(QPSK, QAM64), llr_shift=7, training=0, directed=201),
+        dict(mods=(QAM64_CODE3, QPSK), llr_shift=9, training=0, directed=200),
+    )),
+    'detector_negative': dict(seed=212, channel=CHANNEL_NEGATIVE, segments=(
+        dict(mods=(QAM16, QAM16), llr_shift=0, training=100, directed=102),
+        dict(mods=(QAM64, QAM64), llr_shift=0, training=0, directed=200),
+    )),
+}
 
 
 def config_word(mods, llr_shift):
@@ -57,8 +71,8 @@ def random_point(rng, mod):
     return complex(2 * rng.randrange(levels) - (levels - 1), 2 * rng.randrange(levels) - (levels - 1)) * GRID_UNIT[mod]
 
 
-def through_channel(d0, d1):
-    return (CHANNEL[0][0] * d0 + CHANNEL[0][1] * d1, CHANNEL[1][0] * d0 + CHANNEL[1][1] * d1)
+def through_channel(d0, d1, channel):
+    return (channel[0][0] * d0 + channel[0][1] * d1, channel[1][0] * d0 + channel[1][1] * d1)
 
 
 def directed_axis(rng, value, mod):
@@ -111,13 +125,14 @@ def nominal_spacing(slot, index):
 class DirectedCase:
     """Constructed symbols in three codewords, written like the channel cases."""
 
-    name = 'detector'
-
-    def __init__(self, set_name):
+    def __init__(self, set_name, name='detector'):
+        self.name = name
+        self.segments = CASES[name]['segments']
+        channel = CASES[name]['channel']
         self.set_name = set_name
         self.num_eval = SETS[set_name]
         self.slot = slot_cycles(self.num_eval)
-        rng = random.Random(SEED)
+        rng = random.Random(CASES[name]['seed'])
 
         # Load the taps, then the first configuration
         self.setup = []
@@ -127,7 +142,7 @@ class DirectedCase:
                     value = TAPS.get((s, a, k), 0)
                     self.setup += [(TAP_INDEX, s << 5 | a << 4 | k), (TAP_RE, value & 0x3FFFF), (TAP_IM, 0),
                                    (CTRL, CTRL_TAP_WRITE)]
-        self.setup += [(CONFIG, config_word(SEGMENTS[0]['mods'], SEGMENTS[0]['llr_shift'])),
+        self.setup += [(CONFIG, config_word(self.segments[0]['mods'], self.segments[0]['llr_shift'])),
                        (CTRL, CTRL_ENABLE | CTRL_APPLY)]
 
         # Each codeword: training, directed symbols at the nominal rate, then fill at the fastest sample
@@ -135,12 +150,12 @@ class DirectedCase:
         # codeword, once the slots have caught up with the fill before it.
         self.samples = []
         self.events = []
-        for number, segment in enumerate(SEGMENTS):
+        for number, segment in enumerate(self.segments):
             mods = segment['mods']
             if CODEWORD_LLRS % pair_bits(mods):
                 raise ValueError('codewords of %s do not end on a symbol' % (mods,))
-            if number + 1 < len(SEGMENTS):
-                following = SEGMENTS[number + 1]
+            if number + 1 < len(self.segments):
+                following = self.segments[number + 1]
                 sample = len(self.samples) + 64
                 self.events += [(sample, CONFIG, config_word(following['mods'], following['llr_shift'])),
                                 (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
@@ -152,13 +167,13 @@ class DirectedCase:
                     if rng.random() < 0.8:
                         d0 = directed_point(rng, d0, mods[0])
                         d1 = directed_point(rng, d1, mods[1])
-                        z0, z1 = through_channel(d0, d1)
+                        z0, z1 = through_channel(d0, d1, channel)
                     else:
-                        z0, z1 = through_channel(d0, d1)
+                        z0, z1 = through_channel(d0, d1, channel)
                         z0 = directed_point(rng, z0, mods[0])
                         z1 = directed_point(rng, z1, mods[1])
                 else:
-                    z0, z1 = through_channel(d0, d1)
+                    z0, z1 = through_channel(d0, d1, channel)
                 for word in sample_words(z0, z1):
                     if not self.samples:
                         delta = 16
@@ -191,7 +206,7 @@ class DirectedCase:
 
     def measure(self):
         self.reached = reached_items(self.record(), self.num_eval)
-        self.wanted = wanted_items(self.num_eval)
+        self.wanted = wanted_items(self.num_eval, self.name)
         self.missing = sorted(self.wanted - set(self.reached), key=str)
         return self.missing
 
@@ -206,10 +221,20 @@ class DirectedCase:
             wanted = [item for item in self.wanted if item[0] == group]
             lines.append(('%s_wanted' % group, len(wanted)))
             lines.append(('%s_reached' % group, sum(1 for item in wanted if item in self.reached)))
+        # close comparisons are counted, not required: the stimulus can't place the detector's input to the unit
+        lines.append(('minimum_close_reached', sum(1 for item in self.reached if item[0] == 'minimum_close')))
         return lines
 
 
 # Coverage of the minimum and LLR logic
+# An evaluator forms r12 times a level as a shifted operand and a correction (7 x = 8 x - x). The level sum
+# reaches its top bits where the shifted operand passes 2**15 (the real part of r12 times 8, at level 7).
+WIDE_TERM = 1 << 15
+
+
+def main_term(value, level):
+    return value << {1: 0, 3: 1, 5: 2, 7: 3}[abs(level)]
+
 def candidate_list(entry):
     z, ctx, banks = entry['z'], entry['ctx'], entry['banks']
     mods = (ctx['mod0'] & 3, ctx['mod1'] & 3)
@@ -227,16 +252,62 @@ def candidate_list(entry):
             if metric != evaluate(banks[order], rotated, level_re, level_im, enum_mod, slice_mod)[0]:
                 raise RuntimeError('metric terms differ from the detector model')
             terms.update(metric=metric, order=order, enum_mod=enum_mod, slice_mod=slice_mod,
-                         bits=point_bits(point // levels, point % levels, enum_mod))
+                         bits=point_bits(point // levels, point % levels, enum_mod), level=(level_re, level_im),
+                         r12=banks[order]['r12'])
             candidates.append(terms)
     return candidates
 
 
+# A running minimum compares each cycle's least metric of a bit value with the least so far. Comparisons
+# that only the three low bits decide are shown by the LLR where the shift is 0 and the LLR is not clamped.
+CLOSE_BITS = 3
+
+
+def close_minimums(candidates, num_eval, order, slot, shift):
+    """Comparisons decided in the low bits whose outcome the LLR shows: {(value, side)}."""
+    found = set()
+    cycles = []
+    for start in range(0, len(candidates), num_eval):
+        group = candidates[start:start + num_eval]
+        cycles.append([min([c['metric'] for c in group if c['order'] == order and c['bits'][slot] == value]
+                           or [65535]) for value in range(2)])
+    final = [min(cycle[value] for cycle in cycles) for value in range(2)]
+    llr = llr_value(final[1], final[0], shift)
+    for value in range(2):
+        running = cycles[0][value]
+        for number in range(1, len(cycles)):
+            least = cycles[number][value]
+            if least != running and least >> CLOSE_BITS == running >> CLOSE_BITS:
+                # the other outcome of this comparison, then the later cycles as they are
+                other = running if least < running else least
+                for later in cycles[number + 1:]:
+                    other = min(other, later[value])
+                changed = list(final)
+                changed[value] = other
+                if llr_value(changed[1], changed[0], shift) != llr:
+                    found.add((value, 'smaller' if least < running else 'larger'))
+            running = min(running, least)
+    return found
+
+
 def reached_items(seen, num_eval):
     reached = set()
+
+    # Changes of stream 1 between 64-QAM and a smaller constellation, by sequence number
+    for number in range(1, len(seen)):
+        large = [(seen[n]['ctx']['mod1'] & 3) >= QAM64 for n in (number - 1, number)]
+        if large[0] != large[1]:
+            reached.add(('ring_change', number % 4))
+
     for entry in seen:
         candidates = candidate_list(entry)
         shift = entry['ctx']['llr_shift'] & 15
+        if shift == 0:
+            for order in range(2):
+                enum_mod = candidates[0 if order == 0 else -1]['enum_mod']
+                for slot in range(2 * AXIS_BITS[enum_mod]):
+                    for value, side in close_minimums(candidates, num_eval, order, slot, shift):
+                        reached.add(('minimum_close', enum_mod, order, slot, value, side))
 
         for number, candidate in enumerate(candidates):
             lane = number % num_eval
@@ -287,6 +358,8 @@ def reached_items(seen, num_eval):
                     if winner[value] != next(n for n in members[value] if candidates[n]['enumerated'] == least):
                         reached.add(('sliced_decides', enum_mod, order, slot, value))
                     reached.add(('slice_index', lane, best['slice_mod'], best['slice'][0]))
+                    if abs(main_term(best['r12'][0], best['level'][1])) >= WIDE_TERM:
+                        reached.add(('wide_level_sum', lane, 'negative' if best['r12'][0] < 0 else 'positive'))
 
         # Hard decision: ties between candidates with different decisions
         least = min(c['metric'] for c in candidates)
@@ -306,9 +379,22 @@ def reached_items(seen, num_eval):
     return reached
 
 
-def wanted_items(num_eval):
-    wanted = set()
-    for segment in SEGMENTS:
+def wanted_items(num_eval, name):
+    """Items that the case must reach: all of them in the first case, the wide level sums of the negative
+    channel and the ring change in the second."""
+    sign = 'negative' if CASES[name]['channel'][0][1].real < 0 else 'positive'
+    wanted = {('ring_change', 1)}
+    for segment in CASES[name]['segments']:
+        number = 0
+        for order in range(2):
+            levels = AXIS_LEVELS[segment['mods'][1 - order] & 3]
+            for point in range(levels * levels):
+                if levels == 8 and abs(level_of(point % levels, levels)) == 7:
+                    wanted.add(('wide_level_sum', number % num_eval, sign))
+                number += 1
+    if name != 'detector':
+        return wanted
+    for segment in CASES[name]['segments']:
         mods = tuple(mod & 3 for mod in segment['mods'])
         number = 0
         for order in range(2):
@@ -345,13 +431,14 @@ def main():
     parser.add_argument('--set', dest='sets', action='append', choices=sorted(SETS), help='case set (default: both)')
     args = parser.parse_args()
     for set_name in args.sets or sorted(SETS):
-        case = DirectedCase(set_name)
-        case.run()
-        missing = case.measure()
-        for key, value in case.info():
-            print('%s/%s %s %d' % (set_name, case.name, key, value))
-        for item in missing:
-            print('%s/%s missing %s' % (set_name, case.name, item))
+        for name in CASES:
+            case = DirectedCase(set_name, name)
+            case.run()
+            missing = case.measure()
+            for key, value in case.info():
+                print('%s/%s %s %d' % (set_name, case.name, key, value))
+            for item in missing:
+                print('%s/%s missing %s' % (set_name, case.name, item))
     return 0
 
 

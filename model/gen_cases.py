@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import ChannelSettings, LineOfSightChannel, Transmitter, symbol_bits
-from detector_cases import DirectedCase
+from detector_cases import CASES as DIRECTED_CASES, DirectedCase
 from mdet_model import (APPLY_LATENCY, CONFIG, CTRL, CTRL_APPLY, CTRL_ENABLE, CTRL_TAP_WRITE, CODEWORD_LLRS, TAP_IM,
                         TAP_INDEX, TAP_RE, BlockModel, bit_errors, slot_cycles)
 
@@ -285,7 +285,7 @@ def main():
     parser.add_argument('--set', dest='sets', action='append', choices=sorted(SETS), help='case set (default: both)')
     args = parser.parse_args()
 
-    known = [scenario.name for scenario in SCENARIOS] + [DirectedCase.name]
+    known = [scenario.name for scenario in SCENARIOS] + list(DIRECTED_CASES)
     names = args.cases or known
     unknown = set(names) - set(known)
     if unknown:
@@ -303,9 +303,11 @@ def main():
                 set_name, scenario.name, len(case.samples) // 2, result.codewords(), result.overruns,
                 case.errors[0], case.bits[0], case.errors[1], case.bits[1], case.clipped))
 
-        # Directed detector case, written only when it reaches every listed item
-        if DirectedCase.name in names:
-            case = DirectedCase(set_name)
+        # Directed detector cases, written only when they reach every listed item
+        for name in DIRECTED_CASES:
+            if name not in names:
+                continue
+            case = DirectedCase(set_name, name)
             result = case.run()
             check_apply_latency(case, set_name)
             missing = case.measure()

@@ -711,6 +711,8 @@ module mdet_tb;
   endtask
 
   task automatic start_samples(input int first, input int limit);
+    // the count belongs to the case being played, so that its events wait for its own samples
+    samples_driven = first;
     samples_busy = 1'b1;
     fork
       play_samples(first, limit);
@@ -1097,25 +1099,35 @@ module mdet_tb;
     end
   endtask
 
-  // Constructed symbols for the detector's minimums, one configuration a codeword, with skipped fill
+  // Constructed symbols for the detector's minimums, one configuration a codeword, with skipped fill.
+  // Two cases, one for each sign of the channel's r12, with the datapath disabled and enabled between them.
   task automatic test_detector();
+    string       names[2] = '{"detector", "detector_negative"};
     logic [31:0] status;
     int          applied;
+    int          overruns = 0;
+    int          codewords = 0;
 
-    load_case(case_name);
-    if (event_sample.size() == 0 || info_overruns <= 0)
-      fail("the case needs configuration changes and skipped symbols");
-    applied = (info_applied_codeword.size() > 0) ? info_applied_codeword[$] : -1;
-    run_setup();
-    play_case_strict(test_name);
-    check_counts(info_overruns, 0, expect_codewords, test_name);
-    expect_register(ADDR_EVENTS, 32'h7, (32'h1 << EVENT_OVERRUN) | (32'h1 << EVENT_APPLIED), test_name);
-    ahb_read(ADDR_STATUS, status);
-    $display("[%t] STATUS %08x: applied codeword %0d", $realtime, status, status[31:16]);
-    if (status[31:16] != 16'(applied))
-      fail($sformatf("APPLIED_CODEWORD is %0d, expected %0d", status[31:16], applied));
-    if (status[STATUS_CONFIG_PENDING] || !status[STATUS_CORE_ENABLED])
-      fail($sformatf("STATUS %08x at the end: expected enabled and nothing pending", status));
+    foreach (names[i]) begin
+      if (i > 0)
+        disable_core({"disable before case ", names[i]});
+      load_case(names[i]);
+      if (event_sample.size() == 0 || info_overruns <= 0)
+        fail({names[i], ": the case needs configuration changes and skipped symbols"});
+      applied = (info_applied_codeword.size() > 0) ? info_applied_codeword[$] : -1;
+      run_setup();
+      play_case_strict(names[i]);
+      overruns += info_overruns;
+      codewords += expect_codewords;
+      check_counts(overruns, 0, codewords, names[i]);
+      expect_register(ADDR_EVENTS, 32'h7, (32'h1 << EVENT_OVERRUN) | (32'h1 << EVENT_APPLIED), names[i]);
+      ahb_read(ADDR_STATUS, status);
+      $display("[%t] %s: STATUS %08x, applied codeword %0d", $realtime, names[i], status, status[31:16]);
+      if (status[31:16] != 16'(applied))
+        fail($sformatf("%s: APPLIED_CODEWORD is %0d, expected %0d", names[i], status[31:16], applied));
+      if (status[STATUS_CONFIG_PENDING] || !status[STATUS_CORE_ENABLED])
+        fail($sformatf("%s: STATUS %08x at the end: expected enabled and nothing pending", names[i], status));
+    end
   endtask
 
   // Configuration change in mid-codeword
