@@ -334,10 +334,15 @@ Findings on the landed work
        that every bit's minimum is won by each evaluator and by the sliced
        layer, both orderings decide, metrics tie, LLRs saturate at both
        ends, for each modulation. Run ahb_reset checks the resets in scan
-       mode. Two mutants in the channel tracker stay, because no legal input
-       reaches them (:doc:`verification`).
+       mode. On the routed netlist of release 1.0 three drawn changes were
+       still missed; a second case (ill-conditioned channel with a negative
+       r12, LLR shift 0) and modulation changes placed on sequence number 1
+       reach them. Two mutants in the channel tracker stay, because no legal
+       input reaches them (:doc:`verification`).
      - Bench run detector, ``make gate_faults`` (24 of 24 drawn changes
-       caught) and sign-off mutants (30 of 30 and 18 of 20).
+       caught on the routed netlist of ``00a39a9`` with both cases,
+       runs/bench_01_gate_changes.rst) and sign-off mutants (30 of 30
+       and 18 of 20).
    * - L3
      - low
      - The IHP comparison document reported a run on the placed netlist at

@@ -113,8 +113,8 @@ Runs
      - S4
    * - detector
      - detector
-     - Constructed symbols for the detector's minimums in three codewords with three configurations, most of the
-       fill skipped (see Directed detector case)
+     - Constructed symbols for the detector's minimums: two cases, three and two codewords, the datapath disabled
+       and enabled between them, most of the fill skipped (see Directed detector case)
      - Bit-exact stream with the zero LLRs of skipped symbols, OVERRUN_COUNT, EVENTS.OVERRUN and APPLIED_CODEWORD 2
      -
    * - qam16
@@ -192,12 +192,22 @@ Directed detector case
 ----------------------
 
 Run detector drives symbols that are built for the minimum and LLR unit and the candidate evaluators, which the
-channel cases reach only by chance. ``model/detector_cases.py`` builds the case, and ``model/gen_cases.py`` writes it
-with the others. The taps make z = 2 x[2n+1] + x[2n] on each stream's own antenna, so every integer z from -1,533 to
-1,533 can be sent, and the unused taps are written as 0. EQ_MU = 31 freezes the taps, PN_KP = PN_KI = 15 nearly stop the
-phase loops, and DET_MU = 3 lets the channel estimate follow the symbols. The symbols pass through a fixed channel
-whose columns are far from orthogonal, so r12 of both orderings is about 0.9 after the first refresh and the sliced
-layer's error changes with the enumerated point.
+channel cases reach only by chance. ``model/detector_cases.py`` builds two cases, ``detector`` and
+``detector_negative``, and ``model/gen_cases.py`` writes them with the others. The run plays the first, disables and
+enables the datapath, and plays the second; each is compared word by word, and the codeword and overrun counts are
+checked as they add up. The taps make z = 2 x[2n+1] + x[2n] on each stream's own antenna, so every integer z from
+-1,533 to 1,533 can be sent, and the unused taps are written as 0. EQ_MU = 31 freezes the taps, PN_KP = PN_KI = 15
+nearly stop the phase loops, and DET_MU = 3 lets the channel estimate follow the symbols.
+
+The first case's symbols pass through a fixed channel whose columns are far from orthogonal, so r12 of both orderings
+is about 0.9 after the first refresh and the sliced layer's error changes with the enumerated point; the real part
+of r12 is positive. The second case's channel, ((1, -0.85 + 0.2j), (-0.6 - 0.15j, 0.6)), is ill-conditioned and gives
+r12 a negative real part of more than one unit, so that an evaluator's shifted operand (8 r12 at level 7) passes
+2**15 with that sign too, and candidates of one bit value often come within a few units of each other. The channel
+estimate starts from the identity at each start and settles on the equivalent channel nearest to it, so the sign
+can't be changed inside one case: a trial that let the channel drift from one sign to the other over a codeword's
+fill ended with r12 turned by about 60 degrees and its real part still positive, the change taken up by a turn of
+the decisions. Hence the second case.
 
 .. list-table::
    :header-rows: 1
@@ -207,20 +217,32 @@ layer's error changes with the enumerated point.
      - Streams 0, 1
      - LLR_SHIFT
      - Symbols
-   * - 0
+   * - detector 0
      - 16-QAM, 16-QAM
      - 4
-     - 100 on the grid to train the channel estimate, 200 directed, 468 fill
-   * - 1
+     - 100 on the grid to train the channel estimate, 202 directed, 466 fill
+   * - detector 1
      - QPSK, 64-QAM
      - 7
-     - 200 directed, 568 fill
-   * - 2
+     - 201 directed, 567 fill
+   * - detector 2
      - 64-QAM (MOD code 3), QPSK
      - 9
      - 200 directed, 568 fill
+   * - detector_negative 0
+     - 16-QAM, 16-QAM
+     - 0
+     - 100 on the grid, 102 directed, 566 fill
+   * - detector_negative 1
+     - 64-QAM, 64-QAM
+     - 0
+     - 200 directed, 312 fill
 
 Each codeword ends on a symbol, so the next configuration, sent 32 symbols into the codeword, loads at the boundary.
+The directed counts set where the changes land: the symbol ring of the channel tracker holds the settings of four
+symbols by sequence number (processed symbols since the start, modulo 4), and the bit minimums read a finished
+symbol's modulations from it while later symbols are already written. In each case one change switches stream 1
+between 64-QAM and a smaller constellation on sequence number 1, so the ring holds both at once.
 Directed symbols come at the nominal rate. A directed symbol moves each component of the transmitted point (four in
 five symbols) or of the received point: onto a decision boundary or within a quarter grid unit of one, within half a
 grid unit of the point, anywhere, or to full scale. Fill symbols lie on the grid and arrive every 8 cycles, so most
@@ -271,12 +293,31 @@ decision does, and it reaches the port through the channel update and the next r
        cycles of one ordering and across the orderings
      - 5
      - 5
+   * - ring_change (both cases)
+     - Stream 1 changes between 64-QAM and a smaller constellation on sequence number 1
+     - 1 + 1
+     - 1 + 1
+   * - wide_level_sum (both cases)
+     - For each lane that evaluates a level of 7 of an enumerated 64-QAM, a winning candidate as in lane_wins whose
+       shifted operand (r12 real part times 8) reaches 2**15: positive r12 in the first case, negative in the second
+     - 3 + 3
+     - 2 + 2
 
-``model/gen_cases.py`` writes the case only when every item is reached, and otherwise lists the missing items and
+The first case must reach every item of the list, the second its ring change and wide level sums. Both count a
+further item, minimum_close, without requiring it: at LLR shift 0, a cycle's least metric of a bit value differs
+from the minimum so far only in the three low bits, and the LLR shows which of the two the comparison took. The
+second case reaches 3 (s43) and 5 (s32) of the 80 possible (32 in its 16-QAM codeword, 48 in its 64-QAM one); the first, whose shifts are 4 and more, none. A trial
+that built the first codeword of the first case at shift 2 reached none of its 32, because two such metrics must
+agree to the unit while the phase loops move z at the detector by up to about 80 from the value that the samples
+give, so the stimulus can't place it; the close comparisons that are reached come from the ill-conditioned channel.
+
+``model/gen_cases.py`` writes a case only when every required item is reached, and otherwise lists the missing items and
 exits with an error. ``python3 model/detector_cases.py`` prints the counts. The generator also checks that the stream
 is the same whether an APPLY reaches the core 1 or 2,000 cycles after its sample. A first version of the case sent
 the configuration right at the start of a codeword, just after the fill, and its APPLY raced the boundary: the model
-loaded it with 40 cycles of latency, the RTL a few cycles sooner, and the streams differed.
+loaded it with 40 cycles of latency, the RTL a few cycles sooner, and the streams differed. When the second case
+was added, its events were written before its first sample, because the bench's count of driven samples still held
+the first case's total; the bench now resets the count when it starts a case's samples.
 
 Gate changes
 ~~~~~~~~~~~~
@@ -291,26 +332,59 @@ by no run, or when it cannot run. You call it with options to change the netlist
 
    scripts/gate_faults.py build/mdet/final.v --runs workload,detector --count 24 --seed 1
 
-The script was run on the routed netlist of the last layout (76,484 cells) with seed 1. It drew 12 cells of 5,330 in
-the bit minimums and 12 of 13,540 in the evaluators, and every change was caught. The workload alone missed one
-change, so the script failed on it as it must. That change (an ``a21oi`` turned into an ``o21ai`` in the bit minimums)
-is caught by the detector run, and one change in the LLR subtraction of stream 0, slot 3 (a ``nand2`` turned into a
-``nor2``) is caught by the workload alone. Each pair of runs took about 35 s in the four-state simulator, and the
-whole script 3.5 minutes with four simulations side by side.
+On the routed netlist of the release build of ``00a39a9`` (seed 1; 5,330 cells drawn from in the bit minimums,
+13,540 in the evaluators) the single directed case of that release left three changes uncaught, and the script
+failed. Each was traced through its cone in the netlist to the condition that shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Change
+     - Condition that shows it
+     - Stimulus that now reaches it
+   * - bit minimum ``_06553_``, ``o22ai`` to ``a22oi``
+     - The comparator of the running minimum of ordering 0, slot 2, bit value 1 takes the wrong side where the
+       two metrics agree in bits 15 to 3 (and in one pattern of bits 4 and 3): a later cycle's smaller metric is
+       dropped. Seen only where the LLR is not clamped at a shift that shows a few units.
+     - detector_negative: ill-conditioned channel, LLR shift 0; one word of the run differs
+   * - bit minimum ``_06417_``, ``o22a`` to ``a22o``
+     - The read of the symbol ring for stream 1's modulation mixes entries 0 and 1 (and, at sequence numbers 2
+       and 3, entries 0 to 3) where they differ in being 64-QAM: the finished symbol gets the other's LLR width,
+       hold time and decision levels.
+     - Both cases: a change of stream 1 between 64-QAM and a smaller constellation on sequence number 1; the
+       release case's changes landed on 0 and 3
+   * - evaluator 2 ``_4623_``, ``a22oi`` to ``o22ai``
+     - A carry into bits 15 to 19 of the level sum r12 re x level im + r12 im x level re is wrong where the real
+       part of r12 is -4,096 or less and the level is 7 (the operand 8 r12 passes -2**15). The release case's
+       r12 had a positive real part only.
+     - detector_negative: real part of r12 down to about -4,500, 64-QAM enumerated in both orderings
+
+After the second case was added (commit ``fa6fe9d``, RTL and netlist unchanged) the script was run again on the
+same routed netlist with seed 1 and passed: every one of the 24 changes is caught, 19 by run workload and 23 by run
+detector. One change in evaluator 0's slicer (``_0907_``, ``o21ai`` to ``a21oi``) is caught by the workload alone.
+The three faults were first emulated in the model (the netlist cone of each gate evaluated with the kit's Liberty
+functions), which predicted the one-word miss of the first; the gate-level runs gave the same. The change of the
+comparator is caught by one word only, through a near-tie that the ill-conditioned channel gives, not one that was
+placed; a changed seed or channel can lose it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Runs
+   * - Runs, netlist of ``00a39a9``
      - Bit minimums
      - Evaluators
      - Result
-   * - workload
+   * - workload, detector (one case, release 1.0)
+     - 10 of 12
      - 11 of 12
-     - 12 of 12
      - fail
-   * - workload, detector
+   * - workload
+     - 9 of 12
+     - 10 of 12
+     - n/a
+   * - workload, detector (two cases)
      - 12 of 12
      - 12 of 12
      - pass
@@ -327,7 +401,10 @@ jitter.
 
 Sign-off's mutants check caught 29 of 30 drawn mutants and 18 of 20 in control logic before run detector and the
 scan-mode step of run ahb_reset, and 30 of 30 and 18 of 20 after them. The new step catches ``scan_mode`` stuck at 0
-in the bus reset. Two mutants in the channel tracker stay, because no legal input reaches them:
+in the bus reset. With the second detector case (sign-off's lock, design, bench, coverage and mutants checks on
+``fa6fe9d``) the figures are the same: 30 of 30 and 18 of 20, lines 99.3% and branches 98.2%, and the bench check,
+twelve runs and their build, took 16 to 29 s. Two mutants in the channel tracker stay, because no legal input
+reaches them; the ill-conditioned channel of the second case does not change that:
 
 - ``!dp_start`` stuck at 1 in ``snapshot_valid``. A start is loaded only when the descriptor queue is empty, that is
   after the LLRs of the last symbol left at 50 + S cycles, while that symbol's channel update begins at 50 + N

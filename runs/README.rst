@@ -107,3 +107,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 798,563
+   * - :doc:`bench_01_gate_changes` (bench only, netlist of 00a39a9)
+     - fa6fe9d
+     - gate-level bench runs, 24 of 24 changes caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
