@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the design of release 1.0 (RTL, constraints, flow and
+layout unchanged) and closes its open gate-change item. Its build commit is
+``c36771a``, tagged ``v1.1``; the documents were committed after it and
+change no input of the build.
+
+- Run detector plays a second directed case through an ill-conditioned
+  channel with a negative real part of r12, with 64-QAM enumerated in both
+  orderings at LLR shift 0, and both cases change stream 1 between 64-QAM
+  and a smaller constellation on sequence number 1. The three drawn
+  single-gate changes that no run caught in release 1.0 are now caught;
+  ``make gate_faults`` passes with 24 of 24 (record "Single-gate changes in
+  the detector" in ``runs/``).
+- The bench reset its count of driven samples only at power-up, so a second
+  case in one run wrote its register events before its samples; it now
+  resets the count when a case's samples start.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+``c36771a`` gave ``SIGNOFF PASS mdet: 29 passed`` and all eight own checks
+passed; the figures equal those of release 1.0 below (record "Closing run
+with the second detector case"). ``signoff run signoff/mdet.toml
+--release`` on the same build then gave ``SIGNOFF PASS mdet: 30 passed``
+under the release bars, the recorded figures included.
+
+Open items
+~~~~~~~~~~
+
+- The comparator change in the bit minimums is caught by a single LLR word,
+  through a near-tie of the ill-conditioned channel that was not placed by
+  construction; another seed or channel can lose it.
+- Every path through an SRAM and the power rest on the macro's typical
+  Liberty view, so they are estimates.
+- Two control mutants in the channel tracker survive, because no legal
+  input reaches them.
+
 Release 1.0
 -----------
 
@@ -58,12 +95,12 @@ figures included (run record "Closing sign-off run").
    * - LLR stream against the IHP reference
      - 2,048 of 2,048 words equal, in four and in two states
 
-Open items
-~~~~~~~~~~
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Three of 24 drawn single-gate changes in the bit minimums and an
-  evaluator are caught by no bench run (``make gate_faults``). The miss
-  stands in ``signoff/pending``.
+  evaluator were caught by no bench run (``make gate_faults``); closed in
+  release 1.1.
 - Every path through an SRAM and the power rest on the macro's typical
   Liberty view, so they are estimates.
 - Two control mutants in the channel tracker survive, because no legal

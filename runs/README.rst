@@ -116,3 +116,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - n/a
      - n/a
      - n/a
+   * - :doc:`signoff_05_gate_changes`
+     - c36771a
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 8 of 8
+     - +0.705
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 798,563

@@ -14,7 +14,7 @@ Software configures the block over AHB-Lite. The block is one flat level,
 ![Routed layout](doc/images/mdet_routed.png)
 
 The picture (`make picture_routed`) shows the routed design of commit
-`00a39a9`, the release build: the eight macros in the north and south rows,
+`c36771a`, the release build (the same layout as `00a39a9`): the eight macros in the north and south rows,
 the band of logic between them, the equalizer in the west region with the
 register block at its south end, and the core_clk pin in the north middle
 channel.
@@ -22,12 +22,11 @@ channel.
 ## Targets and results
 
 The block is **signed off**: `make signoff` on a clean checkout of commit
-`00a39a9` gave `SIGNOFF PASS mdet: 29 passed` and recorded its figures in
-`runs/signoff.csv` (record "Closing sign-off run" in `runs/`). One of the
-project's own checks beside sign-off fails and stays listed in
-`signoff/pending`: three drawn single-gate changes in the detector's bit
-minimums and evaluators are caught by no bench run. The figures below come
-from that run. `doc/release_notes.rst` describes release 1.0.
+`c36771a` gave `SIGNOFF PASS mdet: 29 passed`, recorded its figures in
+`runs/signoff.csv`, and all eight of the project's own checks beside
+sign-off passed (record "Closing run with the second detector case" in
+`runs/`). `signoff/pending` is empty. The figures below come from that run.
+`doc/release_notes.rst` describes release 1.1.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -48,7 +47,7 @@ from that run. `doc/release_notes.rst` describes release 1.0.
 | Power on the workload | | 121.8 mW, 59.6 mW of it in the macros (estimate: typical SRAM view) | |
 | LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words equal, routed sky130 against IHP synthesis, in four and two states | met |
 | Bench, coverage, mutants | sign-off's bars | 12 runs pass, 99.3% lines, 98.2% branches, 100% and 90% of mutants | met |
-| Single-gate changes in the detector (own check) | every drawn change caught | 21 of 24 | open |
+| Single-gate changes in the detector (own check) | every drawn change caught | 24 of 24 (workload 19, detector 23) | met |
 
 ## What is closed and what is open
 
@@ -65,10 +64,11 @@ hand-off views (`make views`), the LLR comparison with the IHP reference,
 and sign-off. The block is one level, so flat timing across a hierarchy does
 not apply.
 
-Open: three single-gate changes in the bit minimums and an evaluator that no
-bench run catches. Power and every path through an SRAM rest on the macro's
-typical view and are estimates. Two control mutants in the channel tracker
-survive, because no legal input reaches them.
+Open: power and every path through an SRAM rest on the macro's typical view
+and are estimates. Two control mutants in the channel tracker survive,
+because no legal input reaches them. The drawn comparator change in the bit
+minimums is caught by one LLR word only, through a near-tie that the second
+detector case's channel gives rather than one that is placed.
 
 ## Using the repository
 
