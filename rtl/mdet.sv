@@ -1,7 +1,13 @@
 // FUMITORY-MDET top level
 
+// Choose the evaluator count of the level
+// The build of mdet_e4 defines MDET_NUM_EVAL as 4. Without it the block is the released mdet.
+`ifndef MDET_NUM_EVAL
+`define MDET_NUM_EVAL 3
+`endif
+
 module mdet #(
-  parameter int NUM_EVAL = 3
+  parameter int NUM_EVAL = `MDET_NUM_EVAL
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
