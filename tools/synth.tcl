@@ -33,7 +33,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "synth: $kit_name, [llength $files] RTL files, $::env(THREADS) threads"
-read_slang -top mdet {*}$files
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -D $define }
+}
+puts "synth: macros [expr {[llength $defines] ? $::env(RTL_DEFINES) : {none}}]"
+read_slang -top mdet {*}$defines {*}$files
 
 # Read the constraints
 # The constraints pick the kit's driver cells by mdet_kit.
