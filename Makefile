@@ -7,12 +7,33 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-BUILD ?= build/mdet
+# Levels
+# mdet is the released block with three candidate evaluators, mdet_e4 the full-rate
+# grade with four. Both build from the same RTL, and the level picks the macro that
+# sets the evaluator count and the bench's case set.
+LEVELS := mdet mdet_e4
+LEVEL ?= mdet
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
+endif
+RTL_DEFINES_mdet :=
+RTL_DEFINES_mdet_e4 := MDET_NUM_EVAL=4
+CASE_SET_mdet := s43
+CASE_SET_mdet_e4 := s32
+LEVEL_SETTINGS_mdet :=
+LEVEL_SETTINGS_mdet_e4 := flow/settings_mdet_e4.tcl
+RTL_DEFINES := $(RTL_DEFINES_$(LEVEL))
+CASE_SET := $(CASE_SET_$(LEVEL))
+LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
+export LEVEL RTL_DEFINES CASE_SET LEVEL_SETTINGS
+
+BUILD ?= build/$(LEVEL)
 KIT_FOLDER ?= build/kit
 KIT ?= sky130hd
 SIGNOFF ?= signoff
 SIGNOFF_HOME ?= /opt/signoff
-SIGNOFF_CONFIG ?= signoff/mdet.toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 # Sources
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -53,7 +74,7 @@ endif
 
 # Synthesis
 $(BUILD)/synth.hash: FORCE
-	$(call stamp,$(RTL_SKY130) $(SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS) $(KIT_MACRO_LIB) $(KIT_MACRO_LEF),$(SYNTH_VERSION))
+	$(call stamp,$(RTL_SKY130) $(SDC_FILES) $(SYNTH_SCRIPT) $(KIT_VIEWS) $(KIT_MACRO_LIB) $(KIT_MACRO_LEF),$(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	rm -rf $(BUILD)/synth_stages
@@ -65,7 +86,7 @@ synth: $(BUILD)/synth.v
 
 # IHP reference synthesis
 $(BUILD)/ihp/synth.hash: FORCE $(IHP_VIEWS)
-	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION))
+	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(BUILD)/ihp/synth.v: $(BUILD)/ihp/synth.hash
 	rm -rf $(BUILD)/ihp/synth_stages
@@ -93,7 +114,7 @@ $(PLACED_DEF) $(CI_NETLIST): $(BUILD)/detail_place.odb ;
 EQUIV_NETLIST ?= $(CI_NETLIST)
 
 $(BUILD)/equiv.hash: FORCE $(EQUIV_NETLIST) $(BUILD)/synth.v
-	$(call stamp,$(RTL_SKY130) $(EQUIV_NETLIST) $(BUILD)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB) $(KIT_VIEWS),$(EQUIV_VERSION) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_SKY130) $(EQUIV_NETLIST) $(BUILD)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB) $(KIT_VIEWS),$(EQUIV_VERSION) $(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(BUILD)/equiv.pass: $(BUILD)/equiv.hash
 	rm -f $@
@@ -113,7 +134,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/ci_$(LEVEL)
 
 # Bench with the other evaluator count
 .PHONY: bench-num-eval4
@@ -154,7 +175,7 @@ signoff: all
 # Clock insertion delay and skew from the routed layout with sign-off's parasitics
 .PHONY: clock_report
 clock_report: $(BUILD)/final.odb
-	KIT_VIEWS=$(KIT_VIEWS) CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=build/signoff/mdet/parasitics/ss_100C_1v60.spef \
+	KIT_VIEWS=$(KIT_VIEWS) CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	    $(PNR_RUN) scripts/clock_report.tcl
 
 # LLR stream of the IHP reference against the routed sky130 netlist

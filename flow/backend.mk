@@ -3,7 +3,7 @@
 BACKEND_COMMON := flow/backend.tcl $(LAYOUT_COMMON) $(PNR_HOOKS)
 PNR_CPUS ?= 0-$(shell expr $(THREADS) - 1)
 PNR_HOOKS ?=
-SIGNOFF_PARASITICS ?= build/signoff/mdet/parasitics
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 PYTHON_EXE ?= python3
 GDS_TECH ?= $(FLOW_HOME)/platforms/$(KIT)/$(KIT).lyt
 GDS_CELLS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

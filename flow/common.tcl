@@ -3,6 +3,11 @@
 source $::env(KIT_VIEWS)
 source [file join [file dirname [info script]] settings.tcl]
 
+# Add the settings of the level
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 set RESULTS_DIR $::env(RESULTS_DIR)
 set REPORTS_DIR [file join $RESULTS_DIR reports]
 file mkdir $REPORTS_DIR

@@ -32,10 +32,18 @@ set channel [expr {ceil($MACRO_CHANNEL / $site_width) * $site_width}]
 set macro_span [expr {$MACROS_PER_ROW * $macro_width + ($MACROS_PER_ROW - 1) * $channel}]
 set closed_area [expr {2 * $MACROS_PER_ROW * $macro_width * ($macro_height + $MACRO_HALO_BAND)
     + 2 * ($MACROS_PER_ROW - 1) * $channel * $macro_height}]
-set core_area [expr {$closed_area + $cell_area / ($CORE_UTILIZATION / 100.0)}]
-set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {[llength $CORE_SIZE] == 2} {
+    lassign $CORE_SIZE core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+            || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+        stage_fail "core size $CORE_SIZE is not a whole number of sites and rows"
+    }
+} else {
+    set core_area [expr {$closed_area + $cell_area / ($CORE_UTILIZATION / 100.0)}]
+    set core_width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
 set west_width [expr {$core_width - $macro_span}]
 set band_height [expr {$core_height - 2 * $macro_height}]
 if {$west_width < 50 || $band_height < 4 * $MACRO_HALO_BAND} {

@@ -2,7 +2,7 @@
 
 OPENROAD ?= openroad
 LAYOUT_STAGES := floorplan scan_replace pdn global_place scan_stitch detail_place
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(KIT_VIEWS)
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(KIT_VIEWS)
 LAYOUT_KEY = $(PNR_VERSION) $(THREADS)
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) KIT_VIEWS=$(KIT_VIEWS) NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) PNR_HOOKS=$(PNR_HOOKS)
 

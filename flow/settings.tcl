@@ -12,6 +12,8 @@ set NUM_CORES [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # Utilization counts the synthesized cell area over the core less the
 # macros, their band-side halos and the channels closed to logic.
 set CORE_UTILIZATION 45
+# A level may keep another level's core outline, width and height in um.
+set CORE_SIZE {}
 set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 10
 set MACRO_CHANNEL 60

@@ -1,0 +1,5 @@
+# Layout settings of the full-rate grade
+
+# Floorplan
+# The grade is a drop-in for the released block, so it keeps that core.
+set CORE_SIZE {2491.36 1245.76}
