@@ -30,7 +30,12 @@ echo "equiv: netlist $netlist, work in $work"
 # The chains rewire scan_out after synthesis, so it is compared in neither design.
 echo "equiv: writing the reference"
 mapfile -t files < "$file_list"
-$SYNTH ref --top mdet --unit-per-file --lib "$(view lib_slow)" --lib "$(view macro_lib)" \
+defines=()
+for define in ${RTL_DEFINES:-}; do
+    defines+=(-D "$define")
+done
+echo "equiv: RTL macros ${RTL_DEFINES:-none}"
+$SYNTH ref --top mdet --unit-per-file "${defines[@]}" --lib "$(view lib_slow)" --lib "$(view macro_lib)" \
     --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" "${files[@]}"
 sed -z -E 's/,[[:space:]]*scan_out([[:space:]]*[,)])/\1/; s/output[[:space:]]*\[7:0\][[:space:]]*scan_out;/wire [7:0] scan_out;/' \
     "$netlist" > "$work/in/net.v"
