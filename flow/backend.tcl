@@ -234,11 +234,48 @@ proc legalize {} {
     detailed_placement
 }
 
+# Take the via resistances of the kit
+# The technology LEF that the layout reads has no via resistance, and
+# the extractor then guesses one. The cuts take the values of the kit's
+# nominal technology LEF at every corner, as sign-off's extraction and
+# the views do. The values are set after the stage's database is saved.
+proc set_kit_via_resistances {} {
+    set kit_lef [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
+    if {![file isfile $kit_lef]} {
+        stage_fail "no technology LEF $kit_lef"
+    }
+    set channel [open $kit_lef]
+    set text [read $channel]
+    close $channel
+    set cuts 0
+    set layer ""
+    set type ""
+    foreach line [split $text \n] {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} {
+            set type ""
+        }
+        regexp {^\s*TYPE (\S+) ;} $line -> type
+        if {$type eq "CUT" && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                stage_fail "cut layer $layer of $kit_lef is not in the layout's technology"
+            }
+            $tech_layer setResistance $ohms
+            puts "vias: $layer $ohms ohm a cut"
+            incr cuts
+        }
+    }
+    if {$cuts == 0} {
+        stage_fail "no via resistance found in $kit_lef"
+    }
+}
+
 # Extract both corners
 # The slow corner takes the kit's maximum RC rules and the fast corner
 # its minimum, as sign-off does. Extraction drops the router's patches
 # from the database, so a stage saves its database before this.
 proc extract_corners {stage} {
+    set_kit_via_resistances
     foreach {corner rules scenes} [list slow max $::SLOW_SCENES fast min $::FAST_SCENES] {
         set spef [file join $::RESULTS_DIR $stage.$corner.spef]
         extract_parasitics -ext_model_file [rc_rules $rules]

@@ -38,31 +38,8 @@ set ::clock_tree_built 1
 puts "views: $VIEWS_STEP of $::env(VIEWS_STAGE) in $mode mode at $corner"
 
 # Extract the corner
-# The technology LEF has no via resistance, so the cuts take the values of
-# the kit's nominal technology LEF at every corner, as sign-off's
-# extraction does.
 if {[info exists ::env(VIEWS_EXTRACT)] && $::env(VIEWS_EXTRACT)} {
-    set kit_lef [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__nom.tlef]
-    set channel [open $kit_lef]
-    set text [read $channel]
-    close $channel
-    set cuts 0
-    set layer ""
-    set type ""
-    foreach line [split $text \n] {
-        if {[regexp {^LAYER (\S+)} $line -> layer]} {
-            set type ""
-        }
-        regexp {^\s*TYPE (\S+) ;} $line -> type
-        if {$type eq "CUT" && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            puts "views: $layer $ohms ohm a cut"
-            incr cuts
-        }
-    }
-    if {$cuts == 0} {
-        stage_fail "no via resistance found in $kit_lef"
-    }
+    set_kit_via_resistances
     extract_parasitics -ext_model_file [rc_rules $rules]
     write_spef $spef
 }
