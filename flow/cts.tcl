@@ -67,8 +67,8 @@ foreach inst [[block] getInsts] {
 # the group's centre. Each gate then drives its registers directly,
 # within the clock-pin slew limit, and a gated register is one cell
 # below the tree instead of three.
-set GATE_GROUP_SIZE 8
-set GATE_GROUP_SPAN [dbu 100.0]
+set GATE_GROUP_SPAN [dbu $GATE_GROUP_SPAN_UM]
+set GATE_MERGE_SPAN [dbu $GATE_MERGE_SPAN_UM]
 proc split_group {sinks} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -81,6 +81,60 @@ proc split_group {sinks} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
 }
+# Merge small groups
+# Halving leaves groups of one or two registers, each with a gate of its
+# own. Such a group joins the nearest group of the same gate when the
+# two together hold at most GATE_GROUP_SIZE registers within
+# GATE_MERGE_SPAN. Larger merged groups broke the clock-pin slew, and
+# the slew step then split their gates again behind the same tree
+# buffers, which came later. A GATE_MERGE_SIZE of 0 keeps every group.
+proc group_span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc merge_groups {groups} {
+    if {$::GATE_MERGE_SIZE <= 0 || [llength $groups] < 2} {
+        return $groups
+    }
+    set members [dict create]
+    set index 0
+    foreach group $groups {
+        dict set members $index $group
+        incr index
+    }
+    set order [lsort -integer -index 1 [lmap {key group} $members {list $key [llength $group]}]]
+    foreach entry $order {
+        set key [lindex $entry 0]
+        if {![dict exists $members $key]} {
+            continue
+        }
+        set group [dict get $members $key]
+        if {[llength $group] > $::GATE_MERGE_SIZE} {
+            continue
+        }
+        set best ""
+        set best_span 0
+        dict for {other sinks} $members {
+            if {$other == $key || [llength $sinks] + [llength $group] > $::GATE_GROUP_SIZE} {
+                continue
+            }
+            set span [group_span [concat $sinks $group]]
+            if {$span <= $::GATE_MERGE_SPAN && ($best eq "" || $span < $best_span)} {
+                set best $other
+                set best_span $span
+            }
+        }
+        if {$best ne ""} {
+            dict set members $best [concat [dict get $members $best] $group]
+            dict unset members $key
+            incr ::merged_groups
+        }
+    }
+    return [dict values $members]
+}
+set merged_groups 0
 set leaf_gates {}
 foreach inst $gate_insts {
     set gclk [[$inst findITerm GCLK] getNet]
@@ -92,7 +146,7 @@ foreach inst $gate_insts {
         }
     }
     set number 0
-    foreach group [split_group $sinks] {
+    foreach group [merge_groups [split_group $sinks]] {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
         if {$number == 0} {
@@ -118,7 +172,23 @@ foreach inst $gate_insts {
     }
 }
 set leaf_gate_names [lmap inst $leaf_gates {$inst getName}]
-puts "clock gates: [llength $gate_insts] split into [llength $leaf_gates] leaf gates of at most $GATE_GROUP_SIZE registers"
+puts "clock gates: [llength $gate_insts] split into [llength $leaf_gates] leaf gates, $merged_groups small groups merged"
+
+# Count the leaf gates by load
+set loads [dict create]
+foreach gate $leaf_gates {
+    set count [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+    dict incr loads [expr {min($count, 12)}]
+}
+set report [open [file join $REPORTS_DIR cts_leaf_gates.rpt] w]
+puts $report [format "leaf_gates %d" [llength $leaf_gates]]
+puts $report [format "leaf_gate_area_um2 %.1f" [cell_area $leaf_gates]]
+puts $report [format "merged_groups %d" $merged_groups]
+foreach count [lsort -integer [dict keys $loads]] {
+    puts $report [format "registers %2d%s gates %d" $count [expr {$count == 12 ? "+" : ""}] [dict get $loads $count]]
+}
+close $report
+puts "clock gates: [llength $leaf_gates] leaf gates, [format %.0f [cell_area $leaf_gates]] um2, single-register gates [expr {[dict exists $loads 1] ? [dict get $loads 1] : 0}]"
 legalize
 
 # Build the trunk

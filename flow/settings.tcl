@@ -114,6 +114,14 @@ set REPAIR_SLEW_MARGIN 20
 set REPAIR_CAP_MARGIN 20
 set PLACE_UTILIZATION_MAX 0.62
 
+# Clock gates
+# A gate's registers are split into groups of at most GATE_GROUP_SIZE
+# within GATE_GROUP_SPAN_UM of half perimeter, each with a leaf gate.
+set GATE_GROUP_SIZE 8
+set GATE_GROUP_SPAN_UM 100.0
+set GATE_MERGE_SIZE 0
+set GATE_MERGE_SPAN_UM 100.0
+
 # Wire estimates
 set WIRE_RC_SIGNAL_LAYERS {met2 met3}
 set WIRE_RC_CLOCK_LAYERS {met3 met4}
