@@ -8,9 +8,10 @@ fail() {
     exit 2
 }
 
-usage="usage: simulate.sh build top=TOP out=DIR [jobs=N] [param:NAME=VALUE ...] [define:NAME[=VALUE] ...]
-                  [assertions] [random_start] [timing_checks] -- FILE... | @LIST
-       simulate.sh run top=TOP [jobs=N] [nospecify] [define:NAME[=VALUE] ...] -- FILE... | @LIST [-- +PLUSARG ...]
+usage="usage: simulate.sh build top=TOP out=DIR [jobs=N] [cells=@LIST ...] [param:NAME=VALUE ...]
+                  [define:NAME[=VALUE] ...] [assertions] [random_start] [timing_checks] -- FILE... | @LIST
+       simulate.sh run top=TOP [jobs=N] [cells=@LIST ...] [nospecify] [define:NAME[=VALUE] ...]
+                  -- FILE... | @LIST [-- +PLUSARG ...]
        simulate.sh version"
 
 [ $# -gt 0 ] || fail "no command given
@@ -38,6 +39,7 @@ timing_checks=0
 nospecify=0
 params=()
 defines=()
+cell_lists=()
 while [ $# -gt 0 ] && [ "$1" != -- ]; do
     word=$1
     shift
@@ -45,6 +47,8 @@ while [ $# -gt 0 ] && [ "$1" != -- ]; do
         build:top=* | run:top=*) top=${word#top=} ;;
         build:out=*) out=${word#out=} ;;
         build:jobs=* | run:jobs=*) jobs=${word#jobs=} ;;
+        build:cells=@?* | run:cells=@?*) cell_lists+=("${word#cells=@}") ;;
+        build:cells=* | run:cells=*) fail "cell models '$word' are not cells=@LIST" ;;
         build:param:*)
             param=${word#param:}
             [[ $param =~ ^[A-Za-z_][A-Za-z0-9_]*=.+$ ]] || fail "parameter '$word' is not param:NAME=VALUE"
@@ -80,8 +84,7 @@ if [ -n "$jobs" ]; then
 fi
 
 # Expand the source files and lists
-# A list names one file a line, with $VARIABLE taken from the environment. The kit's model lists
-# still carry -DNAME and -v FILE lines in the simulator's own form, so those are read too.
+# A list names one file a line, with $VARIABLE taken from the environment, and holds nothing else.
 sources=()
 expand() {
     local line=$1 where=$2 name value
@@ -103,7 +106,7 @@ add_file() {
     fi
 }
 read_list() {
-    local list=$1 number=0 line
+    local list=$1 kind=${2:-} number=0 line
     [ -f "$list" ] || fail "missing file list $list"
     while IFS= read -r line || [ -n "$line" ]; do
         number=$((number + 1))
@@ -116,29 +119,40 @@ read_list() {
         expand "$line" "$list:$number"
         line=$expanded
         case $line in
-            define:*)
-                [[ ${line#define:} =~ ^[A-Za-z_][A-Za-z0-9_]*(=.*)?$ ]] || fail "$list:$number: bad macro '$line'"
-                defines+=("${line#define:}")
-                ;;
-            -D*)
-                [[ ${line#-D} =~ ^[A-Za-z_][A-Za-z0-9_]*(=.*)?$ ]] || fail "$list:$number: bad macro '$line'"
-                defines+=("${line#-D}")
-                ;;
-            "-v "*)
-                add_file "${line#-v }" "$list:$number" library
-                ;;
-            -* | +*)
-                fail "$list:$number: '$line' is not a file (use define:NAME=VALUE for a macro)"
+            -* | +* | define:*)
+                fail "$list:$number: '$line' is not a file, and a list holds only files"
                 ;;
             *[[:space:]]*)
                 fail "$list:$number: more than one word in '$line'"
                 ;;
             *)
-                add_file "$line" "$list:$number"
+                add_file "$line" "$list:$number" "$kind"
                 ;;
         esac
     done < "$list"
 }
+
+# Read the cell models as libraries
+# FUNCTIONAL selects the functional views of the sky130 cells and of the IHP SRAM. The sky130 flops
+# put UNIT_DELAY, which no model defines, before each primitive, so it is defined empty wherever a
+# model uses it.
+functional=0
+unit_delay=0
+for list in "${cell_lists[@]}"; do
+    first=${#sources[@]}
+    read_list "$list" library
+    [ ${#sources[@]} -gt "$first" ] || fail "cell model list $list names no file"
+    functional=1
+    for path in "${sources[@]:$first}"; do
+        if [ "$path" != -v ] && grep -q '`UNIT_DELAY' "$path"; then
+            unit_delay=1
+        fi
+    done
+done
+[ $functional -eq 0 ] || defines+=(FUNCTIONAL)
+[ $unit_delay -eq 0 ] || defines+=(UNIT_DELAY=)
+
+# Read the sources
 while [ $# -gt 0 ] && [ "$1" != -- ]; do
     case $1 in
         @*) read_list "${1#@}" ;;
