@@ -136,28 +136,30 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/ci_$(LEVEL)
 
-# Bench with the other evaluator count
-.PHONY: bench-num-eval4
-bench-num-eval4:
-	BENCH_WORK=$(BUILD)/bench_num_eval4 scripts/bench_num_eval4.sh
-
 # Unit harnesses against the model
 .PHONY: unit
 unit:
-	for harness in tests/unit/*/run.sh; do UNIT_WORK=$(BUILD)/unit/$$(basename $$(dirname $$harness)) sh $$harness || exit 1; done
+	for harness in tests/unit/*/run.sh; do \
+	    echo "unit: level $(LEVEL), $$harness"; \
+	    UNIT_WORK=$(BUILD)/unit/$$(basename $$(dirname $$harness)) sh $$harness || exit 1; \
+	done
 
 # Four-state simulation of the outputs after reset
 .PHONY: fourstate
 fourstate:
-	scripts/fourstate.sh
+	BUILD=$(BUILD) scripts/fourstate.sh
 
 # Scan shift through every chain of the placed netlist
 .PHONY: scan_shift
 scan_shift: $(CI_NETLIST)
-	scripts/scan_shift.sh $(CI_NETLIST) $(BUILD)/scan_chains.txt
+	BUILD=$(BUILD) scripts/scan_shift.sh $(CI_NETLIST) $(BUILD)/scan_chains.txt
 
-.PHONY: ci
+# Landing checks of every level
+.PHONY: ci ci-level
 ci:
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-level LEVEL=$$level || status=1; done; exit $$status
+
+ci-level:
 	BUILD=$(BUILD) scripts/ci.sh
 
 # Sign-off

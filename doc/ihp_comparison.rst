@@ -143,6 +143,10 @@ table of results and a last line ``compare_ihp: PASS`` or ``compare_ihp: FAIL``.
 It also fails when it cannot run, for example on a missing netlist, cell model or case file, a netlist without
 eight macros or of the other kit, a failed build or a time-out.
 
+``make compare_ihp LEVEL=mdet_e4`` compares the grade's netlists on its own workload. The Makefile gives the
+script the level's case set (``CASE_SET``, ``s43`` for ``mdet`` and ``s32`` for ``mdet_e4``), and the script
+fails when it is unset or names no case folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 20 56
@@ -153,9 +157,6 @@ eight macros or of the other kit, a failed build or a time-out.
    * - ``COMPARE_MODES``
      - ``fourstate twostate``
      - Simulation modes to run
-   * - ``COMPARE_SET``
-     - from ``NUM_EVAL``
-     - Case set (``s43`` for the default of three evaluators)
    * - ``COMPARE_WORK``
      - ``$BUILD/compare_ihp``
      - Folder of builds, logs and word lists

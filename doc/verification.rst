@@ -68,11 +68,10 @@ Both resets are asserted 0.5 ns after time 0, before any clock edge, and held fo
 Inputs are driven 1 ns after the rising edge of their clock, and outputs are looked at on the falling edge, so no
 access races a clock edge.
 
-The default ``NUM_EVAL`` is 3, so sign-off runs the bench with the ``s43`` cases.
-``scripts/bench_num_eval4.sh`` runs the same runs with ``NUM_EVAL`` = 4 and ``+set=s32`` (finding R1). Because the
-signed-off bench may not override parameters, the script builds a copy of the bench in ``build/bench_num_eval4/``
-whose ``dut`` instance sets ``NUM_EVAL`` = 4. It takes the files, runs and period from ``design.json`` and the
-simulator front end in tools/. It fails if any run fails.
+Sign-off runs the bench at each level's evaluator count. For ``mdet`` the default ``NUM_EVAL`` is 3 and the runs
+use the ``s43`` cases. For ``mdet_e4`` the design description defines ``MDET_NUM_EVAL`` as 4 and adds ``+set=s32``
+to every run, so the same twelve runs cover four evaluators (finding R1) without a parameter override in the
+bench.
 
 What every run checks
 ---------------------

@@ -59,7 +59,9 @@ $(LAYOUT_STAGES): %: $(BUILD)/%.odb
 # Floorplan and scan check
 $(BUILD)/check_floorplan.pass: $(BUILD)/detail_place.odb scripts/check_floorplan.py $(LAYOUT_COMMON)
 	rm -f $@
-	python3 scripts/check_floorplan.py --kit $(KIT_VIEWS) --settings flow/settings.tcl \
+	mkdir -p $(BUILD)/reports
+	@echo "check_floorplan: level $(LEVEL), $(BUILD)"
+	python3 scripts/check_floorplan.py --kit $(KIT_VIEWS) $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) \
 	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def \
 	    --chains $(BUILD)/scan_chains.txt | tee $(BUILD)/reports/check_floorplan.rpt
 	cp $(BUILD)/reports/check_floorplan.rpt $@

@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 SETTINGS = [
-    "MACRO_MASTER", "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "CORE_MARGIN", "MACRO_CHANNEL",
+    "MACRO_MASTER", "CORE_UTILIZATION", "CORE_SIZE", "CORE_ASPECT_RATIO", "CORE_MARGIN", "MACRO_CHANNEL",
     "MACRO_HALO_BAND", "MACROS_PER_ROW", "REGION_DENSITY_MAX", "PLACE_UTILIZATION_MAX",
     "IO_PLACER_H", "IO_PLACER_V", "PINS_WEST", "PINS_EAST", "PINS_SOUTH_WEST",
     "PINS_NORTH_CHANNEL", "PINS_SOUTH_CHANNEL", "POWER_NET", "GROUND_NET",
@@ -19,6 +19,7 @@ SETTINGS = [
     "kit_tech_lef", "kit_cell_lef", "kit_macro_lef",
 ]
 UTILIZATION_TOLERANCE = 1.0
+SIZE_TOLERANCE = 0.001
 ASPECT_TOLERANCE = 0.10
 
 
@@ -31,10 +32,15 @@ class Check:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print(f"NOTE {name}: {detail}")
+
 
 def read_settings(kit, settings):
-    """Evaluate the settings in Tcl after the kit's views list."""
-    script = f"source {{{kit}}}\nsource {{{settings}}}\n"
+    """Evaluate the settings files in Tcl, in their order, after the kit's views list."""
+    script = f"source {{{kit}}}\n"
+    for path in settings:
+        script += f"source {{{path}}}\n"
     for name in SETTINGS:
         script += f"puts \"{name} [join ${name}]\"\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
@@ -233,8 +239,17 @@ def check_outline(check, settings, floorplan, design, masters, plan):
     open_area = width * height - floorplan.closed_area()
     utilization = 100.0 * area / open_area
     wanted = float(one(settings, "CORE_UTILIZATION"))
-    check.report(abs(utilization - wanted) <= UTILIZATION_TOLERANCE, "floorplan utilization",
-                 "%.0f um2 of cells over %.0f um2 open to them: %.1f%%, %.0f%% wanted" % (area, open_area, utilization, wanted))
+    size = settings["CORE_SIZE"]
+    if size:
+        # A level that keeps another level's outline is held to that core, and its utilization follows from it.
+        kept = [float(v) for v in size if re.fullmatch(r"\d+(\.\d*)?", v)]
+        same = len(size) == len(kept) == 2 and abs(width - kept[0]) <= SIZE_TOLERANCE and abs(height - kept[1]) <= SIZE_TOLERANCE
+        check.report(same, "core size", "core %.2f x %.2f um, CORE_SIZE %s um wanted" % (width, height, " x ".join(size)))
+        check.note("floorplan utilization", "%.0f um2 of cells over %.0f um2 open to them in the kept core: %.1f%%, not held to %.0f%%"
+                   % (area, open_area, utilization, wanted))
+    else:
+        check.report(abs(utilization - wanted) <= UTILIZATION_TOLERANCE, "floorplan utilization",
+                     "%.0f um2 of cells over %.0f um2 open to them: %.1f%%, %.0f%% wanted" % (area, open_area, utilization, wanted))
     cells = standard_cells(design, masters, physical=True)
     area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in cells.values())
     utilization = area / open_area
@@ -520,13 +535,14 @@ def check_scan(check, settings, design, masters, chains):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", required=True, help="views list of the kit set-up")
-    parser.add_argument("--settings", required=True, help="layout settings")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings, read in the order given (repeat for the settings of a level)")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="scan chain listing")
     args = parser.parse_args()
 
-    print("check_floorplan: reading settings, views and layouts")
+    print("check_floorplan: reading settings from %s, views and layouts" % ", ".join(args.settings))
     settings = read_settings(args.kit, args.settings)
     masters, layers = read_lef([one(settings, "kit_tech_lef"), one(settings, "kit_cell_lef"), one(settings, "kit_macro_lef")])
     plan = read_def(args.floorplan)

@@ -3,7 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build/mdet}
+# Take the level from the environment
+level=${LEVEL:-}
+if [ -z "$level" ]; then
+  echo "ci: LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 ci)"
+  echo "ci: FAIL"
+  exit 1
+fi
+build=${BUILD:-build/$level}
+export LEVEL=$level BUILD=$build
 checks=${CI_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
@@ -13,31 +21,31 @@ missed=()
 step() {
   local name=$1
   shift
-  echo "ci: $name"
+  echo "ci: $level: $name"
   local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
-    echo "ci: $name passed ($((SECONDS - start)) s)"
+    echo "ci: $level: $name passed ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     missed+=("$name")
-    echo "ci: $name FAILED ($((SECONDS - start)) s)"
+    echo "ci: $level: $name FAILED ($((SECONDS - start)) s)"
   fi
 }
 
+echo "ci: level $level in $build"
 step "model tests" bash -c 'for test in tests/model/test_*.py; do python3 "$test" || exit 1; done'
-step "unit harnesses" make unit
-step "sign-off $checks" make signoff-ci CI_CHECKS="$checks"
-step "bench with four evaluators" make bench-num-eval4
-step "four-state outputs" make fourstate
-step "flow to detailed placement" make detail_place
-step "floorplan and scan targets" make check_floorplan
-step "scan shift" make scan_shift
-step "equivalence" make equiv
-step "early sign-off" make early
+step "unit harnesses" make unit LEVEL="$level" BUILD="$build"
+step "sign-off $checks" make signoff-ci LEVEL="$level" BUILD="$build" CI_CHECKS="$checks"
+step "four-state outputs" make fourstate LEVEL="$level" BUILD="$build"
+step "flow to detailed placement" make detail_place LEVEL="$level" BUILD="$build"
+step "floorplan and scan targets" make check_floorplan LEVEL="$level" BUILD="$build"
+step "scan shift" make scan_shift LEVEL="$level" BUILD="$build"
+step "equivalence" make equiv LEVEL="$level" BUILD="$build"
+step "early sign-off" make early LEVEL="$level" BUILD="$build"
 
 for name in "${missed[@]}"; do
-  echo "ci: missed: $name"
+  echo "ci: $level: missed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "ci: level $level, $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -76,7 +76,7 @@ if {[catch {
             [file join [setting PDK_ROOT] sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre]]]
         define_process_corner -ext_model_index 0 max
         extract_parasitics -ext_model_file $rules
-        set work [setting CLOCK_WORK build/clock_report]
+        set work [setting CLOCK_WORK [file join [file dirname $def] clock_report]]
         file mkdir $work
         set spef [file join $work extracted.spef]
         write_spef $spef
@@ -84,6 +84,9 @@ if {[catch {
         set source "parasitics extracted with [file tail $rules]"
     } else {
         source [file join [file dirname [info script]] .. flow settings.tcl]
+        if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+            source [existing $::env(LEVEL_SETTINGS)]
+        }
         set_wire_rc -clock -layers $WIRE_RC_CLOCK_LAYERS
         set_wire_rc -signal -layers $WIRE_RC_SIGNAL_LAYERS
         estimate_parasitics -placement

@@ -12,8 +12,15 @@ fail() {
     exit 1
 }
 
+# Take the level from the environment
+level=${LEVEL:-}
+[ -n "$level" ] || fail "LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 compare_ihp)"
+[ -n "${CASE_SET:-}" ] || fail "CASE_SET is not set, so the case set of level $level is unknown"
+case_set=$CASE_SET
+[ -d "tests/cases/$case_set" ] || fail "missing case set folder tests/cases/$case_set"
+
 # Choose the netlists
-build=${BUILD:-build/mdet}
+build=${BUILD:-build/$level}
 sky130=${1:-}
 if [ -z "$sky130" ]; then
     for stage in final detail_place synth; do
@@ -46,10 +53,7 @@ seed=${COMPARE_SEED:-1}
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 
-# Find the case set of the built evaluator count
-num_eval=$(sed -nE 's/^[[:space:]]*parameter int NUM_EVAL = ([0-9]+).*/\1/p' rtl/mdet.sv | head -n 1)
-[ -n "$num_eval" ] || fail "rtl/mdet.sv gives no default NUM_EVAL"
-case_set=${COMPARE_SET:-s$(((128 + num_eval - 1) / num_eval))}
+# Check the workload case of the level
 case_folder=tests/cases/$case_set/workload
 for name in setup.txt samples.txt events.txt expect.txt info.txt; do
     [ -f "$case_folder/$name" ] || fail "missing $case_folder/$name"
@@ -57,9 +61,10 @@ done
 
 # Check the sources
 bench=(tb/mdet_tb.sv tests/ihp/mdet_llr_log.sv)
-models_ihp=(@tb/models/ihp_cells.f)
-models_sky130=(@tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
-for path in "${bench[@]}" tb/models/ihp_cells.f tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv; do
+cells_ihp=tb/models/ihp_cells.f
+cells_sky130=tb/models/sky130_cells.f
+models_sky130=(tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
+for path in "${bench[@]}" "$cells_ihp" "$cells_sky130" "${models_sky130[@]}"; do
     [ -f "$path" ] || fail "missing source $path"
 done
 
@@ -88,14 +93,14 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ -n "$(git status --porcelain --untracked-files=no -- rtl tb tests 2>/dev/null)" ]; then
     commit="$commit with uncommitted changes in rtl, tb or tests"
 fi
-echo "compare_ihp: commit $commit, NUM_EVAL $num_eval, case $case_folder, $words LLR words, modes: $modes"
+echo "compare_ihp: level $level, commit $commit, case $case_folder, $words LLR words, modes: $modes"
 
 # Run the workload on one netlist and keep its LLR words
 declare -A verdict seconds differ figure
 runs=()
 run_bench() {
-    local mode=$1 kit=$2 netlist=$3
-    shift 3
+    local mode=$1 kit=$2 netlist=$3 cells=$4
+    shift 4
     local label="$kit $mode"
     local folder=$work/${kit}_$mode
     local log=$folder/run.log
@@ -110,12 +115,12 @@ run_bench() {
 
     if [ "$mode" = fourstate ]; then
         echo "compare_ihp: $label: running from unknown state, log $log"
-        timeout "$limit" tools/simulate.sh run top=mdet_tb jobs="$jobs" nospecify -- "$@" "$netlist" "${bench[@]}" \
-            -- "${plusargs[@]}" > "$log" 2>&1 &
+        timeout "$limit" tools/simulate.sh run top=mdet_tb jobs="$jobs" nospecify "cells=@$cells" \
+            -- "$@" "$netlist" "${bench[@]}" -- "${plusargs[@]}" > "$log" 2>&1 &
     else
         echo "compare_ihp: $label: building, log $folder/build.log"
         timeout "$limit" tools/simulate.sh build top=mdet_tb out="$folder/obj" jobs="$jobs" random_start \
-            -- "$@" "$netlist" "${bench[@]}" > "$folder/build.log" 2>&1
+            "cells=@$cells" -- "$@" "$netlist" "${bench[@]}" > "$folder/build.log" 2>&1
         status=$?
         if [ $status -ne 0 ] || [ ! -x "$folder/obj/mdet_tb" ]; then
             echo "compare_ihp: $label: build failed, exit code $status"
@@ -165,8 +170,8 @@ run_bench() {
 }
 
 for mode in $modes; do
-    run_bench "$mode" ihp "$ihp" "${models_ihp[@]}"
-    run_bench "$mode" sky130 "$sky130" "${models_sky130[@]}"
+    run_bench "$mode" ihp "$ihp" "$cells_ihp"
+    run_bench "$mode" sky130 "$sky130" "$cells_sky130" "${models_sky130[@]}"
 done
 
 # Compare the IHP and sky130 streams of each mode, word for word
@@ -196,7 +201,7 @@ for mode in $modes; do
 done
 
 # Summarize
-echo "compare_ihp: commit $commit, case $case_folder"
+echo "compare_ihp: level $level, commit $commit, case $case_folder"
 printf 'compare_ihp: %-18s %-40s %6s %7s %9s %6s  %s\n' run netlist words differ cycles/sym time verdict
 failed=0
 for label in "${runs[@]}"; do

@@ -12,9 +12,21 @@ fail() {
     exit 1
 }
 
-work=${FOURSTATE_WORK:-$root/build/fourstate}
+# Take the level from the environment
+level=${LEVEL:-}
+[ -n "$level" ] || fail "LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 fourstate)"
+[ -n "${CASE_SET:-}" ] || fail "CASE_SET is not set, so the case set of level $level is unknown"
+[ -n "${RTL_DEFINES+set}" ] || fail "RTL_DEFINES is not set, so the RTL macros of level $level are unknown"
+[ -d "tests/cases/$CASE_SET" ] || fail "missing case set folder tests/cases/$CASE_SET"
+defines=()
+for define in $RTL_DEFINES; do
+    defines+=("define:$define")
+done
+
+build=${BUILD:-build/$level}
+work=${FOURSTATE_WORK:-$build/fourstate}
 rtl=${FOURSTATE_RTL:-rtl}
-case_folder=${FOURSTATE_CASE:-tests/cases/s43/short}
+case_folder=${FOURSTATE_CASE:-tests/cases/$CASE_SET/short}
 limit=${FOURSTATE_SECONDS:-1800}
 bench=tests/fourstate/mdet_fourstate_tb.sv
 mkdir -p "$work" || fail "cannot create $work"
@@ -35,13 +47,14 @@ done < "$sources"
 for name in setup.txt samples.txt; do
     [ -f "$case_folder/$name" ] || fail "missing $case_folder/$name"
 done
-echo "fourstate: $(grep -c '\.sv$' "$sources") SystemVerilog files from $rtl, case $case_folder"
+echo "fourstate: level $level, $(grep -c '\.sv$' "$sources") SystemVerilog files from $rtl, macros ${RTL_DEFINES:-none}"
+echo "fourstate: case $case_folder"
 
 # Run the bench, printing its progress
 log=$work/fourstate.log
 echo "fourstate: running the four-state simulation, log $log, limit $limit s"
-timeout "$limit" tools/simulate.sh run top=mdet_fourstate_tb -- "@$cells" "@$sources" -- "+case=$case_folder" "$@" \
-    > "$log" 2>&1 &
+timeout "$limit" tools/simulate.sh run top=mdet_fourstate_tb "cells=@$cells" "${defines[@]}" -- "@$sources" \
+    -- "+case=$case_folder" "$@" > "$log" 2>&1 &
 runner=$!
 tail --pid=$runner -n +1 -f "$log" | grep --line-buffered -E '^\[|^RESULT|FAIL|UNKNOWN|rror|^simulate:'
 wait $runner

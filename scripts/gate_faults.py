@@ -102,12 +102,12 @@ def apply_change(body, start, end, change, net_name):
     return body[:start] + inverter + new + body[end:]
 
 
-def run_bench(netlist, test, folder, seconds):
+def run_bench(netlist, test, case_set, folder, seconds):
     """One run of the testbench on a netlist in the four-state simulator; True when it passes."""
     log = os.path.join(folder, 'run.%s.log' % test)
-    command = ['tools/simulate.sh', 'run', 'top=mdet_tb', 'jobs=1', 'nospecify', '--',
-               '@tb/models/sky130_cells.f', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist,
-               'tb/mdet_tb.sv', '--', '+test=%s' % test]
+    command = ['tools/simulate.sh', 'run', 'top=mdet_tb', 'jobs=1', 'nospecify', 'cells=@tb/models/sky130_cells.f',
+               '--', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist, 'tb/mdet_tb.sv',
+               '--', '+test=%s' % test, '+set=%s' % case_set]
     started = time.time()
     with open(log, 'w') as handle:
         try:
@@ -131,7 +131,7 @@ def main():
     parser = argparse.ArgumentParser(description='Change single gates of the bit minimums and evaluators and '
                                                  'check that the bench runs see each change.')
     parser.add_argument('netlist', nargs='?', help='sky130 netlist (default: final.v, detail_place.v or synth.v '
-                                                  'of $BUILD)')
+                                                  'of $BUILD, or of build/$LEVEL)')
     parser.add_argument('--runs', default='workload,detector', help='bench runs, comma-separated')
     parser.add_argument('--count', type=int, default=24, help='gates to change, half in each scope')
     parser.add_argument('--seed', type=int, default=1, help='seed of the draw')
@@ -142,8 +142,18 @@ def main():
     args = parser.parse_args()
     os.chdir(ROOT)
 
+    # Take the level from the environment
+    level = os.environ.get('LEVEL')
+    if not level:
+        stop('LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 gate_faults)')
+    case_set = os.environ.get('CASE_SET')
+    if not case_set:
+        stop('CASE_SET is not set, so the case set of level %s is unknown' % level)
+    if not os.path.isdir(os.path.join('tests', 'cases', case_set)):
+        stop('missing case set folder tests/cases/%s' % case_set)
+
     # Find the netlist and the kit's models
-    build = os.environ.get('BUILD', 'build/mdet')
+    build = os.environ.get('BUILD') or os.path.join('build', level)
     netlist = args.netlist
     if not netlist:
         for stage in ('final', 'detail_place', 'synth'):
@@ -165,8 +175,8 @@ def main():
         stop('--count must be 2 or more')
     work = os.path.abspath(args.work or os.path.join(build, 'gate_faults'))
     os.makedirs(work, exist_ok=True)
-    say('netlist %s, runs %s, %d gates from seed %d, %d jobs, work folder %s' % (
-        netlist, ' '.join(runs), args.count, args.seed, args.jobs, work))
+    say('level %s, netlist %s, runs %s on case set %s, %d gates from seed %d, %d jobs, work folder %s' % (
+        level, netlist, ' '.join(runs), case_set, args.count, args.seed, args.jobs, work))
 
     # Collect the combinational cells of both scopes
     body = open(netlist).read()
@@ -205,7 +215,8 @@ def main():
     os.makedirs(baseline, exist_ok=True)
     say('running the unchanged netlist')
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = dict(zip(runs, pool.map(lambda run: run_bench(netlist, run, baseline, args.seconds), runs)))
+        outcomes = pool.map(lambda run: run_bench(netlist, run, case_set, baseline, args.seconds), runs)
+        outcomes = dict(zip(runs, outcomes))
     for run, outcome in outcomes.items():
         say('unchanged netlist, run %s: %s (%.0f s)' % (run, outcome['text'], outcome['seconds']))
     if not all(outcome['passed'] for outcome in outcomes.values()):
@@ -224,7 +235,7 @@ def main():
             handle.write(changed)
         results = {}
         for run in runs:
-            results[run] = run_bench(path, run, folder, args.seconds)
+            results[run] = run_bench(path, run, case_set, folder, args.seconds)
         os.remove(path)
         return fault, results
 

@@ -12,6 +12,11 @@ fail() {
     exit 1
 }
 
+# Take the level from the environment
+level=${LEVEL:-}
+[ -n "$level" ] || fail "LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 scan_shift)"
+build=${BUILD:-build/$level}
+
 netlist=${1:-}
 [ -n "$netlist" ] || fail "usage: scripts/scan_shift.sh NETLIST.v [CHAIN_LISTING]"
 listing=${2:-$(dirname "$netlist")/scan_chains.txt}
@@ -19,7 +24,7 @@ listing=${2:-$(dirname "$netlist")/scan_chains.txt}
 [ -s "$listing" ] || fail "missing or empty chain listing $listing"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-work=${SCAN_WORK:-$root/build/scan_shift}
+work=${SCAN_WORK:-$build/scan_shift}
 limit=${SCAN_SECONDS:-1800}
 jobs=${SCAN_JOBS:-4}
 mkdir -p "$work" || fail "cannot create $work"
@@ -27,7 +32,7 @@ mkdir -p "$work" || fail "cannot create $work"
 # Read the chains and the cell type of each listed instance
 # A lockup latch is part of a chain's listing but adds no shift edge, so the
 # expected delay of a chain is its flip-flop count.
-echo "scan_shift: reading $listing and $netlist"
+echo "scan_shift: level $level, reading $listing and $netlist, work folder $work"
 summary=$work/chains.txt
 awk -v summary="$summary" '
     FNR == NR {
@@ -127,17 +132,17 @@ while read -r chain in_port out_port clock cells flops latches; do
 done < "$summary"
 
 # Build the gate-level bench
-build=$work/obj
+objects=$work/obj
 log=$work/build.log
 echo "scan_shift: building the gate-level bench, log $log"
-rm -rf "$build"
-timeout "$limit" tools/simulate.sh build top=mdet_scan_tb out="$build" jobs="$jobs" random_start \
-    -- @tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv "$netlist" tests/scan/mdet_scan_tb.sv \
-    > "$log" 2>&1
+rm -rf "$objects"
+timeout "$limit" tools/simulate.sh build top=mdet_scan_tb out="$objects" jobs="$jobs" random_start \
+    cells=@tb/models/sky130_cells.f \
+    -- tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv "$netlist" tests/scan/mdet_scan_tb.sv > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "build time-out after $limit s"
 [ $status -eq 0 ] || fail "build exit code $status, $(grep -m 3 -i -E 'error|^simulate:' "$log")"
-binary=$build/mdet_scan_tb
+binary=$objects/mdet_scan_tb
 [ -x "$binary" ] || fail "no bench binary $binary"
 
 # Shift from a random start, printing progress

@@ -6,6 +6,10 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_WORK:-$root/build/unit/detector}
 jobs=${UNIT_JOBS:-4}
 symbols=${UNIT_SYMBOLS:-1500}
+defines=
+for define in ${RTL_DEFINES:-}; do
+  defines="$defines define:$define"
+done
 mkdir -p "$work"
 cd "$root" || exit 1
 
@@ -15,9 +19,10 @@ failed=0
 # Build the testbench for one evaluator count
 build() {
   count=$1
-  echo "building detector_tb with NUM_EVAL=$count"
+  echo "building detector_tb with NUM_EVAL=$count${RTL_DEFINES:+, macros $RTL_DEFINES}"
+  # shellcheck disable=SC2086
   if tools/simulate.sh build top=detector_tb out="$work/eval$count" jobs="$jobs" param:NUM_EVAL="$count" assertions \
-      -- @tb/models/sky130_cells.f rtl/sky130/mdet_clock_gate.sv \
+      cells=@tb/models/sky130_cells.f $defines -- rtl/sky130/mdet_clock_gate.sv \
       rtl/mdet_det_mult.sv rtl/mdet_det_candidate.sv rtl/mdet_cand_eval.sv rtl/mdet_bit_min.sv \
       rtl/mdet_det_track.sv rtl/mdet_qr.sv rtl/mdet_det_issue.sv rtl/mdet_detector.sv \
       tests/unit/detector/detector_tb.sv > "$work/eval$count.build.log" 2>&1; then

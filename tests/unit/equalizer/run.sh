@@ -15,16 +15,21 @@ cases="directed:1 boundary:1 boundary:2 jitter:1 jitter:2 jitter:3 stress:1 stre
 passed=0
 failed=0
 
+defines=
+for define in ${RTL_DEFINES:-}; do
+    defines="$defines define:$define"
+done
+
 cd "$root" || exit 1
 mkdir -p "$out"
 
 for num_eval in 4 3; do
     # build the bench
-    echo "run.sh: building the bench for NUM_EVAL $num_eval"
+    echo "run.sh: building the bench for NUM_EVAL $num_eval${RTL_DEFINES:+, macros $RTL_DEFINES}"
     build=$out/obj_$num_eval
     # shellcheck disable=SC2086
     if ! tools/simulate.sh build top=tb_equalizer out="$build" jobs=4 param:NUM_EVAL=$num_eval random_start \
-            -- @tb/models/sky130_cells.f $rtl "$here/tb_equalizer.sv" > "$out/build_$num_eval.log" 2>&1 \
+            cells=@tb/models/sky130_cells.f $defines -- $rtl "$here/tb_equalizer.sv" > "$out/build_$num_eval.log" 2>&1 \
             || [ ! -x "$build/tb_equalizer" ]; then
         echo "run.sh: build failed, see $out/build_$num_eval.log"
         failed=$((failed + 1))

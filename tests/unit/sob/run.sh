@@ -5,6 +5,10 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_WORK:-$root/build/unit/sob}
 jobs=${UNIT_JOBS:-4}
+defines=
+for define in ${RTL_DEFINES:-}; do
+  defines="$defines define:$define"
+done
 mkdir -p "$work"
 cd "$root" || exit 1
 
@@ -15,9 +19,10 @@ failed=0
 build() {
   name=$1
   shift
-  echo "building $name"
+  echo "building $name${RTL_DEFINES:+, macros $RTL_DEFINES}"
+  # shellcheck disable=SC2086
   if tools/simulate.sh build top="$name" out="$work/$name" jobs="$jobs" assertions \
-      -- @tb/models/sky130_cells.f tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+      cells=@tb/models/sky130_cells.f $defines -- tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
       rtl/sky130/mdet_sram_256x32.sv rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_sync.sv \
       "$@" > "$work/$name.build.log" 2>&1; then
     return 0
