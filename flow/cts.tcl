@@ -475,6 +475,16 @@ check_placement -verbose -report_file_name [file join $REPORTS_DIR cts_placement
 
 # Check the design with its tree
 report_clock_arrivals cts
+
+# Hold the tree to its aim
+# Routing and sign-off's parasitics added 0.135 ns to the latest sink of
+# the released block, so a tree step beyond CTS_LATEST_SINK_MAX leaves too
+# little of the 3.5 ns limit for routing.
+set latest [tcl::mathfunc::max {*}[register_arrivals core_clk func_slow]]
+if {$latest > $CTS_LATEST_SINK_MAX} {
+    stage_fail [format "latest core_clk sink at %.3f ns, later than the aim of %.3f ns" $latest $CTS_LATEST_SINK_MAX]
+}
+puts [format "clock aim: latest core_clk sink at %.3f ns, within %.3f ns" $latest $CTS_LATEST_SINK_MAX]
 report_clock_latency -scenes func_slow -digits 3 > [file join $REPORTS_DIR cts_latency.rpt]
 report_clock_skew -scenes func_slow -digits 3 >> [file join $REPORTS_DIR cts_latency.rpt]
 report_clock_skew -scenes func_fast -hold -digits 3 >> [file join $REPORTS_DIR cts_latency.rpt]

@@ -122,6 +122,10 @@ set GATE_GROUP_SPAN_UM 100.0
 set GATE_MERGE_SIZE 0
 set GATE_MERGE_SPAN_UM 100.0
 
+# Clock tree
+# The latest core_clk sink at ss after the tree step, in ns
+set CTS_LATEST_SINK_MAX 3.30
+
 # Wire estimates
 set WIRE_RC_SIGNAL_LAYERS {met2 met3}
 set WIRE_RC_CLOCK_LAYERS {met3 met4}
