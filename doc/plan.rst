@@ -332,8 +332,8 @@ slot length. The slot stays S cycles for every modulation.
      - 15,700 (first synthesis)
 
 The specification accepts three or four evaluators, that is, at most 43
-cycles a symbol. The block is built with three. The first synthesis gave
-70,159 cells with four evaluators and 65,475 with three, both far above the
+cycles a symbol. The block is built with three. The first synthesis before
+the RTL freeze gave 70,159 cells with four evaluators and 65,475 with three, both far above the
 first estimate of 38,000, and three evaluators came nearest it. The record of that
 run in runs/ gives the count by unit. The testbench measures the figure at the LLR port in the
 sustained 64-QAM workload and prints ``FIGURE cycles_per_symbol N``, which
@@ -359,8 +359,8 @@ Clocks
    * - ``core_clk``
      - 13.333 ns (75 MHz)
      - north, middle channel
-     - Datapath, buffer, core side of the handshakes. About 6,900
-       flip-flops, the eight macros and the clock gates (estimate).
+     - Datapath, buffer, core side of the handshakes. 11,219 flip-flops
+       (11,921 in ``mdet_e4``), the eight macros and the clock gates.
    * - ``hclk``
      - 20 ns (50 MHz)
      - south, west part
@@ -605,8 +605,8 @@ Modes and scan
 The flip-flops are replaced by their scan twins after the floorplan and
 stitched by location after a first global placement into eight chains. The
 hclk flip-flops form chain 0 and the core_clk flip-flops fill chains 1 to 7,
-whose lengths differ by at most one. That is about 990 flip-flops a chain and
-40 us a shift at 25 MHz (estimate). Each chain stays on one tree, so no
+whose lengths differ by at most one. That is 1,600 or 1,601 flip-flops a
+chain and 64 us a shift at 25 MHz (1,700 or 1,701 and 68 us in ``mdet_e4``). Each chain stays on one tree, so no
 lockup latch is expected. A chain that has to cross between the trees gets
 a sky130_fd_sc_hd__dlxtn_1 at the crossing. The flip-flops of the
 two-flop synchronizers stay outside the chains, and no chain ends on a
@@ -800,3 +800,220 @@ strap's 0.9 mA compares with about 16 mA that 1.6 um of met5 may carry, and
 each macro's 3.3 mA enters its rings through about 28 met5 crossings for
 each net, at 2.49 mA for each via4 cut. The grid is thus set by routing and
 by the macros' supply pins rather than by static drop.
+
+Full-rate grade mdet_e4
+-----------------------
+
+The released level ``mdet`` has three candidate evaluators and takes 43
+cycles a symbol, 1.74 Mbaud a stream. The grade ``mdet_e4`` is the same RTL
+with four evaluators, 32 cycles a symbol, which is the full rate of 2.34
+Mbaud a stream or 28 Mb/s at 64-QAM. You choose it at build time with
+``make LEVEL=mdet_e4``. Its design description defines the macro
+``MDET_NUM_EVAL`` as 4, which sets the top's default of ``NUM_EVAL``, and
+runs the bench's twelve runs on the S = 32 case set. No unit is copied, and
+the bench overrides no parameter.
+
+The grade is a drop-in for the released block. It keeps the ports, the pin
+positions, the die of 2,511.48 x 1,266.64 um, the macro placement, the power
+grid, the clocks, the constraints and the port budgets. Its limits are those
+of ``mdet`` with the throughput goal at 32 cycles a symbol. The only layout
+settings of its own are the fixed core outline, so that the floorplan does
+not size the core from the larger cell area, and the merging of small clock
+gate groups described below.
+
+Size
+~~~~
+
+The first synthesis of the grade is compared below with the trial synthesis
+with four evaluators at commit ca6c383, which was made before the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Trial (ca6c383)
+     - First synthesis
+     - ``mdet`` (three)
+   * - ``mdet_cand_eval`` (4 copies, ``mdet``: 3)
+     - 20,824
+     - 20,885
+     - 15,747
+   * - ``mdet_bit_min``
+     - 6,148
+     - 6,246
+     - 6,225
+   * - ``mdet_det_track``, ``mdet_qr``
+     - 13,679
+     - 13,725
+     - 13,630
+   * - ``mdet_eq_lane``, ``mdet_pn_track`` (2 copies each)
+     - 17,940
+     - 17,954
+     - 17,966
+   * - ``mdet_eq_taps``
+     - 4,878
+     - 4,905
+     - 4,949
+   * - ``mdet_delay_line``
+     - 1,990
+     - 2,005
+     - 2,002
+   * - ``mdet_sched``
+     - 940
+     - 954
+     - 964
+   * - ``mdet_sob``, ``mdet_regs``, ``mdet_cdc_handshake``, rest
+     - 3,760
+     - 3,832
+     - 3,992
+   * - Cells
+     - 70,159
+     - 70,506
+     - 65,475
+   * - Flip-flops
+     - 12,149
+     - 12,149
+     - 11,447
+   * - Cell area
+     - 0.671 mm2
+     - 0.674 mm2
+     - 0.628 mm2
+
+The fourth evaluator adds 5,140 cells and 692 flip-flops, and the
+grade has 702 more flip-flops in all. The bit minimums
+sort four inputs a cycle in both levels, and in ``mdet`` the fourth input is
+held at the largest metric. Synthesis keeps their registers by name, so the
+fourth input changes only the compare logic that it feeds, 21 cells. The other units together differ from
+the trial by 0.6% (one unit by up to 1.9%), from the RTL changes between
+the trial and the freeze. The grade stays under the specification's ceiling of 76,000
+synthesized cells.
+
+Utilization of the released outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released core is 2,491.36 x 1,245.76 um (3.104 mm2). Less the macros,
+their band-side halos and the channels closed to logic (1.708 mm2), 1.396
+mm2 is open to standard cells. By the plan's definition the grade's
+utilization is 0.674 / 1.396 = 48.3%, against 45.0% for ``mdet``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - ``mdet``
+     - ``mdet_e4``
+     - Change
+   * - Synthesis (plan's definition)
+     - 45.0%
+     - 48.3%
+     - +3.3
+   * - After scan replacement (6.26 um2 a flip-flop)
+     - 50.1%
+     - 53.7%
+     - +3.6
+   * - Band density at global placement (estimate)
+     - 0.55
+     - 0.60
+     - +0.05
+   * - West region density at global placement
+     - 0.58
+     - 0.58
+     - 0
+
+The statement of work asks for 45% at the start, and the grade starts at
+48.3%. It keeps the released outline all the same, because it must be a
+drop-in for the released block. A 45% outline would need a core of about
+2,532 x 1,268 um and a die that chip integration has not planned for. The
+departure is stated in the README's targets.
+
+All growth lands in the band, because the west region holds only the
+equalizer, which is the same in both levels, and keeps its fence of 296.7 x
+1,164.16 um. The band between the macro halos is 2,099 x 430.76 um, 0.904
+mm2. The densities in the table are those of the placed cells over the rows
+of each region, taps and placement buffers included. In ``mdet`` the band
+went from 0.55 at global placement to 0.60 after the tree and repair. The
+grade should add the same five points or a little more to its 0.60, about
+0.65 to 0.68 at the end, which is at the 68% that has routed clean on met1 to
+met4 in this kit and leaves little margin. The region report after each stage
+and the congestion map of the first global route show whether the middle of
+the band goes beyond it. If it does, a placement density limit for the band
+comes first, because the outline stays.
+
+Placement of the fourth evaluator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No unit of the band is fenced, so the placer decides where the evaluators go
+from their connections. All four read Q^H z, R and 1/r11 from the channel
+tracker's two banks, which stand at the band's west end after the phase
+trackers, and each feeds all 24 running minimums of ``mdet_bit_min`` in the
+middle of the band. The fourth evaluator therefore lies beside the other
+three, between the tracker's banks and the bit minimums, and the bit
+minimums move a little east. The packer and the read bus keep the band's
+east end.
+
+Congestion
+~~~~~~~~~~
+
+The bit minimums are the most congested logic of the band. Each evaluator
+sends a 16-bit metric, two 3-bit slice indices and a valid bit to the first
+sorting stage of ``mdet_bit_min``, whose 24 running minimums then take the
+sorted candidates. The sorting network is four inputs wide in both levels,
+so the fourth evaluator adds its 23 nets there and no new fanout. The added
+wiring is mostly the fourth evaluator itself and the broadcast of Q^H z, R
+and 1/r11 from the tracker's banks to four evaluators instead of three.
+Congestion is therefore expected in the middle of the band between the
+banks and the bit minimums, and globally it should stay close to that of
+``mdet``, whose first global route left about 170 overflowing tracks that
+detailed routing cleared. The soft blockages over the channels between
+macros stay, so that the placer does not spill logic into them.
+
+Clock distribution of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has about 700 more core_clk registers (11,921 sinks against
+11,219), almost all of them in the fourth evaluator and in the middle of the
+band. The latest sinks of ``mdet`` are the delay-line entries and taps at
+the west end, about 1,450 um from the trunk, and the equalizer does not
+change. The added registers lie about 300 to 700 um from the trunk, where
+the tree reaches its sinks about 0.2 ns earlier than in the west region. So
+the longest branch and the insertion delay should stay as in ``mdet``. The
+root mux (``mux2_8``) and the trunk buffer (``clkbuf_16``) are already the
+largest of their kinds, so the added load must not reach them. The tree
+builder clusters sinks by place, so the new registers join the clusters of
+the band's middle below the existing branches. One more 300 um branch on the
+trunk would add about 0.05 ns to every sink. The released block's insertion
+was 3.418 ns against the limit of 3.5 ns, a margin of 0.08 ns, and the
+project's clock report judges the routed layout with sign-off's
+parasitics.
+
+In ``mdet``, 115 of the 909 leaf gates drive a single register, because
+halving a group can leave a group of one. The grade merges a group of one
+or two registers into the nearest group of the same gate, when the two
+together still keep the rule of every group, at most 8 registers within 100
+um of half perimeter. A merged gate thus drives no more load than the
+largest groups of ``mdet``, which stay within the 0.20 ns at ss at which the
+slew step twins a leaf. Larger merged groups would not: ten clock pins
+alone are 16.6 fF, and with routed wires over 150 um the gate's slew at ss
+is about 0.24 ns, so the slew step would twin them again after repair, and
+their gate delay would rise by about 0.04 ns. ``sdlclkp_4`` is the largest
+clock gate of the kit, so no larger gate can take such a group. Fewer leaf
+gates cut area and clock power, and the tree builder balances the remaining
+gates as before.
+
+The step aims at about 3.35 ns, and ``mdet`` rose by 0.135 ns from the tree
+step (3.283 ns) to the routed figure with sign-off's parasitics (3.418 ns).
+So the clock tree step fails when its latest core_clk sink at ss is later
+than 3.30 ns, which leaves about 0.065 ns for routing beyond that rise.
+
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth evaluator's paths have the same structure as the other three:
+its registers are fed from the tracker's bank registers and feed the bit
+minimums, all on the same tree, with a leaf gate only on the R registers.
+The hold repair margin of 0.12 ns at the flow's fast corner is kept, which
+left 0.066 ns at sign-off on ``mdet``. The half-cycle SRAM reads and their
+capture registers are unchanged, and the skew between each macro and the
+mean register arrival is again held to 0.08 ns by the macro clock buffers.
