@@ -33,7 +33,7 @@ that covers the finding. :doc:`verification` describes each run.
      - The update from e_n runs in slot n+1, timed from that slot's own
        start, after the slot has read each tap for filtering.
      - Bench run jitter (late symbols) compared bit for bit with the model,
-       the whole bench at NUM_EVAL = 3 (the default) and at NUM_EVAL = 4 (``scripts/bench_num_eval4.sh``), and
+       the whole bench at NUM_EVAL = 3 (sign-off of ``mdet``) and at NUM_EVAL = 4 (sign-off of ``mdet_e4``), and
        the equalizer unit test with late and early symbols.
    * - R2
      - high
@@ -362,3 +362,132 @@ Findings on the landed work
        was neither padded nor cut.
      - The README's size row against the corrected plan and the 76,000
        ceiling.
+
+Full-rate grade mdet_e4
+-----------------------
+
+The plan's section on the grade was reviewed by a reviewer who had not
+written it and had only the statement of work and the plan. The review
+worked the latest core_clk sink, the congestion around the bit minimums, the
+placed utilization, the half-cycle SRAM reads and hold at ff across the new
+evaluator, and stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The latest sinks are gated registers at the west end behind
+       ``sdlclkp_4``, the kit's largest clock gate. A merged group of 9 to
+       10 registers over 150 um adds about 11 fF and 0.04 ns to its gate,
+       the trunk (``clkbuf_16``) and the mux (``mux2_8``) cannot be sized
+       up for added load, and an aim of 3.35 ns at the tree step plus the
+       released block's rise of 0.135 ns to the routed figure reaches
+       3.485 ns before any merge. The plan's "few picoseconds" counted
+       only wire delay.
+     - Merged groups keep the rule of every group (8 registers within
+       100 um). The clock tree step fails when its latest core_clk sink
+       at ss is later than 3.30 ns. The plan says that the added sinks
+       must not reach the trunk.
+     - The tree step of every layout run; the project's clock report on
+       the routed grade (runs/clock_02_grade.rst).
+   * - G2
+     - medium
+     - Ten clock pins are 16.6 fF, and a routed group of ten over 150 um
+       gives ``sdlclkp_4`` about 0.24 ns of slew at ss, over the 0.20 ns
+       at which the slew step twins a leaf after repair. The twins undo
+       the merge and move clock arrivals after hold repair.
+     - As G1: the merge keeps the 8-register, 100 um rule. A trial with
+       10 registers within 150 um twinned 26 merged gates and moved the
+       latest sink from 3.226 to 3.306 ns; with the rule, 3 gates were
+       twinned.
+     - runs/clock_02_grade.rst; sign-off's clock-pin slew at tt and hold
+       at ff on the grade.
+   * - G3
+     - medium
+     - The grade keeps the released outline, so it starts at 48.3%
+       against the statement of work's 45%.
+     - None in the outline: the grade is a drop-in and keeps the released
+       die by the plan. The departure is stated in the plan and in the
+       README's targets, and the floorplan check holds the grade to the
+       released core and reports its utilization.
+     - ``make check_floorplan LEVEL=mdet_e4``; the README's targets.
+   * - G4
+     - medium
+     - The band's area did not follow from the floorplan, and its density
+       was compared with the final 68% that routes clean at the stage of
+       global placement. Carried to the end, the band reaches about 0.68.
+     - The plan gives the band as 2,099 x 430.76 um (0.904 mm2) and
+       expects 0.65 to 0.68 at the end, with a density limit for the band
+       as the first fix if its middle overflows.
+     - The region reports after each stage and the global route's
+       congestion of the grade (runs/clock_02_grade.rst and
+       runs/signoff_06_grade.rst).
+   * - G5
+     - low
+     - Figures that did not recompute: 702 flip-flops added in all, not
+       692; the other units differ from the trial by 0.6%, not under 0.5%;
+       53.7% after scan; the throughput section called the trial the first
+       synthesis; the clock table and the scan section kept the estimate's
+       6,900 flip-flops and 990 a chain.
+     - Corrected in the plan. The chains hold 1,600 or 1,601 flip-flops
+       (1,700 or 1,701 in the grade), 64 us and 68 us a shift.
+     - The synthesis records (runs/synth_02_grade.rst) and the chain
+       listings of both builds.
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - low
+     - The released distribution has 909 leaf gates, 115 of them driving a
+       single register, about 20,000 um2 and 2.0 mW of the gates' own power.
+     - In ``mdet_e4`` a group of one or two registers joins the nearest
+       group of the same gate within 8 registers and 100 um. ``mdet`` keeps
+       its distribution, so that it rebuilds as released.
+     - runs/clock_02_grade.rst: leaf gates, their area, clock power and
+       the latest sink before and after.
+   * - F2
+     - low
+     - The flow's extraction after routing guessed the via resistances,
+       while the hand-off views and sign-off take the kit's, so the flow's
+       slack and the views rested on different parasitics.
+     - One procedure sets the kit's nominal via resistances before every
+       extraction of the flow and of the views. It runs after each stage's
+       database is saved, so layouts do not change.
+     - On the routed ``mdet``: setup at ss +0.392 to +0.397 ns, hold at ff
+       +0.107 ns either way, shift hold at ss +0.326 to +0.331 ns
+       (runs/signoff_06_grade.rst).
+   * - F3
+     - low
+     - tb/models/sky130_cells.f and tb/models/ihp_cells.f held the
+       simulator's -D and -v lines.
+     - The lists name files only. The simulator front end in tools/ reads
+       them as cell libraries with ``cells=@LIST`` and adds the models'
+       macros, and it refuses an option in a list.
+     - Every own check and unit harness of the closing runs, which all
+       build through the front end.
+   * - F4
+     - low
+     - The hand-off Liberty leaves out the constraints' exceptions: the
+       bounds between core_clk and hclk and the bound and hold exception on
+       ``core_rst_n``.
+     - The integration notes say what each model leaves out and how chip
+       integration constrains ``core_rst_n``. The crossing bounds lie
+       inside the block and need nothing at the chip.
+     - :doc:`integration`, What the timing models leave out.
