@@ -9,16 +9,22 @@ edge. The block uses every signal layer from met1 to met4 and its own met5
 supply straps, so no chip wire may cross it.
 
 The behaviour at the ports and registers is specified in :doc:`interface`.
-The block is not signed off yet. Figures in this page that come from the
-latest routed build are marked so, and are replaced by those of the sign-off
-run.
+The block comes in two levels with the same ports, pins and die: ``mdet``,
+the released block with three candidate evaluators (43 cycles a symbol), and
+``mdet_e4``, the full-rate grade with four (32 cycles a symbol). Either one
+takes the same place in the chip, and :doc:`port_note` (Levels) lists what
+differs between them. Every figure in this page names the build it comes
+from.
 
 
 Hand-off views
 --------------
 
 ``make views`` (or ``make handoff``) writes every view into ``views/`` of the
-build folder, from the signed-off database. It writes each corner in
+build folder, from the signed-off database: ``build/mdet/views`` for the
+released block, and ``build/mdet_e4/views`` with ``make views
+LEVEL=mdet_e4``. The file names and the cell name ``mdet`` are the same in
+both levels, so take the views of the level that you place. It writes each corner in
 OpenROAD sessions of its own, because with several corners loaded the fast
 view took the slow clock-to-output and hid hold. The step fails when a view
 is missing or empty. CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95,
@@ -80,6 +86,42 @@ the block's constraints, read from that corner's library.
 The SRAM macro has a typical Liberty view only. Every view at every corner
 uses it with the 10% derate of the constraints, so the macro's arcs in the
 timing models are estimates (see `SRAM figures`_).
+
+What the timing models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timing model carries the checks and arcs at the block's pins, and no path
+inside the block. The block's constraints hold three exceptions, which the
+models do not carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Exception in the block's constraints
+     - What the timing model gives
+     - How to constrain it in the chip
+   * - ``set_max_delay 13.333 -ignore_clock_latency`` between core_clk and
+       hclk, both ways, and ``set_false_path -hold`` between them
+     - Nothing. These paths start and end on registers inside the block,
+       behind the four-phase handshakes, and were closed at the block's
+       sign-off.
+     - Nothing to add. Keep core_clk and hclk asynchronous in the chip's
+       constraints (``set_clock_groups -asynchronous`` or false paths
+       between them), so that the chip timer does not try to time the two
+       clocks' pins of the block against each other.
+   * - ``set_max_delay 13.333 -ignore_clock_latency -from core_rst_n``
+     - A ``setup_rising`` check of ``core_rst_n`` against ``core_clk`` at
+       the reset synchronizer, with the block's clock latency
+       counted, and no hold check
+     - Treat ``core_rst_n`` as an asynchronous assertion: bound the path
+       from the chip's reset source to the pin to one core_clk period,
+       ignoring clock latency, and give it no hold check
+       (``set_false_path -hold``), and leave the model's setup check out
+       of the chip's reset timing.
+   * - ``set_false_path -hold -from core_rst_n``
+     - No hold check on ``core_rst_n``
+     - As above
 
 
 Clocks
@@ -146,6 +188,40 @@ report). The timing models count from the pin without a driver, so their
 ``max_clock_tree_path`` of core_clk at zero input slew is a little less than
 the latest sink above. In shift mode scan_clk reaches the registers at a
 mean of 4.407 ns at ss, 2.448 ns at tt and 1.638 ns at ff.
+
+The full-rate grade has its own tree. Its figures come from the views
+sessions of the signed-off build of ``mdet_e4``, with the mean from
+sign-off on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (``mdet_e4``)
+     - core_clk insertion, earliest to latest sink
+     - core_clk skew
+     - core_clk mean arrival
+     - hclk insertion
+   * - ss_100C_1v60
+     - 2.755 to 3.040 ns
+     - 0.285 ns
+     - 2.790 ns
+     - 1.403 to 1.454 ns
+   * - tt_025C_1v80
+     - 1.529 to 1.677 ns
+     - 0.148 ns
+     - 1.573 ns
+     - 0.762 to 0.795 ns
+   * - ff_n40C_1v95
+     - 1.032 to 1.148 ns
+     - 0.116 ns
+     - 1.071 ns
+     - 0.503 to 0.528 ns
+
+With sign-off's parasitics the grade's latest sink is at 3.040 ns and its
+skew 0.274 ns (the project's clock report). In shift mode scan_clk reaches
+its registers at a mean of 3.926 ns at ss, 2.165 ns at tt and 1.450 ns at ff.
+The front end and the decoder are balanced to the mean of the level that the
+chip places, which is about 0.28 ns earlier at ss in the grade.
 
 Resets
 ------

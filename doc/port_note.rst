@@ -172,3 +172,44 @@ macro's 6 mW for static IR drop and the scan ports listed as inserted.
 This note was checked line by line against the constraint files, both sets
 of wrappers, the kit set-up, the flow's settings and stage scripts, and the
 sign-off configuration.
+
+
+Levels
+------
+
+Two levels are built from the same RTL and constraints: the released
+``mdet`` with three candidate evaluators and the full-rate grade
+``mdet_e4`` with four. Nothing differs at the ports. Both have the same
+port list, pin positions, die, macro placement, supply pins, clocks, modes,
+port budgets, drivers and loads, so the grade drops into the place of the
+released block without a change to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``mdet``
+     - ``mdet_e4``
+   * - RTL macro
+     - none (``NUM_EVAL`` = 3)
+     - ``MDET_NUM_EVAL`` = 4
+   * - Cycles a symbol
+     - 43 (1.74 Mbaud a stream)
+     - 32 (2.34 Mbaud a stream)
+   * - Synthesized cells
+     - 65,475
+     - 70,506
+   * - Utilization at the floorplan
+     - 45.0%
+     - 48.3%, in the released outline
+   * - Clock gate groups
+     - as halved, 909 leaf gates
+     - groups of one or two registers merged, 752 leaf gates
+   * - Build and views
+     - ``make LEVEL=mdet``, ``build/mdet``
+     - ``make LEVEL=mdet_e4``, ``build/mdet_e4``
+
+The configuration registers and the LLR stream are the same, and the
+grade's throughput only shortens the symbol slot. The timing views differ in
+their figures, so chip timing must read those of the level that it places.

@@ -412,5 +412,14 @@ reaches them; the ill-conditioned channel of the second case does not change tha
   the first three products, but a partial sum of a unit-norm column stays below 28,400 and never saturates, and the
   last product overwrites the value before any evaluator reads it.
 
+On ``mdet_e4`` the same draw, at four evaluators, caught 29 of 30 and 18 of 20 (96.7% and 90%, lines 99.3% and
+branches 98.7%). The two tracker mutants above survive there too. The third survivor is the QPSK case of the point
+count of stream 0 stuck at 0 in the candidate generator of evaluator 3 (``u_detector.u_issue.g_lane[3]``). It makes
+that evaluator issue candidates beyond the symbol's count whose points repeat QPSK points already evaluated, so the
+bit minimums and every output stay the same, and no bench run can see it. The unit test
+``tests/unit/candidate`` checks the enumeration itself for every pair of modulations at three and four evaluators,
+with each point of each ordering issued exactly once by the evaluator and cycle that :doc:`detector` gives, and it
+fails on this change. Sign-off counts only the bench's runs, so the mutant stays a survivor there.
+
 Not checked here: the scan ports, which the scan shift simulation covers, and the netlists, which the sign-off
 command runs through the same bench.
