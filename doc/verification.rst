@@ -388,6 +388,46 @@ placed; a changed seed or channel can lose it.
      - 12 of 12
      - pass
 
+On the full-rate grade the draw is made from the grade's own routed netlist. The first draw on it (the layout of
+``690398f``, seed 1) left one change uncaught: evaluator 0's ``_4363_``, ``o22ai`` to ``a22oi``, the multiplexer of
+bit 16 of ``s5_scaled_re >>> slice_shift`` in the error of the sliced layer. It takes bit 16 of r11 times the
+sliced level where bit 17 is due, and so shows only with a 16-QAM sliced layer at level 3 and r11 above 21,845, a
+channel gain above 5.3, which no case near unit gain gives. The third directed case ``detector_strong`` reaches it:
+16-QAM on both streams through a channel whose first column has a gain of 5.5 (r11 about 22,500) and whose second
+gives r12 about 0.8 r11, with only the points sent whose z stays in range, over four codewords at LLR shift 12.
+The channel grows from the identity over 2,000 symbols, so that the estimate follows it with its own decisions; a
+ramp of 320 symbols left it near a third of the gain. The generator refuses the case unless a winning candidate
+whose r11 times level reaches 2**16 changes an LLR in every evaluator and in both parts. The case has one
+configuration and no events, so the locked bench plays it in its stream run, as ``+test=qpsk
++case=detector_strong``, and the script adds that run for the ``s32`` set; the runs of ``mdet`` are unchanged.
+The change alone then fails that run with 218 wrong words, the 218 that the model predicted, and the whole draw
+passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs, routed netlist of ``mdet_e4``
+     - Caught
+     - Of 24
+     - Result
+   * - workload
+     - 20
+     - 24
+     - n/a
+   * - detector
+     - 23
+     - 24
+     - n/a
+   * - qpsk with case detector_strong
+     - 19
+     - 24
+     - n/a
+   * - all three
+     - 24
+     - 24
+     - pass
+
 Results
 -------
 

@@ -2,6 +2,7 @@
 # Directed detector case
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -28,6 +29,13 @@ GRID_UNIT = {0: 512, 1: 256, 2: 128, 3: 128}
 CHANNEL = ((1.0, complex(0.5, 0.2)), (complex(0.45, -0.15), 0.95))
 CHANNEL_NEGATIVE = ((1.0, complex(-0.85, 0.2)), (complex(-0.6, -0.15), 0.6))
 
+# A strong first column (gain 5.5, r11 about 22,500), and a second column with r12 about 0.8 r11 and r22 about
+# 1.2, so that r11 times a 16-QAM level of 3 passes 2**16 in the sliced layer's error. Only points whose z stays
+# in range are sent through it. The channel grows from the identity by about 11% in two refresh periods, slowly
+# enough for the decisions to stay right. An estimate that falls behind takes the inner points for outer ones
+# and settles near a third of the gain (r11 about 7,500 after a ramp of 320 symbols).
+CHANNEL_STRONG = ((complex(2.75, 2.75), complex(2.8, 2.8)), (complex(2.75, 2.75), complex(1.6, 1.6)))
+
 # Each stream's own antenna with z = 2 x[2n+1] + x[2n], so that every integer z in range can be sent.
 # The other taps are written as 0, because taps have no reset value.
 TAPS = {(0, 0, 0): 65536, (0, 0, 1): 32768, (1, 1, 0): 65536, (1, 1, 1): 32768}
@@ -42,6 +50,8 @@ FIELDS = dict(eq_mu=31, pn_kp=15, pn_ki=15, det_mu=3)
 # Each configuration change takes effect on a symbol whose sequence number (processed symbols since the
 # start, modulo 4) is given, and one change in each case switches stream 1 between 64-QAM and a smaller
 # constellation on sequence number 1, while the ring of symbol settings holds both.
+# The third case keeps one configuration over four codewords at the nominal rate, so that it plays in a stream
+# run, and reaches the top bits of r11 times the sliced 16-QAM level in every evaluator.
 CASES = {
     'detector': dict(seed=228, channel=CHANNEL, segments=(
         dict(mods=(QAM16, QAM16), llr_shift=4, training=100, directed=202),
@@ -51,6 +61,9 @@ CASES = {
     'detector_negative': dict(seed=212, channel=CHANNEL_NEGATIVE, segments=(
         dict(mods=(QAM16, QAM16), llr_shift=0, training=100, directed=102),
         dict(mods=(QAM64, QAM64), llr_shift=0, training=0, directed=200),
+    )),
+    'detector_strong': dict(seed=231, channel=CHANNEL_STRONG, segments=(
+        dict(mods=(QAM16, QAM16), llr_shift=12, codewords=4, training=3072, directed=0, ramp=2000),
     )),
 }
 
@@ -92,6 +105,10 @@ def directed_axis(rng, value, mod):
 
 def directed_point(rng, point, mod):
     return complex(directed_axis(rng, point.real, mod), directed_axis(rng, point.imag, mod))
+
+
+def in_range(*values):
+    return all(abs(part) <= Z_LIMIT for value in values for part in (value.real, value.imag))
 
 
 def to_grid(value):
@@ -160,10 +177,20 @@ class DirectedCase:
                 self.events += [(sample, CONFIG, config_word(following['mods'], following['llr_shift'])),
                                 (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
             nominal = segment['training'] + segment['directed']
-            for n in range(CODEWORD_LLRS // pair_bits(mods)):
+            gain = math.hypot(abs(channel[0][0]), abs(channel[1][0]))
+            for n in range(segment.get('codewords', 1) * CODEWORD_LLRS // pair_bits(mods)):
                 d0 = random_point(rng, mods[0])
                 d1 = random_point(rng, mods[1])
-                if segment['training'] <= n < nominal:
+                if 'ramp' in segment:
+                    share = (gain ** min(1.0, n / segment['ramp']) - 1) / (gain - 1)
+                    now = tuple(tuple((1 - share) * (i == j) + share * channel[i][j] for j in range(2))
+                                for i in range(2))
+                    z0, z1 = through_channel(d0, d1, now)
+                    while not in_range(z0, z1):
+                        d0 = random_point(rng, mods[0])
+                        d1 = random_point(rng, mods[1])
+                        z0, z1 = through_channel(d0, d1, now)
+                elif segment['training'] <= n < nominal:
                     if rng.random() < 0.8:
                         d0 = directed_point(rng, d0, mods[0])
                         d1 = directed_point(rng, d1, mods[1])
@@ -231,6 +258,11 @@ class DirectedCase:
 # reaches its top bits where the shifted operand passes 2**15 (the real part of r12 times 8, at level 7).
 WIDE_TERM = 1 << 15
 
+# r11 times the sliced level is shifted right by 0, 1 or 2 before the subtraction. With a 16-QAM sliced layer
+# its bits 16 and 17 differ only where r11 is above 21,845 at a level of 3, which no channel near unit gain
+# (r11 = 4,096) gives.
+WIDE_SCALED = 1 << 16
+
 
 def main_term(value, level):
     return value << {1: 0, 3: 1, 5: 2, 7: 3}[abs(level)]
@@ -253,7 +285,7 @@ def candidate_list(entry):
                 raise RuntimeError('metric terms differ from the detector model')
             terms.update(metric=metric, order=order, enum_mod=enum_mod, slice_mod=slice_mod,
                          bits=point_bits(point // levels, point % levels, enum_mod), level=(level_re, level_im),
-                         r12=banks[order]['r12'])
+                         r11=banks[order]['r11'], r12=banks[order]['r12'])
             candidates.append(terms)
     return candidates
 
@@ -360,6 +392,9 @@ def reached_items(seen, num_eval):
                     reached.add(('slice_index', lane, best['slice_mod'], best['slice'][0]))
                     if abs(main_term(best['r12'][0], best['level'][1])) >= WIDE_TERM:
                         reached.add(('wide_level_sum', lane, 'negative' if best['r12'][0] < 0 else 'positive'))
+                    for part, index in zip(('re', 'im'), best['slice']):
+                        if abs(best['r11'] * level_of(index, AXIS_LEVELS[best['slice_mod']])) >= WIDE_SCALED:
+                            reached.add(('wide_scaled', lane, best['slice_mod'], part))
 
         # Hard decision: ties between candidates with different decisions
         least = min(c['metric'] for c in candidates)
@@ -381,7 +416,9 @@ def reached_items(seen, num_eval):
 
 def wanted_items(num_eval, name):
     """Items that the case must reach: all of them in the first case, the wide level sums of the negative
-    channel and the ring change in the second."""
+    channel and the ring change in the second, the wide scaled levels of every lane in the strong case."""
+    if name == 'detector_strong':
+        return {('wide_scaled', lane, QAM16, part) for lane in range(num_eval) for part in ('re', 'im')}
     sign = 'negative' if CASES[name]['channel'][0][1].real < 0 else 'positive'
     wanted = {('ring_change', 1)}
     for segment in CASES[name]['segments']:

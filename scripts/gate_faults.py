@@ -17,6 +17,12 @@ SCOPES = {
     'evaluator': re.compile(r'^u_detector\.g_eval\[\d+\]\.u_eval\.'),
 }
 
+# Bench runs of each case set. A run is a test and its plusargs, separated by spaces.
+RUNS = {
+    's32': ['workload', 'detector', 'qpsk +case=detector_strong'],
+    's43': ['workload', 'detector'],
+}
+
 # Storage, clock, tie and physical cells are left alone
 SKIPPED = re.compile(r'^(s?df|s?dl|conb|tap|fill|decap|diode|clk)')
 
@@ -102,12 +108,17 @@ def apply_change(body, start, end, change, net_name):
     return body[:start] + inverter + new + body[end:]
 
 
-def run_bench(netlist, test, case_set, folder, seconds):
+def run_label(run):
+    return re.sub(r'\W+', '_', run).strip('_')
+
+
+def run_bench(netlist, run, case_set, folder, seconds):
     """One run of the testbench on a netlist in the four-state simulator; True when it passes."""
-    log = os.path.join(folder, 'run.%s.log' % test)
+    test, *plusargs = run.split()
+    log = os.path.join(folder, 'run.%s.log' % run_label(run))
     command = ['tools/simulate.sh', 'run', 'top=mdet_tb', 'jobs=1', 'nospecify', 'cells=@tb/models/sky130_cells.f',
                '--', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist, 'tb/mdet_tb.sv',
-               '--', '+test=%s' % test, '+set=%s' % case_set]
+               '--', '+test=%s' % test, '+set=%s' % case_set] + plusargs
     started = time.time()
     with open(log, 'w') as handle:
         try:
@@ -132,13 +143,17 @@ def main():
                                                  'check that the bench runs see each change.')
     parser.add_argument('netlist', nargs='?', help='sky130 netlist (default: final.v, detail_place.v or synth.v '
                                                   'of $BUILD, or of build/$LEVEL)')
-    parser.add_argument('--runs', default='workload,detector', help='bench runs, comma-separated')
+    parser.add_argument('--runs', default=None,
+                        help="bench runs, comma-separated, each a test and its plusargs, such as "
+                             "'qpsk +case=detector_strong' (default: the runs of the case set)")
     parser.add_argument('--count', type=int, default=24, help='gates to change, half in each scope')
     parser.add_argument('--seed', type=int, default=1, help='seed of the draw')
     parser.add_argument('--jobs', type=int, default=int(os.environ.get('GATE_FAULT_JOBS', '4')),
                         help='simulations side by side')
     parser.add_argument('--work', default=None, help='work folder (default: $BUILD/gate_faults)')
     parser.add_argument('--seconds', type=int, default=900, help='limit of each run')
+    parser.add_argument('--only', action='append', default=[], metavar='INSTANCE',
+                        help='judge only this drawn instance (repeatable); the draw itself is unchanged')
     args = parser.parse_args()
     os.chdir(ROOT)
 
@@ -168,15 +183,27 @@ def main():
                            'sky130_fd_sc_hd.v')
     if not os.path.isfile(library):
         stop('missing cell models %s' % library)
-    runs = [run for run in args.runs.split(',') if run]
+    if args.runs is None and case_set not in RUNS:
+        stop('no default runs for case set %s: give --runs' % case_set)
+    runs = [' '.join(run.split()) for run in (args.runs.split(',') if args.runs is not None else RUNS[case_set])]
+    runs = [run for run in runs if run]
     if not runs:
         stop('no bench run given')
+    for run in runs:
+        for plusarg in run.split()[1:]:
+            if not plusarg.startswith('+'):
+                stop("run '%s': %s is not a plusarg" % (run, plusarg))
+            if plusarg.startswith('+case=') and not os.path.isdir(os.path.join('tests', 'cases', case_set,
+                                                                                 plusarg[len('+case='):])):
+                stop("run '%s': missing case folder tests/cases/%s/%s" % (run, case_set, plusarg[len('+case='):]))
+    if len({run_label(run) for run in runs}) < len(runs):
+        stop('two runs share one log name: %s' % ', '.join(runs))
     if args.count < 2:
         stop('--count must be 2 or more')
     work = os.path.abspath(args.work or os.path.join(build, 'gate_faults'))
     os.makedirs(work, exist_ok=True)
     say('level %s, netlist %s, runs %s on case set %s, %d gates from seed %d, %d jobs, work folder %s' % (
-        level, netlist, ' '.join(runs), case_set, args.count, args.seed, args.jobs, work))
+        level, netlist, ', '.join(runs), case_set, args.count, args.seed, args.jobs, work))
 
     # Collect the combinational cells of both scopes
     body = open(netlist).read()
@@ -209,6 +236,15 @@ def main():
             line = '%2d %-9s %-52s %s' % (fault['number'], fault['scope'], fault['instance'], fault['change']['text'])
             handle.write(line + '\n')
             say('fault ' + line)
+
+    # Keep only the chosen faults
+    if args.only:
+        drawn = {fault['instance'] for fault in faults}
+        absent = [instance for instance in args.only if instance not in drawn]
+        if absent:
+            stop('not in the draw: %s' % ', '.join(absent))
+        faults = [fault for fault in faults if fault['instance'] in args.only]
+        say('judging only %s' % ', '.join('fault %d' % fault['number'] for fault in faults))
 
     # Unchanged netlist first: every run must pass on it
     baseline = os.path.join(work, 'baseline')
@@ -248,10 +284,13 @@ def main():
                                           'caught by ' + ', '.join(caught) if caught else 'NOT CAUGHT'))
 
     # Summarize
-    say('%-3s %-9s %-52s %-34s %s' % ('#', 'scope', 'instance', 'change', '  '.join('%-10s' % run for run in runs)))
+    widths = [max(10, len(run)) for run in runs]
+    say('%-3s %-9s %-52s %-34s %s' % ('#', 'scope', 'instance', 'change',
+                                      '  '.join('%-*s' % (width, run) for width, run in zip(widths, runs))))
     missed = 0
     for fault, results, caught in rows:
-        marks = '  '.join('%-10s' % ('caught' if not results[run]['passed'] else 'passes') for run in runs)
+        marks = '  '.join('%-*s' % (width, 'caught' if not results[run]['passed'] else 'passes')
+                          for width, run in zip(widths, runs))
         say('%-3d %-9s %-52s %-34s %s' % (fault['number'], fault['scope'], fault['instance'], fault['change']['text'],
                                           marks))
         missed += not caught
