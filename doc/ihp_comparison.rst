@@ -126,6 +126,42 @@ data path of the reference meets, with 2.990 ns to spare on core_clk. The synthe
 OpenROAD 26Q2, run on the same script, gave the same cells, worst slack and 543 failing endpoints. It counts the two
 ``hclk`` flops in the group of the crossings rather than of the recovery checks, and sums the TNS to -2,230.367 ns.
 
+The reference of the full-rate grade is synthesized from the same RTL with ``MDET_NUM_EVAL`` = 4 (``make ihp
+ihp_report LEVEL=mdet_e4``). The figures come from the closing build of commit ``79198d6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``mdet``
+     - ``mdet_e4``
+   * - Standard cells
+     - 90,187
+     - 97,686
+   * - Flip-flops
+     - 11,447
+     - 12,149
+   * - Standard cell area
+     - 1,300,898 um2
+     - 1,401,549 um2
+   * - Worst slack on core_clk, functional mode
+     - +2.990 ns
+     - +2.981 ns
+   * - Worst slack on hclk, functional mode
+     - +8.450 ns
+     - +8.290 ns
+   * - Recovery at the core reset pins
+     - -4.140 ns, 543 endpoints
+     - -4.140 ns, 543 endpoints
+   * - Worst setup slack, shift mode
+     - +13.330 ns
+     - +13.330 ns
+
+The grade's reference has the same unbuffered core reset net, a single ``sg13g2_or2_1`` driving 543 pins, and
+misses recovery by the same 4.140 ns, since the fourth evaluator adds no register with a reset. Every data path
+meets.
+
 Running the comparison
 ----------------------
 
@@ -246,3 +282,44 @@ case's ``expect.txt``, and every word left both netlists in the same cycle::
     compare_ihp: fourstate: the IHP and sky130 streams are identical, 2048 words
     compare_ihp: twostate: the IHP and sky130 streams are identical, 2048 words
     compare_ihp: PASS
+
+The grade was compared in the own checks of its closing run, on a clean checkout of commit ``79198d6``: the IHP
+reference with four evaluators against the routed ``build/mdet_e4/final.v`` on ``tests/cases/s32/workload``, 32
+cycles a symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 10 10 10 10
+
+   * - Run (``mdet_e4``)
+     - Netlist
+     - Words
+     - Differ
+     - Cycles a symbol
+     - Time
+   * - IHP, four states
+     - ``ihp/synth.v``
+     - 2,048
+     - 0
+     - 32
+     - 7 s
+   * - sky130, four states
+     - ``final.v``
+     - 2,048
+     - 0
+     - 32
+     - 9 s
+   * - IHP, two states
+     - ``ihp/synth.v``
+     - 2,048
+     - 0
+     - 32
+     - 60 s
+   * - sky130, two states
+     - ``final.v``
+     - 2,048
+     - 0
+     - 32
+     - 27 s
+
+Both modes gave the same 2,048 LLR words from both netlists, equal to the case's ``expect.txt``.
