@@ -8,67 +8,85 @@ each transmit oscillator with a decision-directed loop, and turns every symbol
 pair into 5-bit LLRs with a max-log detector that refreshes the QR factors of
 the residual channel every 64 symbols. Eight 256x32 SRAM macros hold two
 codeword buffers that send the LLRs in code-bit order to the LDPC decoder.
-Software configures the block over AHB-Lite. The block is one flat level,
-`mdet`, built with three candidate evaluators (43 cycles a symbol).
+Software configures the block over AHB-Lite. The block is one flat level
+in two grades built from the same RTL: `mdet`, the released block with three
+candidate evaluators (43 cycles a symbol), and `mdet_e4`, the full-rate
+grade with four (32 cycles a symbol), a drop-in with the same ports, pins
+and die.
 
 ![Routed layout](doc/images/mdet_routed.png)
 
-The picture (`make picture_routed`) shows the routed design of commit
-`c36771a`, the release build (the same layout as `00a39a9`): the eight macros in the north and south rows,
-the band of logic between them, the equalizer in the west region with the
-register block at its south end, and the core_clk pin in the north middle
-channel.
+The picture (`make picture_routed`) shows the routed `mdet` of the closing
+build of commit `79198d6`, the same layout as releases 1.0 and 1.1: the
+eight macros in the north and south rows, the band of logic between them,
+the equalizer in the west region with the register block at its south end,
+and the core_clk pin in the north middle channel. The routed `mdet_e4` of
+the same commit is in `doc/images/mdet_e4_routed.png`.
 
 ## Targets and results
 
-The block is **signed off**: `make signoff` on a clean checkout of commit
-`c36771a` gave `SIGNOFF PASS mdet: 29 passed`, recorded its figures in
-`runs/signoff.csv`, and all eight of the project's own checks beside
-sign-off passed (record "Closing run with the second detector case" in
-`runs/`). `signoff/pending` is empty. The figures below come from that run.
-`doc/release_notes.rst` describes release 1.1.
+Both levels are **signed off**. `make signoff LEVEL=mdet` and
+`make signoff LEVEL=mdet_e4` on clean checkouts of commit `79198d6` gave
+`SIGNOFF PASS mdet: 29 passed` and `SIGNOFF PASS mdet_e4: 29 passed`,
+recorded their figures in `runs/signoff.csv`, and all seven of the
+project's own checks beside sign-off passed for each level (record "Sign-off
+of the full-rate grade and release 1.2" in `runs/`). `signoff/pending` is
+empty. The figures below come from those runs. `doc/release_notes.rst`
+describes release 1.2.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| core_clk setup | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | +0.705 ns worst slack, both modes, every corner | met |
-| Hold at ss, tt and ff | 50 ps uncertainty | +0.066 ns worst (shift, ff), +0.107 ns (func, ff) | met |
-| hclk, scan_clk | 20 ns, 40 ns in shift mode | met in both modes at every corner | met |
-| core_clk insertion delay | at most 3.5 ns at ss | 3.418 ns (latest sink, own script), 3.065 ns mean | met |
-| core_clk skew | at most 0.6 ns at ss | 0.316 ns (own script) | met |
-| Slew, capacitance, fanout | Liberty and 0.75 ns in the constraints | no pin over | met |
-| Clock pin slew | at most 150 ps at tt | 138.2 ps | met |
-| Throughput | at most 43 cycles a symbol | 43 (`FIGURE cycles_per_symbol 43`, workload run) | met |
-| Size | 65,475 cells planned (first synthesis), 76,000 ceiling | 65,475 cells synthesized, 0.628 mm2; 77,543 placed with scan, clock tree and repair | met |
-| Utilization at the floorplan | 45% of the area open to cells | 44.98% | met |
-| Outline | die at most 3,181,200 um2, width over height 1.8 to 2.2 | die 2,511.48 x 1,266.64 um (3,181,141 um2), 1.98 | met |
-| Routing layers | signals met1 to met4, met5 power | met1 to met4, 0 router violations, 0 antenna faults | met |
-| DRC and LVS | the kit's decks | 0 markers, LVS clean (SRAM as a black box) | met |
-| Static IR drop | at most 3% per rail, 6 mW per SRAM | 0.037% (0.67 mV), every met5 strap fed at its pins | met |
-| Power on the workload | | 121.8 mW, 59.6 mW of it in the macros (estimate: typical SRAM view) | |
-| LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words equal, routed sky130 against IHP synthesis, in four and two states | met |
-| Bench, coverage, mutants | sign-off's bars | 12 runs pass, 99.3% lines, 98.2% branches, 100% and 90% of mutants | met |
-| Single-gate changes in the detector (own check) | every drawn change caught | 24 of 24 (workload 19, detector 23) | met |
+| Target | Specification | `mdet` | `mdet_e4` | Status |
+|---|---|---|---|---|
+| core_clk setup | 13.333 ns at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | +0.705 ns | +0.715 ns | met |
+| Hold at ss, tt and ff | 50 ps uncertainty | +0.066 ns (shift, ff) | +0.093 ns (shift, ff) | met |
+| hclk, scan_clk | 20 ns, 40 ns in shift mode | met | met | met |
+| core_clk insertion delay | at most 3.5 ns at ss | 3.418 ns (own script) | 3.040 ns (own script) | met |
+| core_clk skew | at most 0.6 ns at ss | 0.316 ns | 0.274 ns | met |
+| Slew, capacitance, fanout | Liberty and 0.75 ns in the constraints | no pin over | no pin over | met |
+| Clock pin slew | at most 150 ps at tt | 138.2 ps | 137.8 ps | met |
+| Port budgets | west 5.3 ns, east 6.7 ns, south 9 ns | met | met | met |
+| Throughput | `mdet` at most 43, `mdet_e4` at most 32 cycles a symbol | 43 | 32 (2.34 Mbaud a stream) | met |
+| Size | 76,000 synthesized cells at most | 65,475 (0.628 mm2), 77,543 placed | 70,506 (0.674 mm2), 83,444 placed | met |
+| Utilization at the floorplan | 45% of the area open to cells | 44.98% | 48.3% in the released outline | `mdet_e4` not met: the grade keeps the released die |
+| Outline | die at most 3,181,200 um2, width over height 1.8 to 2.2 | 2,511.48 x 1,266.64 um, 1.98 | the same die | met |
+| Routing layers | signals met1 to met4, met5 power | 0 router violations, 0 antenna faults | 0, 0 | met |
+| DRC and LVS | the kit's decks | 0 markers, LVS clean (SRAM as a black box) | 0 markers, LVS clean | met |
+| Static IR drop | at most 3% per rail, 6 mW per SRAM | 0.037% | 0.037% | met |
+| Power on the workload | | 121.8 mW (estimate: typical SRAM view) | 130.4 mW (estimate) | |
+| LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words, four and two states | 2,048 of 2,048 words | met |
+| Bench, coverage, mutants | sign-off's bars | 99.3% lines, 98.2% branches, 100% and 90% of mutants | 99.3%, 98.7%, 96.7% and 90% | met |
+| Single-gate changes in the detector (own check) | every drawn change caught | 24 of 24 | 24 of 24 | met |
+
+The grade starts at 48.3% utilization instead of the statement of work's
+45%, because it keeps the released outline so that it can take the
+released block's place. It routed clean on met1 to met4 with all other
+targets met.
 
 ## What is closed and what is open
 
 The RTL is frozen at commit `5e16bbc`: 0.628 mm2 of synthesized standard
 cells with three evaluators, which the plan's 45% utilization turns into a
-core of 2,491 by 1,246 um and a die of 2,511 by 1,267 um (3.18 mm2).
+core of 2,491 by 1,246 um and a die of 2,511 by 1,267 um (3.18 mm2). The
+grade changes only the macro that sets the evaluator count.
 
 Closed: the specification and the bit-exact model, the RTL with both kit
 wrappers, the twelve-run self-checking bench at three and four evaluators,
 the constraints for the functional and shift modes, synthesis for sky130 and
-the IHP reference with its timing report, the floorplan, power grid, scan
-chains, the core_clk distribution with leaf clock gates, routing, GDS, the
-hand-off views (`make views`), the LLR comparison with the IHP reference,
-and sign-off. The block is one level, so flat timing across a hierarchy does
-not apply.
+the IHP reference of both levels with their timing reports, the floorplan,
+power grid, scan chains, the core_clk distribution with leaf clock gates,
+routing, GDS, the hand-off views of both levels (`make views`,
+`make views LEVEL=mdet_e4`), the LLR comparison with the IHP reference, and
+sign-off of both levels. Each level is flat, so flat timing across a
+hierarchy does not apply.
 
 Open: power and every path through an SRAM rest on the macro's typical view
-and are estimates. Two control mutants in the channel tracker survive,
-because no legal input reaches them. The drawn comparator change in the bit
-minimums is caught by one LLR word only, through a near-tie that the second
-detector case's channel gives rather than one that is placed.
+and are estimates. Two control mutants in the channel tracker survive in
+both levels, because no legal input reaches them, and on `mdet_e4` a third,
+a repeated QPSK candidate of evaluator 3 that changes no output, which a
+unit test catches instead. The drawn comparator change in the bit minimums
+of `mdet` is caught by one LLR word only, through a near-tie that the second
+detector case's channel gives rather than one that is placed. The IHP
+reference misses recovery by 4.14 ns on its unbuffered core reset net in
+both levels, since it is not laid out.
 
 ## Using the repository
 
@@ -80,8 +98,8 @@ runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that every landing runs, ending in `N passed, N failed` |
-| `make synth` | synthesis into `build/mdet/synth.v` |
+| `make ci` | the checks that every landing runs, for both levels, each ending in `N passed, N failed` |
+| `make synth` | synthesis into `build/mdet/synth.v` (`LEVEL=mdet_e4`: `build/mdet_e4/synth.v`) |
 | `make ihp` | the IHP reference synthesis |
 | `make place` | floorplan to detailed placement |
 | `make finish gds views` | clock trees, routing, fill, GDS and the hand-off views (`make handoff` is the same as `views`) |
@@ -93,7 +111,10 @@ runs.
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
 
-`build/` is where every result goes; it may be a link to a cache folder.
+Every command takes `LEVEL=mdet` (the default) or `LEVEL=mdet_e4`, which
+chooses the build folder `build/LEVEL` and the sign-off configuration
+`signoff/LEVEL.toml`. `build/` is where every result goes; it may be a link
+to a cache folder.
 
 The documents are in `doc/`: the plan (the specification with its floorplan
 and clocking), the interface, the unit specifications, the integration notes,
