@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the full-rate grade ``mdet_e4`` beside the released block
+``mdet``. The grade is the same RTL with four candidate evaluators, chosen
+at build time with ``make LEVEL=mdet_e4``, and runs at the statement of
+work's full rate of 32 cycles a symbol (2.34 Mbaud a stream, 28 Mb/s at
+64-QAM). It keeps the ports, pin positions, die, macro placement, power
+grid, clocks, constraints and port budgets of ``mdet``, so it takes the
+released block's place in the chip. Its build commit is ``79198d6``. The tag
+``v1.2`` was set on it in the working repository but could not be pushed,
+because the repository has no remote. The documents and the recorded
+figures were committed after it and change no input of the build.
+
+- The top takes its evaluator count from the macro ``MDET_NUM_EVAL``, which
+  only the grade defines. ``mdet`` rebuilds to the same synthesized netlist
+  (byte-identical to that of ``c36771a``) and the same layout, and passes
+  sign-off with its recorded figures.
+- The grade merges clock gate groups of one or two registers into a
+  neighbouring group of the same gate, which took its latest core_clk sink
+  from 3.342 ns to 3.040 ns (record "Clock distribution of the full-rate
+  grade"). The clock tree step of both levels now fails when its latest sink
+  is later than 3.30 ns.
+- The flow's extraction takes the kit's via resistances, as the views and
+  sign-off do.
+- The simulator front end adds the cell models' options, and the cell model
+  lists name files only.
+- Every own check runs for either level, and CI runs the landing checks of
+  both. The separate four-evaluator bench script is gone, because sign-off
+  runs the bench on the grade.
+- A third directed detector case, ``detector_strong``, drives r11 beyond
+  21,845 at a 16-QAM slice, which the grade's gate-change draw needed, and a
+  unit test of the candidate enumeration answers the grade's new mutant
+  survivor.
+- The integration notes give the grade's insertion delay by corner and what
+  the timing models leave out, and the port note says what differs between
+  the levels (nothing at the ports).
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on clean checkouts of
+``79198d6`` gave ``SIGNOFF PASS mdet: 29 passed`` and ``SIGNOFF PASS
+mdet_e4: 29 passed``, and all seven own checks passed for each level
+(record "Sign-off of the full-rate grade and release 1.2"). ``signoff run signoff/LEVEL.toml
+--release`` on the same builds then gave ``SIGNOFF PASS mdet: 30 passed``
+and ``SIGNOFF PASS mdet_e4: 30 passed`` under the release bars, each
+level's recorded figures included.
+
+Open items
+~~~~~~~~~~
+
+- The grade starts at 48.3% utilization of the released outline, against
+  the statement of work's 45%, because it keeps the released die.
+- Every path through an SRAM and the power rest on the macro's typical
+  Liberty view, so they are estimates.
+- Two control mutants in the channel tracker survive in both levels, and a
+  repeated QPSK candidate of evaluator 3 in the grade, which changes no
+  output; the unit test ``tests/unit/candidate`` catches that one.
+- The IHP reference of both levels misses recovery by 4.14 ns on its
+  unbuffered core reset net; it is not laid out, and every data path meets.
+
 Release 1.1
 -----------
 

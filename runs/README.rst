@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a short record in this folder. Figures
 are at ss_100C_1v60 in functional mode unless the record says otherwise.
-Placement figures use ideal clocks and estimated wires. Sign-off figures are the worst over both modes and the three corners, with extracted parasitics. The RTL is frozen at commit ``5e16bbc`` (0.628 mm2 of synthesized cells, core 2,491 x 1,246 um, die 2,511 x 1,267 um).
+Placement figures use ideal clocks and estimated wires. Sign-off figures are the worst over both modes and the three corners, with extracted parasitics. The RTL is frozen at commit ``5e16bbc`` (0.628 mm2 of synthesized cells, core 2,491 x 1,246 um, die 2,511 x 1,267 um). Rows marked ``mdet_e4`` are of the full-rate grade, the same RTL with four evaluators in the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,57 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 798,563
+   * - :doc:`synth_02_grade` (``mdet_e4``)
+     - cc572bf
+     - synthesis
+     - +0.23 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 674,394
+   * - :doc:`clock_02_grade` A (``mdet_e4``, no merge)
+     - cc572bf, flow of 02dd5fc
+     - detailed route, clock report
+     - +0.385 (flow, guessed vias)
+     - 0
+     - +0.095 (flow, shift at ff)
+     - 150 at global route, 0 after detailed route
+     - not run
+     - 674,394 at synthesis
+   * - :doc:`clock_02_grade` B (``mdet_e4``, merge of 10 within 150 um)
+     - cc572bf, flow of 690398f with the wider rule
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`signoff_06_grade` first run (``mdet_e4``, run C)
+     - 690398f
+     - sign-off, 29 checks passed, record failed (no row yet)
+     - +0.715
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 853,681
+   * - :doc:`signoff_06_grade` closing (``mdet``)
+     - 79198d6
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 7 of 7
+     - +0.705
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 798,563
+   * - :doc:`signoff_06_grade` closing (``mdet_e4``)
+     - 79198d6
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 7 of 7
+     - +0.715
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 853,681
