@@ -30,7 +30,8 @@ Both levels are **signed off**. `make signoff LEVEL=mdet` and
 `SIGNOFF PASS mdet: 29 passed` and `SIGNOFF PASS mdet_e4: 29 passed`,
 recorded their figures in `runs/signoff.csv`, and all seven of the
 project's own checks beside sign-off passed for each level (record "Sign-off
-of the full-rate grade and release 1.2" in `runs/`). `signoff/pending` is
+of the full-rate grade and release 1.2" in `runs/`). `signoff run --release`
+on the same builds passed for both, 30 checks each with the records. `signoff/pending` is
 empty. The figures below come from those runs. `doc/release_notes.rst`
 describes release 1.2.
 
