@@ -101,14 +101,14 @@ ihp: $(BUILD)/ihp/synth.v
 -include flow/backend.mk
 
 .PHONY: place
-place: detail_place
+place: spares
 
 # Netlist and layout that CI checks
-CI_NETLIST ?= $(BUILD)/detail_place.v
-PLACED_DEF ?= $(BUILD)/detail_place.def
+CI_NETLIST ?= $(BUILD)/spares.v
+PLACED_DEF ?= $(BUILD)/spares.def
 FINAL_DEF ?= $(BUILD)/final.def
 
-$(PLACED_DEF) $(CI_NETLIST): $(BUILD)/detail_place.odb ;
+$(PLACED_DEF) $(CI_NETLIST): $(BUILD)/spares.odb ;
 
 # Equivalence with the RTL
 EQUIV_NETLIST ?= $(CI_NETLIST)
@@ -186,7 +186,7 @@ compare_ihp: $(BUILD)/final.odb $(BUILD)/ihp/synth.v
 	BUILD=$(BUILD) scripts/compare_ihp.sh $(BUILD)/final.v
 
 .PHONY: all
-all: synth ihp place equiv finish gds views picture_routed
+all: synth ihp place equiv finish gds views picture_routed spares_picture
 
 .PHONY: clean
 clean:

@@ -21,8 +21,8 @@ $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) $(3) taskset -c $(PN
 endef
 
 # Clock tree and repair
-$(BUILD)/cts.hash: FORCE $(BUILD)/detail_place.odb
-	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES) $(BUILD)/detail_place.odb,$(LAYOUT_KEY))
+$(BUILD)/cts.hash: FORCE $(BUILD)/spares.odb
+	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES) $(BUILD)/spares.odb,$(LAYOUT_KEY))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call run_backend,cts,cts)

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-load_scenes detail_place
+load_scenes spares
 read_mode_constraints
 set_layer_ranges
 set_wire_estimates

@@ -1,7 +1,7 @@
 # Layout stages
 
 OPENROAD ?= openroad
-LAYOUT_STAGES := floorplan scan_replace pdn global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan scan_replace pdn global_place scan_stitch detail_place spares
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(KIT_VIEWS)
 LAYOUT_KEY = $(PNR_VERSION) $(THREADS)
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) KIT_VIEWS=$(KIT_VIEWS) NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) PNR_HOOKS=$(PNR_HOOKS)
@@ -53,16 +53,23 @@ $(BUILD)/detail_place.hash: FORCE $(BUILD)/scan_stitch.odb
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.hash
 	$(call run_layout,detail_place,detail_place)
 
+# Spare cells
+$(BUILD)/spares.hash: FORCE $(BUILD)/detail_place.odb
+	$(call stamp,flow/spares.tcl $(LAYOUT_COMMON) $(BUILD)/detail_place.odb,$(LAYOUT_KEY))
+
+$(BUILD)/spares.odb: $(BUILD)/spares.hash
+	$(call run_layout,spares,spares)
+
 .PHONY: $(LAYOUT_STAGES)
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
 
 # Floorplan and scan check
-$(BUILD)/check_floorplan.pass: $(BUILD)/detail_place.odb scripts/check_floorplan.py $(LAYOUT_COMMON)
+$(BUILD)/check_floorplan.pass: $(BUILD)/spares.odb scripts/check_floorplan.py $(LAYOUT_COMMON)
 	rm -f $@
 	mkdir -p $(BUILD)/reports
 	@echo "check_floorplan: level $(LEVEL), $(BUILD)"
 	python3 scripts/check_floorplan.py --kit $(KIT_VIEWS) $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) \
-	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def \
+	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/spares.def \
 	    --chains $(BUILD)/scan_chains.txt | tee $(BUILD)/reports/check_floorplan.rpt
 	cp $(BUILD)/reports/check_floorplan.rpt $@
 
@@ -70,9 +77,17 @@ $(BUILD)/check_floorplan.pass: $(BUILD)/detail_place.odb scripts/check_floorplan
 check_floorplan: $(BUILD)/check_floorplan.pass
 
 # Layout picture
-$(BUILD)/layout.png: $(BUILD)/detail_place.odb flow/picture.tcl
-	KIT_VIEWS=$(KIT_VIEWS) PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/layout.png: $(BUILD)/spares.odb flow/picture.tcl
+	KIT_VIEWS=$(KIT_VIEWS) PICTURE_DEF=$(BUILD)/spares.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 
 .PHONY: picture
 picture: $(BUILD)/layout.png
+
+# Placement picture with the spare cells marked
+$(BUILD)/spares.png: $(BUILD)/spares.odb scripts/spares_picture.py scripts/check_floorplan.py
+	python3 scripts/spares_picture.py --def $(BUILD)/spares.def --spares $(BUILD)/spares.txt \
+	    --lef $(KIT_TECH_LEF) --lef $(KIT_CELL_LEF) --lef $(KIT_MACRO_LEF) --out $@
+
+.PHONY: spares_picture
+spares_picture: $(BUILD)/spares.png

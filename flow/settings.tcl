@@ -122,6 +122,38 @@ set GATE_GROUP_SPAN_UM 100.0
 set GATE_MERGE_SIZE 0
 set GATE_MERGE_SPAN_UM 100.0
 
+# Spare cells
+# Every group holds these cells around one point, with its inputs on a
+# tie cell of its own and its outputs open. The band and the west part
+# get a regular grid of groups, and the control units more groups
+# around their centres. Flip-flops of the groups by the register block
+# hang on the hclk tree, all others on the core_clk tree.
+set SPARE_PREFIX spare
+set SPARE_GROUP_CELLS {
+    dfrtp_1 2
+    nand2_1 3
+    nor2_1 3
+    inv_2 2
+    mux2_1 1
+    xor2_1 1
+    a21oi_1 1
+    o21ai_1 1
+}
+set SPARE_BAND_GRID {12 4}
+set SPARE_WEST_GRID {2 8}
+set SPARE_CONTROL_GROUPS {
+    u_regs.* 4
+    u_equalizer.u_sched.* 4
+    u_sob.u_pack.* 3
+    u_sob.u_read.* 3
+    u_detector.u_issue.* 2
+    u_*_cdc.* 2
+}
+set SPARE_HCLK_UNITS {u_regs.*}
+set SPARE_CONTROL_RADIUS_UM 40.0
+set SPARE_EDGE_MARGIN_UM 15.0
+set SPARE_TRUNK_CLEARANCE_UM 30.0
+
 # Clock tree
 # The latest core_clk sink at ss after the tree step, in ns
 set CTS_LATEST_SINK_MAX 3.30

@@ -16,8 +16,11 @@ SETTINGS = [
     "MAX_ROUTING_LAYER", "TOP_SUPPLY_LAYER", "SCAN_CHAINS", "SCAN_CLOCK_CHAIN",
     "SCAN_ENABLE_PORT", "SCAN_CLOCK_PORT", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_EXCLUDE_CELLS",
     "BUFFER_MASTERS", "INVERTER_MASTERS", "CHANNEL_CELLS", "TIE_CELL", "TAP_CELL_NAME",
-    "kit_tech_lef", "kit_cell_lef", "kit_macro_lef",
+    "SPARE_PREFIX", "SPARE_GROUP_CELLS", "SPARE_BAND_GRID", "SPARE_WEST_GRID", "SPARE_CONTROL_GROUPS",
+    "kit_lib_prefix", "kit_tech_lef", "kit_cell_lef", "kit_macro_lef",
 ]
+SPARE_OUTPUTS = {"Q", "Q_N", "X", "Y", "HI", "LO"}
+SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB"}
 UTILIZATION_TOLERANCE = 1.0
 SIZE_TOLERANCE = 0.001
 ASPECT_TOLERANCE = 0.10
@@ -431,8 +434,12 @@ def check_scan(check, settings, design, masters, chains):
     plain_flops = [n for n, c in design["cells"].items()
                    if c["master"] not in scan_masters and "CLK" in masters[c["master"]]["pins"] and "Q" in masters[c["master"]]["pins"]
                    and "GCLK" not in masters[c["master"]]["pins"]]
-    unexcused = [n for n in plain_flops if not matches(n, settings["SCAN_EXCLUDE_CELLS"])]
-    check.report(not unexcused, "flops outside the chains", "%d synchronizer flops, %d others%s" % (len(plain_flops) - len(unexcused), len(unexcused), example(unexcused)))
+    spare_flops = [n for n in plain_flops if n.startswith(one(settings, "SPARE_PREFIX") + "_")]
+    unexcused = [n for n in plain_flops if not matches(n, settings["SCAN_EXCLUDE_CELLS"]) and n not in spare_flops]
+    check.report(not unexcused, "flops outside the chains", "%d synchronizer flops, %d spare flops, %d others%s" % (
+        len(plain_flops) - len(unexcused) - len(spare_flops), len(spare_flops), len(unexcused), example(unexcused)))
+    spares_listed = [n for n in listed if n.startswith(one(settings, "SPARE_PREFIX") + "_")]
+    check.report(not spares_listed, "no spare cell in a chain", "%d found%s" % (len(spares_listed), example(spares_listed)))
     synchronizers = [n for n in listed if matches(n, settings["SCAN_EXCLUDE_CELLS"])]
     check.report(not synchronizers, "no synchronizer in a chain", "%d found%s" % (len(synchronizers), example(synchronizers)))
 
@@ -532,6 +539,60 @@ def check_scan(check, settings, design, masters, chains):
     check.report(not loose, "scan enable", "%d scan flops and %d clock gates, %d not on %s%s" % (len(scan_cells), len(gates), len(loose), enable, example(loose)))
 
 
+def check_spares(check, settings, design, floorplan, masters):
+    prefix = one(settings, "SPARE_PREFIX") + "_"
+    mix = settings["SPARE_GROUP_CELLS"]
+    mix = {one(settings, "kit_lib_prefix") + mix[i]: int(mix[i + 1]) for i in range(0, len(mix), 2)}
+    mix[one(settings, "TIE_CELL")] = 1
+    band = [int(v) for v in settings["SPARE_BAND_GRID"]]
+    west = [int(v) for v in settings["SPARE_WEST_GRID"]]
+    control = settings["SPARE_CONTROL_GROUPS"]
+    wanted = band[0] * band[1] + west[0] * west[1] + sum(int(control[i + 1]) for i in range(0, len(control), 2))
+    groups = defaultdict(lambda: defaultdict(int))
+    for name, cell in design["cells"].items():
+        match = re.match(re.escape(prefix) + r"g(\d+)_", name)
+        if match:
+            groups[int(match.group(1))][cell["master"]] += 1
+    wrong = [g for g, cells in groups.items() if dict(cells) != mix]
+    check.report(len(groups) == wanted and not wrong, "spare groups",
+                 "%d groups of %d cells, %d wanted, %d with another mix%s" % (
+                     len(groups), sum(mix.values()), wanted, len(wrong), example(["group %d" % g for g in wrong])))
+
+    # Inputs on the group's tie, clocks on a tree, outputs open
+    loose = []
+    for net, terms in design["nets"].items():
+        for owner, pin in terms:
+            if not owner.startswith(prefix):
+                continue
+            group = owner.split("_")[1]
+            tie_nets = {f"{prefix}{group}_lo", f"{prefix}{group}_hi"}
+            if pin in SPARE_OUTPUTS and not owner.endswith("_tie"):
+                loose.append(f"{owner}/{pin} drives {net}")
+            elif pin == "CLK" and net in tie_nets:
+                loose.append(f"{owner}/{pin} on its tie")
+            elif pin not in SPARE_OUTPUTS and pin != "CLK" and net not in tie_nets:
+                loose.append(f"{owner}/{pin} on {net}")
+    connected = defaultdict(set)
+    for net, terms in design["nets"].items():
+        for owner, pin in terms:
+            if owner.startswith(prefix):
+                connected[owner].add(pin)
+    for name, cell in design["cells"].items():
+        if name.startswith(prefix) and not name.endswith("_tie"):
+            inputs = masters[cell["master"]]["pins"] - SPARE_OUTPUTS - SUPPLY_PINS
+            loose += [f"{name}/{pin} open" for pin in sorted(inputs - connected[name])]
+    check.report(not loose, "spare pins", "%d pins open, off their tie, on a tie clock or driving a net%s" % (len(loose), example(loose)))
+
+    # None in a halo, a channel or on a macro
+    boxes = floorplan.halos + floorplan.channels + list(floorplan.boxes.values())
+    blocked = []
+    for name, cell in design["cells"].items():
+        if name.startswith(prefix) and cell["x"] is not None:
+            if any(box[0] <= cell["x"] < box[2] and box[1] <= cell["y"] < box[3] for box in boxes):
+                blocked.append(name)
+    check.report(not blocked, "spare keep-outs", "%d spare cells in halos, channels or on macros%s" % (len(blocked), example(blocked)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", required=True, help="views list of the kit set-up")
@@ -558,6 +619,7 @@ def main():
     check_pins(check, settings, floorplan, design)
     check_layers(check, settings, design, layers)
     check_scan(check, settings, design, masters, chains)
+    check_spares(check, settings, design, floorplan, masters)
 
     if check.failures:
         print(f"check_floorplan: FAIL, {check.failures} checks missed")

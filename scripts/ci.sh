@@ -38,7 +38,7 @@ step "model tests" bash -c 'for test in tests/model/test_*.py; do python3 "$test
 step "unit harnesses" make unit LEVEL="$level" BUILD="$build"
 step "sign-off $checks" make signoff-ci LEVEL="$level" BUILD="$build" CI_CHECKS="$checks"
 step "four-state outputs" make fourstate LEVEL="$level" BUILD="$build"
-step "flow to detailed placement" make detail_place LEVEL="$level" BUILD="$build"
+step "flow to the spare cells" make spares LEVEL="$level" BUILD="$build"
 step "floorplan and scan targets" make check_floorplan LEVEL="$level" BUILD="$build"
 step "scan shift" make scan_shift LEVEL="$level" BUILD="$build"
 step "equivalence" make equiv LEVEL="$level" BUILD="$build"
