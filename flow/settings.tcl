@@ -119,7 +119,9 @@ set PLACE_UTILIZATION_MAX 0.62
 # within GATE_GROUP_SPAN_UM of half perimeter, each with a leaf gate.
 set GATE_GROUP_SIZE 8
 set GATE_GROUP_SPAN_UM 100.0
-set GATE_MERGE_SIZE 0
+# Groups of one or two registers join a neighbouring group of the same
+# gate, which saves leaf gates and their clock power.
+set GATE_MERGE_SIZE 2
 set GATE_MERGE_SPAN_UM 100.0
 
 # Spare cells
