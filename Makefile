@@ -180,6 +180,18 @@ clock_report: $(BUILD)/final.odb
 	KIT_VIEWS=$(KIT_VIEWS) CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	    $(PNR_RUN) scripts/clock_report.tcl
 
+# SRAM timing budgets from the routed layout with sign-off's parasitics
+# Each corner and mode is timed in a session of its own, with one corner's views loaded.
+SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: sram_budget
+sram_budget: $(BUILD)/final.odb
+	for corner in $(SRAM_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    KIT_VIEWS=$(KIT_VIEWS) SRAM_DEF=$(BUILD)/final.def SRAM_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    SRAM_CORNER=$$corner SRAM_SDC=$$sdc SRAM_OUT=$(BUILD)/sram_budget \
+	    $(PNR_RUN) scripts/sram_budget.tcl || exit 1; \
+	done; done
+
 # LLR stream of the IHP reference against the routed sky130 netlist
 .PHONY: compare_ihp
 compare_ihp: $(BUILD)/final.odb $(BUILD)/ihp/synth.v
