@@ -36,6 +36,20 @@ ihp=${2:-$build/ihp/synth.v}
 [ -f "$ihp" ] || fail "missing IHP netlist $ihp"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
+# Check the case set against the netlist
+# The slot length follows from the evaluators that the netlist holds, so a
+# case set of the other level is refused rather than compared.
+evaluators=0
+while grep -q -m 1 'g_eval\['"$evaluators"'\]' "$sky130"; do
+    evaluators=$((evaluators + 1))
+done
+[ "$evaluators" -gt 0 ] || fail "no candidate evaluator (g_eval[0]) found in $sky130"
+cycles=$(( (128 + evaluators - 1) / evaluators ))
+case_cycles=$(awk '$1 == "cycles_per_symbol" {print $2}' "tests/cases/$case_set/workload/info.txt" 2>/dev/null)
+[ -n "$case_cycles" ] || fail "no cycles_per_symbol in tests/cases/$case_set/workload/info.txt"
+[ "$case_cycles" -eq "$cycles" ] || fail "case set $case_set is for $case_cycles cycles a symbol, but $sky130 has $evaluators evaluators, $cycles cycles a symbol"
+echo "compare_ihp: $evaluators evaluators in $sky130, $cycles cycles a symbol, case set $case_set"
+
 # Check the simulation modes
 modes=${COMPARE_MODES-fourstate twostate}
 [ -n "${modes// /}" ] || fail "COMPARE_MODES names no simulation mode"
