@@ -7,6 +7,21 @@ read_mode_constraints
 set_layer_ranges
 set_wire_estimates
 
+# Take the fences down
+# The fences hold the west region and the register block together up to
+# detailed placement. From here on they only keep new cells out: the
+# tree builder and repair put their cells on a fence's edge, so every
+# leaf of the west region stood on the west fence's east edge and drove
+# up to 290 um of wire into it, and an hclk leaf and a scan enable
+# buffer drove 160 and 280 um into the register region from outside.
+# Every cell is placed by now, and legalization moves cells little.
+set fences 0
+foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+    incr fences
+}
+puts "fences: $fences taken down"
+
 # Find the north middle channel
 set core [[block] getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -193,25 +208,14 @@ legalize
 
 # Build the trunk
 # A large buffer in the middle of the band takes core_clk from the mux
-# down the channel, and the tree starts there. It stands at the middle
-# of the sinks' span from west to east, so that the tree's first
-# branches to the west region and to the east end are equally long. At
-# the channel, 196 um east of that middle, the builder's first split
-# sent some sinks of the band's middle through a branch in the west
-# region and back. The mux's net drives no register, so it routes on
-# met3 and met4 with double width and spacing.
+# down the channel, and the tree starts there. The mux's net drives no
+# register, so it routes on met3 and met4 with double width and
+# spacing.
 set TRUNK_CELL sky130_fd_sc_hd__clkbuf_16
-set sink_xs {}
-foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-        lappend sink_xs [lindex [[$iterm getInst] getLocation] 0]
-    }
-}
-set trunk_x [microns [expr {([tcl::mathfunc::min {*}$sink_xs] + [tcl::mathfunc::max {*}$sink_xs]) / 2}]]
 set trunk [insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $TRUNK_CELL \
     -location [list $trunk_x $band_middle] -buffer_name core_clk_trunk -net_name core_clk_trunk]
 set trunk [[block] findInst [get_full_name $trunk]]
-puts [format "trunk: %s at %.2f %.2f um, middle of %d sinks" [$trunk getName] $trunk_x $band_middle [llength $sink_xs]]
+puts [format "trunk: %s at %.2f %.2f um" [$trunk getName] $trunk_x $band_middle]
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 assign_ndr -ndr clock_trunk -net [[[$mux findITerm X] getNet] getName]
 
@@ -236,23 +240,6 @@ if {$bus_mux eq "NULL"} {
     stage_fail "no bus clock mux $BUS_CLOCK_MUX"
 }
 set tree_nets [list [[$trunk findITerm X] getNet] [[$bus_mux findITerm X] getNet]]
-
-# Open the fences to the tree
-# The builder keeps its cells out of a fence, so every leaf of the west
-# region stood on the fence's east edge and drove up to 290 um of wire
-# into it, and the leaf gates at its far side were the latest sinks. The
-# fences are taken down for the build and put up again with the same
-# boxes and members, and the tree's cells inside join them when they are
-# next legalized.
-set fences {}
-foreach region [[block] getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [lmap inst [$region getRegionInsts] {$inst getName}]]
-}
-foreach region [[block] getRegions] {
-    odb::dbRegion_destroy $region
-}
 set CTS_MAX_SKEW 0.3
 set CTS_MAX_SLEW 0.17
 set CTS_CLUSTER_DIAMETER 300
@@ -263,15 +250,6 @@ set CTS_CELLS {
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $CTS_CELLS \
     {*}[tool_tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW] -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 report_cts -out_file [file join $REPORTS_DIR cts_tree.rpt]
-foreach fence $fences {
-    lassign $fence name x1 y1 x2 y2 members
-    set region [odb::dbRegion_create [block] $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    foreach member $members {
-        $region addInst [[block] findInst $member]
-    }
-    puts "fences: $name up again with [llength $members] members"
-}
 set_dont_touch [lmap inst $leaf_gates {$inst getName}]
 
 # Time with the built tree
