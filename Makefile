@@ -99,6 +99,7 @@ ihp: $(BUILD)/ihp/synth.v
 # Layout stages
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/eco_metal.mk
 
 .PHONY: place
 place: spares
