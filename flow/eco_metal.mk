@@ -112,7 +112,8 @@ $(ECO_BUILD)/test.pass: $(ECO_BUILD)/design.json $(wildcard eco/$(ECO_NAME)/test
 $(ECO_BUILD)/eco_metal.rpt: $(ECO_BUILD)/final.gds $(ECO_BUILD)/masks.pass $(ECO_BUILD)/test.pass scripts/eco_report.py
 	$(ECO_PYTHON) scripts/eco_report.py --build $(ECO_BUILD) --out $@
 
-.PHONY: eco_metal eco_metal_layout eco_metal_bench
+.PHONY: eco_metal eco_metal_layout eco_metal_bench eco_test
+eco_test: $(ECO_BUILD)/test.pass
 eco_metal_layout: $(ECO_BUILD)/eco_metal.rpt
 
 # Sign-off of the ECO layout
