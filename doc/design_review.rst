@@ -491,3 +491,143 @@ Findings on release 1.1
        integration constrains ``core_rst_n``. The crossing bounds lie
        inside the block and need nothing at the chip.
      - :doc:`integration`, What the timing models leave out.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The plan's section on spare cells was reviewed before the first layout with
+spares by a reviewer who had not written it and had only the statement of
+work and the plan. The review worked a spare flip-flop clocked from the
+nearest leaf, a change net across the band by the bit minimums, the tree
+builder with the spares present and the grade's drop-in outline, and
+stopped at five faults. The plan was then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The plan let a bench run fail on the changed netlist "by design", had
+       no directed test of the change, and took as its frozen start a
+       rebuilt database, so a rebuild that moved one cell would still pass.
+     - The change's own sign-off runs frozen, equivalence against the
+       synthesis of the patched RTL, routing, antennas, DRC, LVS, timing,
+       the electrical limits and the clocks, which must all pass. The bench
+       is locked with the released function and runs unchanged; the record
+       lists the runs that see the change. The change carries a directed
+       test of its own, and its record compares the start's checksum with
+       the release's.
+     - runs/eco_01_irq_gap.rst.
+   * - S2
+     - high
+     - The spare flip-flops are plain ``dfrtp_1`` cells outside the scan
+       chains, so a fix that uses one adds a register that scan neither
+       controls nor observes, against full scan. The cell type is on the
+       base layers and cannot change after the masks.
+     - None in the layout: the spares stay outside the chains, as this
+       release requires, so the chains keep their lengths and order. The
+       plan states the loss (one register a spare used) and that a fix must
+       bring its own patterns where test coverage matters. Scan spares
+       stitched into the chains are the way to remove it in a later
+       release.
+     - The floorplan check counts the spare flip-flops outside the chains
+       and fails on one inside; the scan shift simulation through every
+       chain.
+   * - S3
+     - medium
+     - A change net from a spare ``nand2_1`` in the band's north part to a
+       spare flip-flop in its south part is 324 um of met4, an antenna ratio
+       of about 4,100 against 2,776. Met4 has no jumper above it, and a
+       diode is a base-layer cell.
+     - A change takes the group nearest to its loads, so that its nets stay
+       short, and ends a long net on a spare ``inv_2``. The plan gives the
+       met4 length that a spare input takes (about 220 um), and the change's
+       antenna check fails it on any fault.
+     - Antenna check in the sign-off of the metal-only change
+       (runs/eco_01_irq_gap.rst).
+   * - S4
+     - medium
+     - The plan judged only ``mdet`` at placement against the 70% region
+       limit, claimed the same places for both levels although the control
+       groups follow each level's placement, and the west grid's east column
+       straddles the west fence.
+     - The plan gives the density of each area of both levels after
+       placement, after the spare stage and after routing (grade's band
+       64.9% routed). The control groups are stated to follow the units.
+       Spares inside a fence join its region; the floorplan check holds
+       every region's members inside its box.
+     - The floorplan check of both levels in CI; runs/place_02_spares.rst.
+   * - S5
+     - medium
+     - The crossings had only hclk spares beside them, so a fix on their
+       core side needed a core_clk flip-flop 124 to 166 um away. The plan
+       gave 160 core_clk spares (there are 152 of 160) and about 0.1 mW of
+       clock power (0.55 to 0.7 mW with wires), and the clock section
+       aimed the tree step at 3.35 ns while the step fails above 3.30 ns.
+     - Two core_clk groups stand by the crossings (82 groups, 156 on
+       core_clk, 8 on hclk). The clock power is measured. The routed figure
+       is aimed at 3.35 ns and the step fails above 3.30 ns, and the tree
+       step of both levels is recorded with the margin it keeps.
+     - runs/clock_03_spares.rst: tree step and routed clock report of both
+       levels, clock power of ``mdet`` before and after.
+
+Checked and found sound by the review: the group's mix, areas and shares;
+the grid spacing and the distance to the trunk; the choice of sinks from the
+start over wiring a leaf in the change (a leaf would reach 0.195 to 0.215 ns
+of slew and delay its 20 to 30 registers by 19 to 35 ps at ss, with no twin
+possible in metal); the tie cells' load; the list of masks.
+
+Findings on release 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - Every path through a macro rests on its typical view with a 10%
+       derate. The kit's typical 100 C view of the older 1RW+1R 32x256
+       macro gives 5.9 to 7.8 ns from clock to read data, which would not
+       fit half a period, and nothing told chip integration what a
+       characterized macro must meet.
+     - ``make sram_budget`` times each corner in a session of its own on
+       the routed layout with sign-off's parasitics and gives the largest
+       clock to read data and input setup at ss, and the largest input hold
+       and least clock to read data at ff, that the macro may have. The
+       integration notes give them for both levels (``mdet``: 4.485 ns,
+       8.66 ns, 0.147 ns, no bound). The derate stays, because the plan has
+       no founded figure for another.
+     - :doc:`integration`, SRAM figures; the script fails on a wrong or
+       missing parasitics file, a corner without its library or an
+       unrouted layout.
+   * - H2
+     - low
+     - ``make compare_ihp`` took a hand-set CASE_SET of the other level
+       without complaint.
+     - The script counts the evaluators of the sky130 netlist and refuses
+       a case set whose cycles a symbol differ. With CASE_SET=s32 on
+       ``mdet``: ``case set s32 is for 32 cycles a symbol, but
+       build/mdet/final.v has 3 evaluators, 43 cycles a symbol`` and FAIL.
+     - ``make compare_ihp`` in the own checks of both levels.
+   * - H3
+     - medium
+     - The clock tree step's aim (3.30 ns) was 0.017 ns above ``mdet``'s
+       figure at that step (3.283 ns), so a small change of placement could
+       fail the step or the routed limit.
+     - The fences come down at the start of the step, which took the
+       step's latest sink to 3.134 ns in ``mdet`` and 3.111 ns in the grade
+       (0.166 and 0.189 ns of margin) and the routed figure to 3.162 ns in
+       both, within the aim of 3.35 ns.
+     - The tree step of every layout run; runs/clock_03_spares.rst.

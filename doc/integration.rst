@@ -164,34 +164,35 @@ midway between early and late).
      - core_clk mean arrival
      - hclk insertion
    * - ss_100C_1v60
-     - 3.080 to 3.367 ns
-     - 0.287 ns
-     - 3.065 ns
-     - 1.386 to 1.435 ns
+     - 2.917 to 3.147 ns
+     - 0.229 ns
+     - 2.906 ns
+     - 1.482 to 1.494 ns
    * - tt_025C_1v80
-     - 1.703 to 1.862 ns
-     - 0.159 ns
-     - 1.725 ns
-     - 0.756 to 0.789 ns
+     - 1.609 to 1.726 ns
+     - 0.117 ns
+     - 1.632 ns
+     - 0.808 to 0.817 ns
    * - ff_n40C_1v95
-     - 1.148 to 1.267 ns
-     - 0.119 ns
-     - 1.170 ns
-     - 0.500 to 0.524 ns
+     - 1.079 to 1.168 ns
+     - 0.088 ns
+     - 1.103 ns
+     - 0.534 to 0.541 ns
 
-These figures come from the views sessions of the signed-off build of commit
-``00a39a9``, with the views' own extraction. The mean is sign-off's figure
-from the same build. The specification limits the core_clk insertion delay
-to 3.5 ns and the skew to 0.6 ns at ss. With sign-off's parasitics the
-latest sink is at 3.418 ns and the skew 0.316 ns (the project's clock
-report). The timing models count from the pin without a driver, so their
-``max_clock_tree_path`` of core_clk at zero input slew is a little less than
-the latest sink above. In shift mode scan_clk reaches the registers at a
-mean of 4.407 ns at ss, 2.448 ns at tt and 1.638 ns at ff.
+These figures come from the views sessions of the signed-off build of
+release 1.3 (commit ``c563c1a``), with the views' own extraction. The mean
+is sign-off's figure from the same build. The specification limits the
+core_clk insertion delay to 3.5 ns and the skew to 0.6 ns at ss. With
+sign-off's parasitics the latest sink is at 3.162 ns and the skew 0.231 ns
+(the project's clock report). The spare flip-flops are sinks of these trees
+and are counted in them. The timing models count from the pin without a
+driver, so their ``max_clock_tree_path`` of core_clk at zero input slew is a
+little less than the latest sink above. In shift mode scan_clk reaches the
+registers at a mean of 4.211 ns at ss, 2.328 ns at tt and 1.553 ns at ff.
 
 The full-rate grade has its own tree. Its figures come from the views
-sessions of the signed-off build of ``mdet_e4``, with the mean from
-sign-off on the same build.
+sessions of the signed-off build of ``mdet_e4`` of the same commit, with the
+mean from sign-off on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -202,26 +203,26 @@ sign-off on the same build.
      - core_clk mean arrival
      - hclk insertion
    * - ss_100C_1v60
-     - 2.755 to 3.040 ns
-     - 0.285 ns
-     - 2.790 ns
-     - 1.403 to 1.454 ns
+     - 2.879 to 3.142 ns
+     - 0.263 ns
+     - 2.874 ns
+     - 1.405 to 1.417 ns
    * - tt_025C_1v80
-     - 1.529 to 1.677 ns
-     - 0.148 ns
-     - 1.573 ns
-     - 0.762 to 0.795 ns
+     - 1.617 to 1.764 ns
+     - 0.147 ns
+     - 1.637 ns
+     - 0.760 to 0.769 ns
    * - ff_n40C_1v95
-     - 1.032 to 1.148 ns
-     - 0.116 ns
-     - 1.071 ns
-     - 0.503 to 0.528 ns
+     - 1.102 to 1.204 ns
+     - 0.101 ns
+     - 1.120 ns
+     - 0.504 to 0.511 ns
 
-With sign-off's parasitics the grade's latest sink is at 3.040 ns and its
-skew 0.274 ns (the project's clock report). In shift mode scan_clk reaches
-its registers at a mean of 3.926 ns at ss, 2.165 ns at tt and 1.450 ns at ff.
+With sign-off's parasitics the grade's latest sink is at 3.162 ns and its
+skew 0.280 ns (the project's clock report). In shift mode scan_clk reaches
+its registers at a mean of 4.030 ns at ss, 2.239 ns at tt and 1.506 ns at ff.
 The front end and the decoder are balanced to the mean of the level that the
-chip places, which is about 0.28 ns earlier at ss in the grade.
+chip places, which is about 0.03 ns earlier at ss in the grade.
 
 Resets
 ------
@@ -379,7 +380,7 @@ whole 3% is shared between the chip's grid up to the block's pins and the
 block itself, and the two drops add. Sign-off measured 0.037% (0.67 mV) in
 the block, with every strap fed along its whole length as sign-off feeds the
 pins of a block. Fed at its ends only, a strap drops more along its
-length. The block drew 121.8 mW on the workload (68 mA), 59.6 mW of it in
+length. The block drew 121.6 mW on the workload (68 mA), 59.6 mW of it in
 the macros (estimate). A strap of about 44 ohm carries about 1.4 mA, so it drops about
 8 mV (0.44%) at its middle when fed at both ends and about 32 mV (1.8%) when
 fed at one end. These two figures are estimates from the strap resistance and
@@ -435,6 +436,53 @@ captures the functional response. Only the shift mode is timed, and only
 shift has been simulated (through every chain, on the placed netlist).
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry 82 groups of spare cells, listed in :doc:`port_note`
+(Spare cells) and placed as :doc:`plan` (Spare cells and metal-only
+changes) describes. A fix found after the masks are made can be wired into
+them by changing only mcon, met1 to met4 and their vias. The flow does this
+from the routed database of the released commit, in a build folder of its
+own, and the released levels are built without any change.
+
+To make a change:
+
+#. Write the fix as a patch of the RTL in ``eco/NAME/rtl.patch`` (paths
+   ``a/rtl/...`` and ``b/rtl/...``), and a directed test of it in
+   ``eco/NAME/test/run.sh`` that takes the patched RTL folder, passes on it
+   and fails on the released RTL.
+#. Check out the released commit and run ``make eco_metal LEVEL=mdet
+   ECO_NAME=NAME``. It builds the level if its routed database is missing,
+   then patches a copy of the RTL, synthesizes it, finds the changed and the
+   new registers, maps the patch onto the spare masters, takes the nearest
+   free spares, reconnects them and routes the changed nets, writes the GDS,
+   compares its cells and masks up to li1 with the release's, runs the
+   directed test and signs the result off with ``signoff/mdet_eco.toml``.
+   Everything goes to ``build/eco/mdet``, and sign-off to
+   ``build/signoff/eco_mdet``.
+#. Read ``build/eco/mdet/eco_metal.rpt``. It lists the changed registers,
+   the patch, the spare cells used, the cells added, removed, resized and
+   moved (all must be 0), the nets reconnected and rerouted, the slack of
+   every scene before and after, the slack at the edited register pins and
+   the time of each step.
+#. Give chip integration ``build/eco/mdet/final.gds`` and the netlist
+   ``final.v``. The stage writes no new timing views, so time the change at
+   the chip from ``final.v`` with the SPEF that sign-off extracts
+   (``build/signoff/eco_mdet/parasitics``).
+
+The stage fails on a changed output port (seen on a trial patch of
+``hrdata``), a slew, capacitance or fanout violator that the release did
+not have, a routing or antenna fault, and any cell or mask change below
+mcon (seen on a layout with one li1 shape added). It is written to fail on
+a changed macro pin or clock gate enable too, which no trial has reached,
+and a new register with a set, constant patch inputs and spares used by an
+earlier change have not been tried. A hold miss may be mended with
+spare inverters or a spare mux as a delay, never with a new cell. The
+stage starts from the release each time, so two fixes are made as one
+patch. Only ``mdet`` has a sign-off configuration for a change; a change of
+``mdet_e4`` needs ``signoff/mdet_e4_eco.toml`` written the same way.
+
 SRAM figures
 ------------
 
@@ -446,8 +494,49 @@ that rests on it is an estimate:
   macros at ff,
 - the macro arcs in every timing model, which use the typical view with a
   10% derate at all three corners,
-- the 59.6 mW of macro power on the workload, out of 121.8 mW, and the
+- the 59.6 mW of macro power on the workload, out of 121.6 mW, and the
   current and strap drop derived from it.
+
+A macro with characterized views must therefore meet the figures below for
+the routed block to pass as signed off. Each is the present figure of the
+typical view, as timed with its derate, plus the worst slack of the paths
+through it, from ``make sram_budget`` on the closing builds of release 1.3
+with sign-off's parasitics (one corner a session). Clock to read data counts
+from the falling edge at ``clk0``. The figures for shift mode are looser at
+every corner and bind nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (functional mode)
+     - ``mdet``
+     - ``mdet_e4``
+     - Typical view as timed
+   * - Largest clock to read data, ss_100C_1v60
+     - 4.485 ns (bank 0, ``dout0[10]``)
+     - 4.549 ns (bank 0, ``dout0[12]``)
+     - 0.32 to 0.39 ns
+   * - Largest setup, ss_100C_1v60
+     - 8.66 ns (``din0``, ``addr0``)
+     - 8.04 ns (``din0``, bank 3)
+     - 0.103 ns
+   * - Largest hold, ff_n40C_1v95
+     - 0.147 ns (``din0[3]`` of bank 5)
+     - 0.231 ns (``csb0`` of bank 6)
+     - -0.056 ns
+   * - Least clock to read data, ff_n40C_1v95
+     - no bound (hold slack 6.99 ns)
+     - no bound (hold slack 6.9 ns)
+     - 0.32 ns
+
+The hold figure binds first. A characterized view whose hold into ``din0``
+at ff exceeds 0.147 ns needs hold buffers on the write data of ``mdet``.
+The clock to read data leaves 4.1 ns in Liberty terms at the present 10%
+derate, so a macro like the kit's older 1RW+1R 32x256 one, whose typical
+100 C view gives 5.9 to 7.8 ns, would miss the half-cycle read by 1.4 to
+3.3 ns and could not be dropped in. The derate stays at 10%, because there
+is no founded figure for another.
 
 
 Checklist

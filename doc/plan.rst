@@ -386,9 +386,10 @@ Clock distribution
 
 The core_clk insertion delay must stay at or under 3.5 ns and the skew at or
 under 0.6 ns at the slow corner, because the front end and the decoder
-balance their own trees to this figure. The clock tree step aims at about
-3.35 ns, so that routing and repair do not push the routed figure over the
-limit.
+balance their own trees to this figure. The routed figure is aimed at
+3.35 ns or less, and the clock tree step fails when its latest sink is
+later than 3.30 ns, so that routing and repair do not push the routed
+figure over the limit.
 
 The pin enters the north middle channel, so that the root lies near the
 centre of the band. The longest branches run about 1,450 um west and 600 um
@@ -414,7 +415,9 @@ block. The distribution is therefore built in four parts:
    20,000 um2 against 1,800 um2 before and add about a quarter to the clock
    power (1.3% of the total).
 #. Tree. The tree builder makes one tree below the trunk, whose sinks are
-   the free registers, the macros and the leaf gates. It counts each gate's
+   the free registers, the macros, the leaf gates and the spare
+   flip-flops. The fences are taken down at the start of the clock tree
+   step, because the builder and repair keep new cells out of a fence. It counts each gate's
    own delay, so it reaches a leaf gate about 0.4 ns before the registers
    beside it, and gated and free registers arrive together. It also sizes
    each leaf gate by its load. Its slew aim is 0.17 ns at ss, which keeps
@@ -465,6 +468,55 @@ The figures come from the clock tree step on placement parasitics, read in
 that step's session. A reload of the saved database reads the latest sink
 about 0.03 ns later. The limit is judged on the routed layout with
 sign-off's parasitics, and those figures stand in the run records.
+
+Once the spare flip-flops joined the tree, the grade's tree step came to
+3.347 ns and failed its aim, and ``mdet`` came to 3.280 ns. The latest sinks
+of the grade were gated tap registers at the far side of the west region.
+Every leaf of that region stood on the fence's east edge and drove up to
+290 um of wire into it, because the tree builder puts no cell inside a
+fence whose members it is not. ``mdet``'s latest sinks were QR bank
+registers in the middle of the band, reached through a first branch that
+stood at the fence's edge too. The fences have done their work once
+detailed placement is legal, so the clock tree step now takes them down at
+its start, and the tree's cells stand among their sinks. A first trial took
+the fences down only around the tree's build, after the step's first
+legalization, and the builder still kept its cells at the edge. Moving the
+trunk to the middle of the sinks' span helped one level and not the
+other, so the trunk stays below the channel. The trials are in the run
+record. The macro clock buffers also stop short of the mean,
+because routing made the buffered macros of a trial about 0.15 ns later
+than the tree step measured them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step, latest sink and skew at ss
+     - ``mdet``
+     - ``mdet_e4``
+   * - Release 1.2, no spares
+     - 3.283 ns, 0.266 ns
+     - 3.008 ns, 0.286 ns
+   * - Spares, fences up
+     - 3.280 ns, 0.326 ns
+     - 3.347 ns, 0.279 ns
+   * - Spares, fences down around the build, trunk at the sinks' middle
+     - 3.200 ns, 0.375 ns
+     - 3.150 ns, 0.422 ns
+   * - Spares, fences down from the step's start, trunk at the sinks' middle
+     - 3.171 ns, 0.265 ns
+     - 3.376 ns, 0.270 ns
+   * - Spares, fences down from the step's start, trunk below the channel
+       (release 1.3)
+     - 3.134 ns, 0.235 ns
+     - 3.111 ns, 0.252 ns
+
+At the tree step of release 1.3 the aim of 3.30 ns thus leaves 0.166 ns in
+``mdet`` and 0.189 ns in ``mdet_e4``, against 0.017 ns in ``mdet`` of
+release 1.2.
+
+The builder's result moves by 0.1 to 0.3 ns for small changes of its
+sinks, as the trials show, so the aim is kept and each run's figure is
+recorded.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -1017,3 +1069,238 @@ The hold repair margin of 0.12 ns at the flow's fast corner is kept, which
 left 0.066 ns at sign-off on ``mdet``. The half-cycle SRAM reads and their
 capture registers are unchanged, and the skew between each macro and the
 mean register arrival is again held to 0.08 ns by the macro clock buffers.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A fault that is found after the masks are made should be fixable in metal
+alone, without a new set of base layers. The block therefore carries groups
+of unused cells, spread over the layout with their inputs tied, which a
+later change can wire into the logic by changing only the contact to met1
+and the layers above it. Both levels have the same groups. The grid points
+are the same in both, and the groups of the control units follow where
+placement puts those units in each level.
+
+Spare group
+~~~~~~~~~~~
+
+Every group holds the cells below and a tie cell of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Cell
+     - Count
+     - Area each (um2)
+     - Use in a fix
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 2
+     - 25.02
+     - register with reset
+   * - ``sky130_fd_sc_hd__nand2_1``
+     - 3
+     - 3.75
+     - any logic function
+   * - ``sky130_fd_sc_hd__nor2_1``
+     - 3
+     - 3.75
+     - any logic function
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - 3.75
+     - inversion, or a pair as a delay
+   * - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+     - 11.26
+     - select, or a register's hold path
+   * - ``sky130_fd_sc_hd__xor2_1``
+     - 1
+     - 8.76
+     - compare and parity
+   * - ``sky130_fd_sc_hd__a21oi_1``
+     - 1
+     - 5.01
+     - AND-OR
+   * - ``sky130_fd_sc_hd__o21ai_1``
+     - 1
+     - 5.01
+     - OR-AND
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - 3.75
+     - tie of the group
+
+A group is 15 cells and 113.9 um2. With two inputs on each gate and a mux
+and a register, one group takes a fix of about ten gates and two registers,
+which covers a changed condition, a missing qualifier or a new status bit.
+
+There are 82 groups, 1,230 cells and 164 flip-flops, 9,337 um2 in all. That
+is 1.49% of the synthesized standard-cell area of ``mdet`` (627,790 um2) and
+1.38% of ``mdet_e4`` (674,394 um2). The table gives the density of each
+area after detailed placement, after the spare stage and after global
+routing, when the tree and repair are in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level and area
+     - Placed
+     - With spares
+     - Routed
+   * - ``mdet`` band
+     - 54.7%
+     - 55.4%
+     - 59.7%
+   * - ``mdet`` west region
+     - 57.8%
+     - 58.3%
+     - 66.4%
+   * - ``mdet`` register region
+     - 55.3%
+     - 57.6%
+     - 63.7%
+   * - ``mdet_e4`` band
+     - 60.1%
+     - 60.9%
+     - 64.9%
+   * - ``mdet_e4`` west region
+     - 58.0%
+     - 58.5%
+     - 65.6%
+   * - ``mdet_e4`` register region
+     - 56.0%
+     - 58.3%
+     - 65.0%
+
+Every area stays under the 70% at which the floorplan check fails a region
+and under the 68% that has routed clean in this kit. The spares add about
+0.6 points to the grade's band, which is the fullest area of either level.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most groups stand on a regular grid, so that any cell of the block has a
+group within about 100 um. The band, 2,100 by 431 um between the halos, has
+a grid of 12 by 4 points, about 175 by 108 um apart. The west part, 391 um
+wide over the full core height above the register region, has 2 by 8
+points, about 196 by 145 um apart. Another 18 groups stand on a circle of
+40 um radius around the centre of the control units, where a fix is most
+likely to be needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Unit
+     - Groups
+     - Clock of the spare registers
+   * - Register block (``u_regs``)
+     - 4
+     - hclk, inside the register region
+   * - Symbol scheduler (``u_equalizer.u_sched``)
+     - 4
+     - core_clk
+   * - Codeword packer (``u_sob.u_pack``)
+     - 3
+     - core_clk
+   * - Buffer read control (``u_sob.u_read``)
+     - 3
+     - core_clk
+   * - Detector issue (``u_detector.u_issue``)
+     - 2
+     - core_clk
+   * - Crossings (``u_cfg_cdc``, ``u_tap_cdc``, ``u_status_cdc``)
+     - 2
+     - core_clk, inside the register region
+
+The crossings sit in the register region beside the register block. The
+four groups of the register block serve their hclk side, and two groups on
+core_clk serve their core side. A group whose point lies inside a fence
+joins that fence's region, as repair buffers do. A point in the band is kept 15 um inside the
+band-side halos, which keeps every group out of the halos and out of the
+channels between macros. A point within 30 um of the trunk's channel is
+moved sideways, because the trunk runs down the north middle channel to the
+middle of the band and the first levels of the tree spread from there. The
+cells of a group are set out in two rows about the point and legalized with
+every other cell locked, so that the placement of the logic is that of
+the stage before.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and every flip-flop's D input is on the LO output of the
+group's tie cell, and the RESET_B input on its HI output. The outputs are
+left open. A change in metal takes an input off the tie by removing its
+wire, and routes it to the new net. The tie cell keeps driving the inputs
+that stay spare. Synthesis and repair must neither size nor remove a spare
+gate, so the gates and ties are kept (dont_touch) from the spare stage on.
+
+The spare flip-flops are clock sinks from the start. The four groups of
+the register region hang on the hclk tree, all others on the core_clk tree.
+A flip-flop that a fix uses therefore needs no new clock wire. The tree, its
+insertion delay and its skew stay as built and as signed off, and the
+flip-flop's clock arrival is balanced with the registers beside it, so its
+hold at ff is timed like theirs. Wiring a flip-flop to the nearest leaf in
+the change instead would add a pin and up to 100 um of wire to a leaf net
+that drives 20 to 30 registers, which delays them by about 20 to 35 ps at
+ss and takes the leaf's slew near the 0.20 ns at which the clock tree step
+twins a leaf, and no twin can be added in metal. The leaf may also be gated.
+The cost of sinks from the start is small. The 156 flip-flops on core_clk
+are 1.4% more sinks, and their clock pins took 0.49 mW on the workload,
+0.4% of the block's power. A fix that needs a register
+on a gated clock uses the spare mux as a hold path on a free one.
+
+The spare flip-flops are plain ``dfrtp_1`` cells and stay outside the scan
+chains, which keep their lengths. A register that a fix adds is thus neither
+controlled nor observed by scan. The logic in front of it is tested only
+through the functional outputs it reaches, and the logic behind it only from
+the states that functional patterns give it. A fix that matters for test
+coverage needs its own test patterns, written with the fix. The loss is
+small (one register of 11,400 in a chain for each spare that a fix uses),
+but it is a departure from full scan, and the record of each fix states it.
+
+Masks of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells' pins are on li1, and the router uses met1 to met4 for signals,
+so no signal wire is on li1. A metal-only change keeps every layer up to
+li1 and its contacts as they are (wells, diffusion, poly, implants, licon
+and li1) and may change the contact from li1 to met1 (mcon) and met1, via,
+met2, via2, met3, via3 and met4. met5 and via4 carry only the grid, which
+does not change. The change moves, adds and removes no cell, fill and tap
+cells included. The old logic that a fix bypasses stays placed, with its
+outputs left open.
+
+The changed nets are routed incrementally. Their old wires are removed, the
+global router routes them in the free capacity, and the detailed router
+routes them and repairs what they break. Other wires are not ripped up, but
+the detailed router may push a neighbouring wire aside where a new wire
+needs its track. Such nets are counted as rerouted. An antenna fault on a
+changed net is repaired only with metal jumpers, because a diode is a cell
+on the base layers, and met4 has no jumper above it, since met5 carries only
+the grid. At the 0.126 um2 gate of a spare ``nand2_1`` input, about 220 um
+of met4 already reaches the kit's ratio. A change therefore takes the group
+nearest to its loads, so that its nets stay short, and ends a long net on a
+spare ``inv_2``, whose larger gate allows about four times the length. The
+change's own antenna check fails it on any fault.
+
+Sign-off of a change
+~~~~~~~~~~~~~~~~~~~~
+
+The spare cells need no entry in the sign-off configuration of a level. The
+equivalence and RTL checks compare registers that the design has, and the
+spare flip-flops drive nothing. A metal-only change has a configuration of
+its own. Its frozen table starts from the routed database of the level and
+keeps the base layers, the placement, the pins and the outline. The
+comparison of logic is left out, because the change alters it, and the
+equivalence check compares the changed layout with the synthesis of the
+patched RTL instead. Routing, antennas, DRC and LVS, timing in every mode at
+every corner, the electrical limits and the clocks are judged as for the
+level. The frozen start is the routed database that make rebuilds from the
+released commit, and the record of the change compares its checksum with
+that of the release. The bench is locked with the released function, so it
+runs unchanged on the changed netlist, and a run that checks what the change
+alters fails there. The change carries a directed test of its own, and its
+record lists the bench runs that see the change and why.

@@ -204,7 +204,7 @@ released block without a change to the chip.
      - 45.0%
      - 48.3%, in the released outline
    * - Clock gate groups
-     - as halved, 909 leaf gates
+     - groups of one or two registers merged, 771 leaf gates
      - groups of one or two registers merged, 752 leaf gates
    * - Build and views
      - ``make LEVEL=mdet``, ``build/mdet``
@@ -213,3 +213,40 @@ released block without a change to the chip.
 The configuration registers and the LLR stream are the same, and the
 grade's throughput only shortens the symbol slot. The timing views differ in
 their figures, so chip timing must read those of the level that it places.
+
+
+Spare cells
+-----------
+
+Both levels carry the same 82 groups of spare cells for metal-only changes
+(:doc:`plan`, Spare cells and metal-only changes). They are sky130_fd_sc_hd
+cells with no IHP counterpart in the reference, which has no layout. They
+are named ``spare_gNN_TYPE_K`` (group NN, cell type, index K), with the tie
+``spare_gNN_tie`` and its nets ``spare_gNN_lo`` and ``spare_gNN_hi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - In all
+     - Connections
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 164
+     - D on LO, RESET_B on HI, CLK on core_clk (156) or hclk (8), Q open
+   * - ``sky130_fd_sc_hd__nand2_1``, ``nor2_1``
+     - 246 each
+     - inputs on LO, output open
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 164
+     - input on LO, output open
+   * - ``sky130_fd_sc_hd__mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``
+     - 82 each
+     - inputs on LO, output open
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 82
+     - the group's tie, LO and HI
+
+The spare flip-flops are sinks of the clock trees and are outside the scan
+chains. No constraint names a spare cell, and they add no path, because
+every input is tied and every output open.
