@@ -2,6 +2,7 @@
 # Directed detector case
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -13,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import mdet_model
 from detector import (AXIS_BITS, AXIS_LEVELS, DetectorModel, clamp, evaluate, evaluate_terms, level_of, llr_value,
                       point_bits, rotate)
+from equalizer import PhaseTracker, config_fields
 from mdet_model import (CONFIG, CTRL, CTRL_APPLY, CTRL_ENABLE, CTRL_TAP_WRITE, CODEWORD_LLRS, TAP_IM, TAP_INDEX,
                         TAP_RE, BlockModel, slot_cycles)
 
@@ -36,6 +38,12 @@ CHANNEL_NEGATIVE = ((1.0, complex(-0.85, 0.2)), (complex(-0.6, -0.15), 0.6))
 # and settles near a third of the gain (r11 about 7,500 after a ramp of 320 symbols).
 CHANNEL_STRONG = ((complex(2.75, 2.75), complex(2.8, 2.8)), (complex(2.75, 2.75), complex(1.6, 1.6)))
 
+# Stream 0 reaches neither antenna. Its column of the estimate is steered to zero by small values on antenna 0,
+# so that r11 of ordering 0 is 0 and the sliced level times r11 is 0 for every candidate. An evaluator's
+# sliced error then has a negative operand against a zero level, a sign pattern that the slicer never gives
+# with r11 above 0.
+CHANNEL_FADED = ((0.0, 0.0), (0.0, 1.0))
+
 # Each stream's own antenna with z = 2 x[2n+1] + x[2n], so that every integer z in range can be sent.
 # The other taps are written as 0, because taps have no reset value.
 TAPS = {(0, 0, 0): 65536, (0, 0, 1): 32768, (1, 1, 0): 65536, (1, 1, 1): 32768}
@@ -51,7 +59,9 @@ FIELDS = dict(eq_mu=31, pn_kp=15, pn_ki=15, det_mu=3)
 # start, modulo 4) is given, and one change in each case switches stream 1 between 64-QAM and a smaller
 # constellation on sequence number 1, while the ring of symbol settings holds both.
 # The third case keeps one configuration over four codewords at the nominal rate, so that it plays in a stream
-# run, and reaches the top bits of r11 times the sliced 16-QAM level in every evaluator.
+# run, and reaches the top bits of r11 times the sliced 16-QAM level in every evaluator. The fourth plays in a
+# stream run too and is written for four evaluators only. Its DET_MU of 1 lets the faded column reach r11 = 0
+# within about 350 symbols.
 CASES = {
     'detector': dict(seed=228, channel=CHANNEL, segments=(
         dict(mods=(QAM16, QAM16), llr_shift=4, training=100, directed=202),
@@ -65,11 +75,14 @@ CASES = {
     'detector_strong': dict(seed=231, channel=CHANNEL_STRONG, segments=(
         dict(mods=(QAM16, QAM16), llr_shift=12, codewords=4, training=3072, directed=0, ramp=2000),
     )),
+    'detector_faded': dict(seed=10, channel=CHANNEL_FADED, det_mu=1, sets=('s32',), segments=(
+        dict(mods=(QAM64, QAM64), llr_shift=0, codewords=2, training=1024, directed=0, steer=True),
+    )),
 }
 
 
-def config_word(mods, llr_shift):
-    fields = dict(FIELDS, llr_shift=llr_shift)
+def config_word(mods, llr_shift, det_mu=FIELDS['det_mu']):
+    fields = dict(FIELDS, llr_shift=llr_shift, det_mu=det_mu)
     return (mods[0] | mods[1] << 2 | fields['eq_mu'] << 4 | fields['pn_kp'] << 9 | fields['pn_ki'] << 13
             | fields['det_mu'] << 17 | fields['llr_shift'] << 22)
 
@@ -139,6 +152,110 @@ def nominal_spacing(slot, index):
     return half + (slot % 2 if index % 2 == 0 else 0)
 
 
+# A column norm of 4 or less (in the units of the QR) gives r11 = 0
+FADED_NORM = 4
+
+
+def column_norm(h, column):
+    return sum((h[antenna][column][part] >> 4) ** 2 for antenna in range(2) for part in range(2))
+
+
+def steering_cost(h):
+    return 100 * column_norm(h, 0) + (h[0][1][0] ** 2 + h[0][1][1] ** 2) / 100
+
+
+def square_offsets(size):
+    offsets = [(a, b) for a in range(-size, size + 1) for b in range(-size, size + 1)]
+    return sorted(offsets, key=lambda offset: (abs(offset[0]) + abs(offset[1]), offset))
+
+
+class FadedColumn:
+    """Equalizer outputs that steer the first column of the channel estimate to zero, then hold it there.
+
+    The steering replays the phase trackers and the detector on each symbol, so it must start at a start of
+    the datapath and see every symbol processed."""
+
+    def __init__(self, mods, fields, num_eval):
+        self.mods = mods
+        self.fields = fields
+        self.detector = DetectorModel(num_eval)
+        self.trackers = [PhaseTracker(), PhaseTracker()]
+        self.index = 0
+
+    def context(self):
+        return dict(index=self.index & 0xFFFF, mod0=self.mods[0], mod1=self.mods[1], det_mu=self.fields['det_mu'],
+                    llr_shift=self.fields['llr_shift'])
+
+    def through_trackers(self, wanted):
+        """Equalizer outputs whose derotated values are the wanted ones where a nearby output gives them."""
+        trackers = copy.deepcopy(self.trackers)
+        outputs = []
+        values = []
+        for stream, value in enumerate(wanted):
+            # fall back to the wanted value itself when no nearby output gives it
+            for offset in square_offsets(2) + [(0, 0)]:
+                output = (value[0] + offset[0], value[1] + offset[1])
+                trial = copy.deepcopy(trackers[stream])
+                derotated = trial.step(output, self.mods[stream], self.fields['pn_kp'], self.fields['pn_ki'])['z']
+                if derotated == value:
+                    break
+            trackers[stream] = trial
+            outputs.append(output)
+            values.append(tuple(derotated))
+        return outputs, tuple(values), trackers
+
+    def next(self, z0, z1):
+        """The equalizer outputs of one symbol, given the channel's values."""
+        nominal = ((round(z0.real), round(z0.imag)), (round(z1.real), round(z1.imag)))
+        h = self.detector.h
+        if column_norm(h, 0) > FADED_NORM:
+            # Take the decision of the nominal values, then the antenna-0 value whose update shrinks the column most
+            _, values, _ = self.through_trackers(nominal)
+            probe = copy.deepcopy(self.detector)
+            probe.symbol(values, self.context())
+            ranked = []
+            for offset in square_offsets(16):
+                wanted = ((nominal[0][0] + offset[0], nominal[0][1] + offset[1]), nominal[1])
+                trial = copy.copy(self.detector)
+                trial.h = [list(row) for row in h]
+                trial.track(wanted, probe.last_decision, self.mods, self.fields['det_mu'])
+                ranked.append((steering_cost(trial.h) + abs(offset[0]) + abs(offset[1]), wanted))
+            ranked.sort()
+
+            # Check the best few and the nominal values with their own decisions, because a changed value can
+            # change the decision
+            checked = [wanted for _, wanted in ranked[:6]]
+            if column_norm(h, 0) <= 16 * FADED_NORM:
+                checked += [((nominal[0][0] + offset[0], nominal[0][1] + offset[1]), nominal[1])
+                            for offset in square_offsets(2)]
+            best = None
+            for wanted in [nominal] + checked:
+                _, values, _ = self.through_trackers(wanted)
+                trial = copy.deepcopy(self.detector)
+                trial.symbol(values, self.context())
+                cost = steering_cost(trial.h)
+                if best is None or cost < best[0]:
+                    best = (cost, wanted)
+            chosen = best[1]
+        else:
+            # Hold the estimate: take the smallest change of the values after which no coefficient moves
+            chosen = nominal
+            holds = (((nominal[0][0] + near[0], nominal[0][1] + near[1]),
+                      (nominal[1][0] + far[0], nominal[1][1] + far[1]))
+                     for far in square_offsets(1) for near in square_offsets(4))
+            for wanted in holds:
+                _, values, _ = self.through_trackers(wanted)
+                trial = copy.deepcopy(self.detector)
+                trial.symbol(values, self.context())
+                if trial.h == h:
+                    chosen = wanted
+                    break
+        outputs, values, self.trackers = self.through_trackers(chosen)
+        self.detector.symbol(values, self.context())
+        self.index += 1
+        return complex(*outputs[0]), complex(*outputs[1])
+
+
 class DirectedCase:
     """Constructed symbols in three codewords, written like the channel cases."""
 
@@ -159,7 +276,8 @@ class DirectedCase:
                     value = TAPS.get((s, a, k), 0)
                     self.setup += [(TAP_INDEX, s << 5 | a << 4 | k), (TAP_RE, value & 0x3FFFF), (TAP_IM, 0),
                                    (CTRL, CTRL_TAP_WRITE)]
-        self.setup += [(CONFIG, config_word(self.segments[0]['mods'], self.segments[0]['llr_shift'])),
+        det_mu = CASES[name].get('det_mu', FIELDS['det_mu'])
+        self.setup += [(CONFIG, config_word(self.segments[0]['mods'], self.segments[0]['llr_shift'], det_mu)),
                        (CTRL, CTRL_ENABLE | CTRL_APPLY)]
 
         # Each codeword: training, directed symbols at the nominal rate, then fill at the fastest sample
@@ -174,14 +292,19 @@ class DirectedCase:
             if number + 1 < len(self.segments):
                 following = self.segments[number + 1]
                 sample = len(self.samples) + 64
-                self.events += [(sample, CONFIG, config_word(following['mods'], following['llr_shift'])),
+                self.events += [(sample, CONFIG, config_word(following['mods'], following['llr_shift'], det_mu)),
                                 (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
             nominal = segment['training'] + segment['directed']
             gain = math.hypot(abs(channel[0][0]), abs(channel[1][0]))
+            if segment.get('steer'):
+                steering = FadedColumn(mods, config_fields(config_word(mods, segment['llr_shift'], det_mu)),
+                                       self.num_eval)
             for n in range(segment.get('codewords', 1) * CODEWORD_LLRS // pair_bits(mods)):
                 d0 = random_point(rng, mods[0])
                 d1 = random_point(rng, mods[1])
-                if 'ramp' in segment:
+                if segment.get('steer'):
+                    z0, z1 = steering.next(*through_channel(d0, d1, channel))
+                elif 'ramp' in segment:
                     share = (gain ** min(1.0, n / segment['ramp']) - 1) / (gain - 1)
                     now = tuple(tuple((1 - share) * (i == j) + share * channel[i][j] for j in range(2))
                                 for i in range(2))
@@ -262,6 +385,11 @@ WIDE_TERM = 1 << 15
 # its bits 16 and 17 differ only where r11 is above 21,845 at a level of 3, which no channel near unit gain
 # (r11 = 4,096) gives.
 WIDE_SCALED = 1 << 16
+
+
+# With r11 = 0 the sliced error is the estimate itself. A negative one that the square input does not clamp
+# has the sign pattern that no channel with r11 above 0 gives.
+FADED_ERROR = 8160
 
 
 def main_term(value, level):
@@ -395,6 +523,9 @@ def reached_items(seen, num_eval):
                     for part, index in zip(('re', 'im'), best['slice']):
                         if abs(best['r11'] * level_of(index, AXIS_LEVELS[best['slice_mod']])) >= WIDE_SCALED:
                             reached.add(('wide_scaled', lane, best['slice_mod'], part))
+                    for part, error in zip(('re', 'im'), best['errors'][:2]):
+                        if best['r11'] == 0 and -FADED_ERROR <= error < 0:
+                            reached.add(('faded_slice', lane, part))
 
         # Hard decision: ties between candidates with different decisions
         least = min(c['metric'] for c in candidates)
@@ -416,9 +547,12 @@ def reached_items(seen, num_eval):
 
 def wanted_items(num_eval, name):
     """Items that the case must reach: all of them in the first case, the wide level sums of the negative
-    channel and the ring change in the second, the wide scaled levels of every lane in the strong case."""
+    channel and the ring change in the second, the wide scaled levels of every lane in the strong case, and
+    the negative sliced errors against r11 = 0 of every lane in the faded case."""
     if name == 'detector_strong':
         return {('wide_scaled', lane, QAM16, part) for lane in range(num_eval) for part in ('re', 'im')}
+    if name == 'detector_faded':
+        return {('faded_slice', lane, part) for lane in range(num_eval) for part in ('re', 'im')}
     sign = 'negative' if CASES[name]['channel'][0][1].real < 0 else 'positive'
     wanted = {('ring_change', 1)}
     for segment in CASES[name]['segments']:
@@ -469,6 +603,8 @@ def main():
     args = parser.parse_args()
     for set_name in args.sets or sorted(SETS):
         for name in CASES:
+            if set_name not in CASES[name].get('sets', SETS):
+                continue
             case = DirectedCase(set_name, name)
             case.run()
             missing = case.measure()

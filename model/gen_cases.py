@@ -305,7 +305,7 @@ def main():
 
         # Directed detector cases, written only when they reach every listed item
         for name in DIRECTED_CASES:
-            if name not in names:
+            if name not in names or set_name not in DIRECTED_CASES[name].get('sets', SETS):
                 continue
             case = DirectedCase(set_name, name)
             result = case.run()

@@ -19,7 +19,7 @@ SCOPES = {
 
 # Bench runs of each case set. A run is a test and its plusargs, separated by spaces.
 RUNS = {
-    's32': ['workload', 'detector', 'qpsk +case=detector_strong'],
+    's32': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_faded'],
     's43': ['workload', 'detector'],
 }
 
