@@ -428,6 +428,55 @@ passes:
      - 24
      - pass
 
+The layout of release 1.3 repairs and buffers differently, so the same seed draws other cells from the grade's
+routed netlist (commit ``c563c1a``), and four of the new draw's changes were caught by no run: two multiplexers of
+the bit minimums' sorting network (``_09588_`` and ``_09192_``, ``a22o`` to ``o22a``), a bit-minimum ``a21oi``
+(``_07188_``) and evaluator 0's ``_4364_`` (``and2`` to ``or2``). Nine other bench runs caught none of them. The
+evaluator change alters the sliced layer's error only where the signs of v and of r11 times the sliced level
+differ. The slicer gives the level the sign of v, so that happens only where r11 is 0, a column of the channel
+estimate faded to about 2**-12 of unit gain. The fourth directed case ``detector_faded`` steers the first column of
+the estimate to zero and holds it there for 608 symbols (64-QAM on both streams, DET_MU 1, LLR shift 0), and the
+generator refuses the case unless every lane has a winning candidate with r11 at 0 and a negative sliced error. It
+plays as ``+test=qpsk +case=detector_faded`` and catches ``_07188_`` and ``_4364_``; the change alone fails it with
+51 wrong words, as the model predicted.
+
+The two sorting-network changes remain. Each swaps the inputs of a multiplexer for the ``valid`` bit of
+``t2_element[1]`` and the ``order`` bit of ``t2_element[0]``, so it shows only where the two elements differ in that
+bit. With four evaluators every issue cycle holds four candidates of one ordering, all valid or all unused, because
+evaluator e takes candidate t NUM_EVAL + e in cycle t and each ordering's point count (4, 16 or 64) is a multiple of four (:doc:`detector`, Candidates), and the unit test
+``tests/unit/candidate`` checks that schedule. The two bits are then equal in all four elements, and no input can
+show the change. This rests on that reading of the schedule and the netlist, not on a tool's proof. At three
+evaluators the unused fourth lane differs in ``valid``, which is why the same cells can matter in ``mdet``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs, routed netlist of ``mdet_e4`` of ``c563c1a``
+     - Caught
+     - Of 24
+     - Result
+   * - workload
+     - 19
+     - 24
+     - n/a
+   * - detector
+     - 20
+     - 24
+     - n/a
+   * - qpsk with case detector_strong
+     - 15
+     - 24
+     - n/a
+   * - qpsk with case detector_faded
+     - 20
+     - 24
+     - n/a
+   * - all four
+     - 22
+     - 24
+     - fail, listed in signoff/pending
+
 Results
 -------
 

@@ -179,3 +179,66 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 853,681
+   * - :doc:`place_02_spares` (both levels)
+     - 1b6e354 and later
+     - spare stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,337 of spares
+   * - :doc:`clock_03_spares` trials (both levels)
+     - 1b6e354 to c563c1a
+     - clock tree step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`signoff_07_spares` first closing (``mdet``)
+     - 3e88fcc
+     - sign-off, SIGNOFF PASS (29 checks), own checks stopped unfinished
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - :doc:`signoff_07_spares` first closing (``mdet_e4``)
+     - 3e88fcc
+     - sign-off, 27 checks passed, clocks and electrical failed
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - :doc:`signoff_07_spares` closing (``mdet``)
+     - c563c1a
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 7 of 7
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992
+   * - :doc:`signoff_07_spares` closing (``mdet_e4``)
+     - c563c1a
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 6 of 7 (gate changes 22 of 24 with the new case)
+     - +0.577
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 857,587
+   * - :doc:`eco_01_irq_gap` (``mdet``, metal-only change)
+     - b3dd928 on the build of c563c1a
+     - sign-off of the change, 11 named checks passed
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992 (no cell added)
