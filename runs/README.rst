@@ -234,8 +234,8 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 857,587
    * - :doc:`eco_01_irq_gap` (``mdet``, metal-only change)
-     - b3dd928 on the build of c563c1a
-     - sign-off of the change, 11 named checks passed
+     - b3dd928 on the build of c563c1a; 4a87284 from an empty build
+     - sign-off of the change, 11 checks passed in both runs
      - +0.527
      - 0
      - +0.099

@@ -53,6 +53,14 @@ in sign-off.
      - three rising edges of ``irq`` through two events and two clears,
        on the patched RTL; the released RTL gives one and fails
 
+The command was then run once more on a clean checkout of commit
+``4a87284`` with an empty build folder, so that it built the level itself
+(``make eco_metal LEVEL=mdet THREADS=8``, 29 minutes on eight cores). The
+level's ``final.def`` came out with the release's checksum, and the change
+gave the same figures: 27 spares, 0 cells added, removed, resized or moved,
+91 and 117 nets rerouted, setup +0.527 ns and hold +0.099 ns, the same
+checks passed.
+
 Sign-off of ``signoff/mdet_eco.toml`` judged the named checks and the
 bench::
 
