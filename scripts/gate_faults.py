@@ -17,17 +17,28 @@ SCOPES = {
     'evaluator': re.compile(r'^u_detector\.g_eval\[\d+\]\.u_eval\.'),
 }
 
-# Bench runs of each case set. A run is a test and its plusargs, separated by spaces.
+# Runs of each case set. A run is a test and its plusargs, separated by spaces, or the scan run.
+SCAN_RUN = 'scan_capture'
 RUNS = {
-    's32': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_faded'],
-    's43': ['workload', 'detector'],
+    's32': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_faded', SCAN_RUN],
+    's43': ['workload', 'detector', SCAN_RUN],
 }
+
+# Scan capture patterns
+# Each pattern costs one load of the longest chain (1,701 edges), and 32 of them run in about half a
+# minute, less than the detector run. The bit-minimum muxes of mdet_e4 that no bench run sees show in
+# 47% and 59% of the patterns, so 32 patterns miss either with a probability near 1e-9.
+SCAN_PATTERNS = 32
+SCAN_SEED = 1
+SCAN_CHAINS = 8
 
 # Storage, clock, tie and physical cells are left alone
 SKIPPED = re.compile(r'^(s?df|s?dl|conb|tap|fill|decap|diode|clk)')
 
 INSTANCE = re.compile(r'^[ \t]*' + PREFIX + r'(\w+)[ \t]+\\(\S+)[ \t]+\((.*?)\);', re.M | re.S)
 PIN = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)')
+CELL = re.compile(r'^[ \t]*' + PREFIX + r'(\w+)[ \t]+\\?(\S+)[ \t]*\(', re.M)
+RESPONSE = re.compile(r'^RESPONSE (\d+) (\d+) ([01xzXZ]+)$')
 
 
 def say(message):
@@ -138,14 +149,184 @@ def run_bench(netlist, run, case_set, folder, seconds):
     return dict(passed=passed, text=text, seconds=time.time() - started, log=log)
 
 
+def read_chains(listing, body):
+    """Flip-flop count of each chain, from the chain listing checked against the netlist."""
+    if not os.path.isfile(listing) or os.path.getsize(listing) == 0:
+        stop('missing or empty chain listing %s' % listing)
+    problems = []
+    headers = {}
+    members = {}
+    owner = {}
+    chain = None
+    for number, line in enumerate(open(listing, errors='replace'), 1):
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        if words[0] == 'chain':
+            if len(words) != 6 or not words[1].isdigit() or not words[5].isdigit():
+                problems.append('unparsed chain header at line %d: %s' % (number, line.strip()))
+                chain = None
+                continue
+            chain = int(words[1])
+            if chain in headers:
+                problems.append('chain %d is listed twice' % chain)
+            headers[chain] = (words[2], words[3], int(words[5]))
+            members[chain] = []
+            continue
+        if chain is None or len(words) != 1:
+            problems.append('unparsed line %d: %s' % (number, line.strip()))
+            continue
+        if words[0] in owner:
+            problems.append('%s is listed in chain %d and chain %d' % (words[0], owner[words[0]], chain))
+        owner[words[0]] = chain
+        members[chain].append(words[0])
+    if not headers:
+        problems.append('no chain in the listing')
+
+    # Check each chain against the netlist
+    cells = {match.group(2): match.group(1) for match in CELL.finditer(body)}
+    lengths = []
+    for index in range(len(headers)):
+        if index not in headers:
+            problems.append('chain %d is missing from the listing' % index)
+            continue
+        in_port, out_port, stated = headers[index]
+        if (in_port, out_port) != ('scan_in[%d]' % index, 'scan_out[%d]' % index):
+            problems.append('chain %d runs from %s to %s' % (index, in_port, out_port))
+        if len(members[index]) != stated:
+            problems.append('chain %d lists %d cells, its header says %d' % (index, len(members[index]), stated))
+        flops = latches = 0
+        for name in members[index]:
+            cell = cells.get(name)
+            if cell is None:
+                problems.append('chain %d: %s is not in the netlist' % (index, name))
+            elif re.match(r'^s(e)?df', cell):
+                flops += 1
+            elif re.match(r'^dlx', cell):
+                latches += 1
+            else:
+                problems.append('chain %d: %s is a %s, not a scan flop or latch' % (index, name, cell))
+        if flops == 0:
+            problems.append('chain %d holds no scan flop' % index)
+        say('chain %d: %d cells, %d flops, %d lockup latches' % (index, len(members[index]), flops, latches))
+        lengths.append(flops)
+    match = re.search(r'^\s*input\s+\[(\d+):0\]\s+scan_in\s*;', body, re.M)
+    if not match:
+        problems.append('no scan_in bus in the netlist')
+    elif int(match.group(1)) + 1 != len(headers):
+        problems.append('%d chains listed for %d scan_in ports' % (len(headers), int(match.group(1)) + 1))
+    if len(headers) != SCAN_CHAINS:
+        problems.append('%d chains listed, the capture bench drives %d' % (len(headers), SCAN_CHAINS))
+    unlisted = sorted(name for name, cell in cells.items() if re.match(r'^s(e)?df', cell) and name not in owner)
+    if unlisted:
+        problems.append('%d scan flops of the netlist are in no chain, first %s' % (len(unlisted), unlisted[0]))
+    if problems:
+        for problem in problems[:8]:
+            say(problem)
+        stop('chain listing %s and the netlist disagree (%d problem%s)' % (listing, len(problems),
+                                                                        '' if len(problems) == 1 else 's'))
+
+    # Name the flip-flops that scan neither loads nor observes
+    outside = sorted(name for name, cell in cells.items() if re.match(r'^(e)?df', cell))
+    say('%d plain flip-flops outside the chains, unseen by the scan run%s' % (
+        len(outside), (': ' + ', '.join(outside[:4]) + (' ...' if len(outside) > 4 else '')) if outside else ''))
+    return lengths
+
+
+def read_responses(lines, lengths, patterns):
+    """{(pattern, chain): bits} from a scan capture log, and the problems found in it."""
+    responses = {}
+    problems = []
+    for line in lines:
+        if not line.startswith('RESPONSE'):
+            continue
+        match = RESPONSE.match(line)
+        if not match:
+            problems.append('unparsed response line: %s' % line[:80])
+            continue
+        pattern, chain, bits = int(match.group(1)), int(match.group(2)), match.group(3).lower()
+        if pattern >= patterns or chain >= len(lengths):
+            problems.append('response of pattern %d, chain %d is out of range' % (pattern, chain))
+        elif len(bits) != lengths[chain]:
+            problems.append('pattern %d, chain %d: %d bits, %d expected' % (pattern, chain, len(bits),
+                                                                             lengths[chain]))
+        elif (pattern, chain) in responses:
+            problems.append('pattern %d, chain %d is printed twice' % (pattern, chain))
+        else:
+            responses[(pattern, chain)] = bits
+    absent = [(pattern, chain) for pattern in range(patterns) for chain in range(len(lengths))
+              if (pattern, chain) not in responses]
+    if absent:
+        problems.append('%d of %d response lines missing, first pattern %d, chain %d' % (
+            len(absent), patterns * len(lengths), absent[0][0], absent[0][1]))
+    return responses, problems
+
+
+def run_scan(netlist, lengths, patterns, folder, seconds, reference=None):
+    """One scan capture run on a netlist; True when every known bit of the reference is repeated.
+
+    Without a reference the run is that of the unchanged netlist, and it passes when its response is complete.
+    """
+    log = os.path.join(folder, 'run.%s.log' % run_label(SCAN_RUN))
+    command = ['tools/simulate.sh', 'run', 'top=mdet_scan_capture_tb', 'jobs=1', 'nospecify',
+               'cells=@tb/models/sky130_cells.f',
+               '--', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist, 'tests/scan/mdet_scan_capture_tb.sv',
+               '--', '+patterns=%d' % patterns, '+seed=%d' % SCAN_SEED]
+    command += ['+length%d=%d' % (chain, length) for chain, length in enumerate(lengths)]
+    started = time.time()
+    with open(log, 'w') as handle:
+        try:
+            status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=seconds).returncode
+        except subprocess.TimeoutExpired:
+            return dict(passed=False, text='time-out after %d s' % seconds, seconds=seconds, log=log)
+    lines = [line.rstrip('\n') for line in open(log, errors='replace')]
+    verdicts = [line for line in lines if line.startswith('RESULT ')]
+    finished = status == 0 and verdicts == ['RESULT PASS']
+    responses, problems = read_responses(lines, lengths, patterns)
+    outcome = dict(seconds=time.time() - started, log=log, responses=responses)
+    if not finished:
+        reason = verdicts[-1] if verdicts else 'no RESULT line'
+        return dict(outcome, passed=False, text='exit code %d, %s' % (status, reason))
+    if problems:
+        return dict(outcome, passed=False, text='incomplete response, ' + problems[0])
+    if reference is None:
+        known = sum(bits.count('0') + bits.count('1') for bits in responses.values())
+        return dict(outcome, passed=True, known=known,
+                    text='pass, %d of %d bits known' % (known, patterns * sum(lengths)))
+
+    # Compare with the reference where it is 0 or 1
+    differ = 0
+    seen = set()
+    first = None
+    for key in sorted(reference):
+        expected, bits = reference[key], responses[key]
+        if expected == bits:
+            continue
+        for place, (want, got) in enumerate(zip(expected, bits)):
+            if want in '01' and got != want:
+                differ += 1
+                seen.add(key[0])
+                if first is None:
+                    first = (key[0], key[1], place)
+    if not differ:
+        return dict(outcome, passed=True, text='pass')
+    return dict(outcome, passed=False, text='%d known bits differ in %d of %d patterns, first pattern %d, chain %d, '
+                                            'bit %d' % ((differ, len(seen), patterns) + first))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Change single gates of the bit minimums and evaluators and '
-                                                 'check that the bench runs see each change.')
+                                                 'check that the bench runs or the scan capture run see each '
+                                                 'change.')
     parser.add_argument('netlist', nargs='?', help='sky130 netlist (default: final.v, detail_place.v or synth.v '
                                                   'of $BUILD, or of build/$LEVEL)')
     parser.add_argument('--runs', default=None,
-                        help="bench runs, comma-separated, each a test and its plusargs, such as "
-                             "'qpsk +case=detector_strong' (default: the runs of the case set)")
+                        help="runs, comma-separated, each a test and its plusargs, such as "
+                             "'qpsk +case=detector_strong', or %s (default: the runs of the case set)" % SCAN_RUN)
+    parser.add_argument('--chains', default=None,
+                        help='scan chain listing of the scan run (default: scan_chains.txt beside the netlist)')
+    parser.add_argument('--patterns', type=int, default=SCAN_PATTERNS, help='patterns of the scan run')
     parser.add_argument('--count', type=int, default=24, help='gates to change, half in each scope')
     parser.add_argument('--seed', type=int, default=1, help='seed of the draw')
     parser.add_argument('--jobs', type=int, default=int(os.environ.get('GATE_FAULT_JOBS', '4')),
@@ -190,6 +371,8 @@ def main():
     if not runs:
         stop('no bench run given')
     for run in runs:
+        if run.split()[0] == SCAN_RUN and run != SCAN_RUN:
+            stop("run '%s': the scan run takes no plusargs" % run)
         for plusarg in run.split()[1:]:
             if not plusarg.startswith('+'):
                 stop("run '%s': %s is not a plusarg" % (run, plusarg))
@@ -200,6 +383,8 @@ def main():
         stop('two runs share one log name: %s' % ', '.join(runs))
     if args.count < 2:
         stop('--count must be 2 or more')
+    if args.patterns < 1:
+        stop('--patterns must be 1 or more')
     work = os.path.abspath(args.work or os.path.join(build, 'gate_faults'))
     os.makedirs(work, exist_ok=True)
     say('level %s, netlist %s, runs %s on case set %s, %d gates from seed %d, %d jobs, work folder %s' % (
@@ -210,6 +395,11 @@ def main():
     if not re.search(r'^module mdet\b', body, re.M):
         stop('%s holds no module mdet' % netlist)
     ports = cell_ports(library)
+    lengths = None
+    if SCAN_RUN in runs:
+        listing = args.chains or os.path.join(os.path.dirname(netlist), 'scan_chains.txt')
+        say('reading the chain listing %s' % listing)
+        lengths = read_chains(listing, body)
     found = {scope: [] for scope in SCOPES}
     for match in INSTANCE.finditer(body):
         cell, instance = match.group(1), match.group(2)
@@ -246,17 +436,28 @@ def main():
         faults = [fault for fault in faults if fault['instance'] in args.only]
         say('judging only %s' % ', '.join('fault %d' % fault['number'] for fault in faults))
 
-    # Unchanged netlist first: every run must pass on it
+    # Unchanged netlist first: every run must pass on it, and its scan response is the reference
+    reference = None
+
+    def run_any(path, run, folder):
+        if run == SCAN_RUN:
+            return run_scan(path, lengths, args.patterns, folder, args.seconds, reference)
+        return run_bench(path, run, case_set, folder, args.seconds)
+
     baseline = os.path.join(work, 'baseline')
     os.makedirs(baseline, exist_ok=True)
     say('running the unchanged netlist')
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = pool.map(lambda run: run_bench(netlist, run, case_set, baseline, args.seconds), runs)
+        outcomes = pool.map(lambda run: run_any(netlist, run, baseline), runs)
         outcomes = dict(zip(runs, outcomes))
     for run, outcome in outcomes.items():
         say('unchanged netlist, run %s: %s (%.0f s)' % (run, outcome['text'], outcome['seconds']))
     if not all(outcome['passed'] for outcome in outcomes.values()):
         stop('the unchanged netlist fails a run, so no change can be judged')
+    if SCAN_RUN in runs:
+        if not outcomes[SCAN_RUN]['known']:
+            stop('the scan response of the unchanged netlist holds no known bit')
+        reference = outcomes[SCAN_RUN]['responses']
 
     # Write each changed netlist, then run the bench on it
     def judge(fault):
@@ -271,7 +472,7 @@ def main():
             handle.write(changed)
         results = {}
         for run in runs:
-            results[run] = run_bench(path, run, case_set, folder, args.seconds)
+            results[run] = run_any(path, run, folder)
         os.remove(path)
         return fault, results
 
@@ -282,6 +483,8 @@ def main():
             rows.append((fault, results, caught))
             say('fault %d (%s, %s): %s' % (fault['number'], fault['instance'], fault['change']['text'],
                                           'caught by ' + ', '.join(caught) if caught else 'NOT CAUGHT'))
+            if SCAN_RUN in results:
+                say('fault %d, scan run: %s' % (fault['number'], results[SCAN_RUN]['text']))
 
     # Summarize
     widths = [max(10, len(run)) for run in runs]
@@ -297,6 +500,16 @@ def main():
     for run in runs:
         count = sum(1 for _, results, _ in rows if not results[run]['passed'])
         say('run %s catches %d of %d changes' % (run, count, len(rows)))
+    bench_runs = [run for run in runs if run != SCAN_RUN]
+    if bench_runs:
+        count = sum(1 for _, _, caught in rows if set(caught) & set(bench_runs))
+        say('bench runs catch %d of %d changes' % (count, len(rows)))
+    if SCAN_RUN in runs:
+        count = sum(1 for _, _, caught in rows if SCAN_RUN in caught)
+        say('scan run catches %d of %d changes' % (count, len(rows)))
+        alone = ['fault %d (%s)' % (fault['number'], fault['instance']) for fault, _, caught in rows
+                 if caught == [SCAN_RUN]]
+        say('caught only by the scan run: %s' % (', '.join(alone) if alone else 'none'))
     if missed:
         stop('%d of %d changes are caught by no run' % (missed, len(rows)))
     say('every one of %d changes is caught' % len(rows))
