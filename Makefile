@@ -229,3 +229,15 @@ ihp_report: $(BUILD)/ihp/timing.rpt
 .PHONY: gate_faults
 gate_faults: $(BUILD)/final.odb
 	BUILD=$(BUILD) GATE_FAULT_JOBS=$(THREADS) scripts/gate_faults.py $(BUILD)/final.v
+
+# Proofs that the sorting network's valid and order muxes see equal inputs at four evaluators
+# The RTL proof needs no build; the netlist proof reads the routed netlists of both levels.
+NETLIST_mdet ?= build/mdet/final.v
+NETLIST_mdet_e4 ?= build/mdet_e4/final.v
+.PHONY: formal_lanes formal_lanes_netlist
+formal_lanes:
+	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes tests/formal/bit_min_lanes/run.sh
+
+formal_lanes_netlist:
+	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_NETLIST_E4=$(NETLIST_mdet_e4) \
+	    FORMAL_NETLIST=$(NETLIST_mdet) tests/formal/bit_min_lanes/netlist.sh

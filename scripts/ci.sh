@@ -43,6 +43,9 @@ step "floorplan and scan targets" make check_floorplan LEVEL="$level" BUILD="$bu
 step "scan shift" make scan_shift LEVEL="$level" BUILD="$build"
 step "equivalence" make equiv LEVEL="$level" BUILD="$build"
 step "early sign-off" make early LEVEL="$level" BUILD="$build"
+if [ "$level" = mdet_e4 ]; then
+  step "lane proof of the sorting network" make formal_lanes LEVEL="$level" BUILD="$build"
+fi
 step "directed test of the drawn metal-only change" make eco_test LEVEL="$level" BUILD="$build" ECO_BUILD="$build/eco"
 
 for name in "${missed[@]}"; do
