@@ -120,6 +120,15 @@ def main():
         else:
             result = json.loads(read(report))
             lines.append(f"sign-off: {result.get('verdict', 'no verdict')}")
+            checks = result.get("checks")
+            if not isinstance(checks, dict) or not checks:
+                sys.exit(f"eco_report: FAIL no checks in {report}")
+            for name, check in checks.items():
+                status = check.get("status", "no status")
+                lines.append(f"  {name:12s} {status}")
+                for item in check.get("items", []):
+                    if item.get("status") != "pass":
+                        lines.append(f"    {item.get('name')}: {item.get('status')}")
     with open(arguments.out, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     print(f"eco_report: wrote {arguments.out}")

@@ -13,13 +13,15 @@ synth = "$eco/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
-# Cells, fill, pins and outline as routed
-# The change is wired on met1 to met4 with their vias. The router writes a
-# li1 pad under each new via on a cell pin, inside the pin's own li1 shape,
-# so li1 is left out here and its merged mask is compared with the start's
-# by the change's own mask check. The power layers above are held.
+# Cells, fill, pins, outline and masks as routed
+# The change is wired on met1 to met4 with their vias. li1 is held as
+# well, because the cells' pins are drawn on it, but each new via on a
+# cell pin brings its own li1 pad, which this comparison counts as a change
+# even where it lies inside the pin (see the open items). The merged li1
+# and licon masks are compared with the start's by the change's own mask
+# check. The power layers above are held.
 [frozen]
 start = "$build/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["met5", "via4"]
+layers = ["li1", "met5", "via4"]
 reason = "the interrupt fix is wired into spare cells that the routed layout already holds"
