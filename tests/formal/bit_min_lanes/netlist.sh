@@ -34,44 +34,11 @@ python3 "$here/cone.py" "$grade" cone_mdet_e4.v || { echo "FAIL bit_min_lanes ne
 echo "cutting the cone of mdet from $released"
 python3 "$here/cone.py" "$released" cone_mdet.v || { echo "FAIL bit_min_lanes netlist: no cone of mdet"; exit 1; }
 
-passed=0
-failed=0
+. "$here/tasks.sh"
 
 # Each task's expected verdict, the assertion that must fail and the step of its
 # first failure. Only netlist4 must pass.
-while read -r task expect property step; do
-  folder=$work/$task
-  log=$folder/logfile.txt
-  echo "running $task, expecting $expect${property:+ of $property at step $step}"
-  started=$(date +%s)
-  timeout "$limit" sby -f -d "$folder" "$here/netlist_lanes.sby" "$task" > "$work/$task.out" 2>&1
-  code=$?
-  seconds=$(( $(date +%s) - started ))
-  status=$(cut -d' ' -f1 "$folder/status" 2>/dev/null)
-  status=${status:-none}
-  line=$(grep -m1 'summary:   failed assertion' "$log" 2>/dev/null)
-  found=$(echo "$line" | sed -n 's/.*failed assertion netlist_lanes\.\([a-z_]*\) .*/\1/p')
-  found_step=$(echo "$line" | sed -n 's/.* step \([0-9]*\)$/\1/p')
-  found_step=${found_step:-0}
-
-  if [ "$expect" = PASS ]; then
-    if [ $code -eq 0 ] && [ "$status" = PASS ] \
-        && grep -q 'summary: successful proof by k-induction' "$log"; then
-      echo "PASS $task: base case and induction passed in ${seconds} s"
-      passed=$((passed + 1))
-    else
-      echo "FAIL $task: status $status, exit code $code after ${seconds} s${found:+, $found failed at step $found_step} (see $log)"
-      failed=$((failed + 1))
-    fi
-  elif [ $code -eq 2 ] && [ "$status" = FAIL ] && [ "$found" = "$property" ] \
-      && [ "$found_step" = "$step" ] && [ -s "$folder/engine_0/trace.vcd" ]; then
-    echo "PASS $task: counterexample to $found at step $found_step, as expected, in ${seconds} s"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $task: status $status, exit code $code, failed ${found:-nothing} at step $found_step (see $log)"
-    failed=$((failed + 1))
-  fi
-done <<'TASKS'
+run_tasks "$here/netlist_lanes.sby" netlist_lanes "$work" "$limit" <<'TASKS'
 netlist4 PASS
 netlist4_scan FAIL order_pins 1
 netlist4_valid_early FAIL valid_pins 10
@@ -80,7 +47,6 @@ netlist3_valid FAIL valid_pins 11
 netlist3_order FAIL order_pins 1
 TASKS
 
-echo "$passed passed, $failed failed"
 if [ $failed -eq 0 ] && [ $passed -eq 6 ]; then
   echo "PASS bit_min_lanes netlist"
 else
