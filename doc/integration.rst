@@ -394,7 +394,7 @@ Scan
 The block has eight scan chains. Chain 0 holds the hclk flip-flops and
 chains 1 to 7 the core_clk flip-flops, each chain on one clock tree, so no
 chain has a lockup latch. The 16 flip-flops of the two-flop synchronizers
-are left out of the chains.
+and the 164 spare flip-flops are left out of the chains.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,8 @@ are left out of the chains.
      - core_clk
      - 1,601
 
-The lengths are those of the latest routed build. The flow stitches the
+The lengths are those of the routed ``mdet``; the chains of ``mdet_e4``
+hold 1,700 or 1,701 core_clk flip-flops. The flow stitches the
 chains by location, so they can change by a few flip-flops with the layout
 and are read from the build's ``scan_chains.txt``, which lists every
 flip-flop from scan input to scan output.
@@ -432,8 +433,10 @@ chain by one flip-flop, so a bit applied at ``scan_in[n]`` appears at
 ``scan_out[n]`` after exactly the chain's length in rising edges, without
 inversion. A full load of the longest chain takes 1,601 edges, 64 us at
 25 MHz. With ``scan_en`` at 0 and ``scan_mode`` at 1, one scan_clk edge
-captures the functional response. Only the shift mode is timed, and only
-shift has been simulated (through every chain, on the placed netlist).
+captures the functional response. Only the shift mode is timed. Shift
+is simulated through every chain on the routed netlist, and capture with 32
+random patterns, without delays, by the scan run of the single-gate change
+check (:doc:`verification`, Gate changes).
 
 
 Spare cells and metal-only changes
@@ -461,7 +464,12 @@ To make a change:
    directed test and signs the result off with ``signoff/mdet_eco.toml``.
    Everything goes to ``build/eco/mdet``, and sign-off to
    ``build/signoff/eco_mdet``.
-#. Read ``build/eco/mdet/eco_metal.rpt``. It lists the changed registers,
+#. Read ``build/eco/mdet/eco_metal.rpt``. Every sign-off check must pass
+   except the frozen check's li1 item, which stands open in
+   ``signoff/pending``: sign-off counts the li1 pad of each new mcon via
+   as a li1 change, though the pads lie inside the cells' li1 pins, and the
+   mask check, which must pass, compares the merged li1 mask instead. The
+   report lists the changed registers,
    the patch, the spare cells used, the cells added, removed, resized and
    moved (all must be 0), the nets reconnected and rerouted, the slack of
    every scene before and after, the slack at the edited register pins and

@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps the layouts of release 1.3: the RTL, constraints, flow
+and settings of both levels are those of ``c563c1a``, and the closing
+builds give the same ``final.def``. It adds checks and closes the grade's
+open gate-change item.
+
+- The single-gate change check has a sixth run, a random-pattern scan
+  capture test on the routed netlist (32 patterns through the eight chains,
+  compared with the unchanged netlist's response). It catches the two
+  multiplexers of the bit minimums' sorting network that no bench run can
+  show at four evaluators, so the grade's draw passes with 24 of 24. The
+  bench runs alone still catch 22 of 24 there, and the check prints both
+  counts.
+- A k-induction proof of the RTL and of the routed netlists' cone shows that
+  those two multiplexers see equal data in every cycle at four evaluators,
+  and fails at three (``make formal_lanes``, ``make
+  formal_lanes_netlist``). CI runs the RTL proof.
+- The metal-only change's sign-off holds li1 again. Its frozen check counts
+  each new mcon via's li1 pad as a li1 change, so that item stands open
+  with a tool reason, and the change's own mask check, which compares the
+  merged li1 mask, stands in. The change's report lists the status of
+  every sign-off check.
+- These notes gain the section on release 1.3, which its tag lacked.
+
+Release 1.3
+-----------
+
+Release 1.3 makes both levels ready for a fix in metal only. Its build
+commit is ``c563c1a``, tagged ``v1.3`` on the commit that recorded the
+change stage (``e991bc8``); the repository has no remote, so the tag was
+not pushed. The RTL and the synthesized netlists are those of release 1.2,
+byte for byte.
+
+- Both levels hold 82 groups of 15 spare cells (two flip-flops with reset,
+  nand, nor, inverters, a mux, an XOR, AND-OR and OR-AND gates, and a tie
+  cell), 1,230 cells and 9,337 um2, 1.49% of the synthesized area of
+  ``mdet`` and 1.38% of the grade's, on a grid over the band and the west
+  region and beside the control logic. Their flip-flops are clock tree
+  sinks and stay out of the scan chains (:doc:`plan`, Spare cells and
+  metal-only changes).
+- The fences come down at the start of the clock tree step, and ``mdet``
+  takes the grade's leaf-gate merge. The routed core_clk insertion delay is
+  3.162 ns on both levels (3.418 ns in ``mdet`` 1.2), skew 0.231 and
+  0.280 ns.
+- ``make eco_metal`` builds a fix given as an RTL patch in ``eco/`` into
+  the spares of the routed ``mdet``, in a build folder of its own, and signs
+  it off with its own configuration. The drawn fix (``eco/irq_gap``, the
+  interrupt gap) took 27 spares with no cell added, removed or moved.
+- ``make sram_budget`` gives what a characterized SRAM view must meet, and
+  the integration notes list it. ``make compare_ihp`` refuses a case set
+  that disagrees with the level.
+- A fourth directed detector case, ``detector_faded``, holds a channel
+  column at zero for the grade's gate-change draw.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on clean checkouts of
+``c563c1a`` gave ``SIGNOFF PASS mdet: 29 passed`` and ``SIGNOFF PASS
+mdet_e4: 29 passed``, and ``signoff run --release`` 30 passed on each
+(record "Sign-off with spare cells and release 1.3"). Setup was +0.527 and
++0.577 ns, hold +0.099 and +0.125 ns. All seven own checks passed for
+``mdet``; the grade's gate-change draw caught 22 of 24 and stood open until
+release 1.3.1.
+
 Release 1.2
 -----------
 

@@ -440,13 +440,38 @@ generator refuses the case unless every lane has a winning candidate with r11 at
 plays as ``+test=qpsk +case=detector_faded`` and catches ``_07188_`` and ``_4364_``; the change alone fails it with
 51 wrong words, as the model predicted.
 
-The two sorting-network changes remain. Each swaps the inputs of a multiplexer for the ``valid`` bit of
-``t2_element[1]`` and the ``order`` bit of ``t2_element[0]``, so it shows only where the two elements differ in that
-bit. With four evaluators every issue cycle holds four candidates of one ordering, all valid or all unused, because
-evaluator e takes candidate t NUM_EVAL + e in cycle t and each ordering's point count (4, 16 or 64) is a multiple of four (:doc:`detector`, Candidates), and the unit test
-``tests/unit/candidate`` checks that schedule. The two bits are then equal in all four elements, and no input can
-show the change. This rests on that reading of the schedule and the netlist, not on a tool's proof. At three
-evaluators the unused fourth lane differs in ``valid``, which is why the same cells can matter in ``mdet``.
+The two sorting-network changes remain for the bench. Each swaps the inputs of a multiplexer for the ``valid`` bit
+of ``t2_element[1]`` and the ``order`` bit of ``t2_element[0]``, so it shows only where the two elements differ in
+that bit. With four evaluators every issue cycle holds four candidates of one ordering, all valid or all unused,
+because evaluator e takes candidate t NUM_EVAL + e in cycle t and each ordering's point count (4, 16 or 64) is a
+multiple of four (:doc:`detector`, Candidates), and the unit test ``tests/unit/candidate`` checks that schedule. At
+three evaluators the unused fourth lane differs in ``valid``, which is why the same cells can matter in ``mdet``.
+
+``make formal_lanes`` proves this on the RTL by k-induction (SymbiYosys with Yices). The wrapper in
+``tests/formal/bit_min_lanes`` holds the detector with every input free, tracking and QR cut out so that their
+outputs are free in every cycle, and every register starting at any value. At four evaluators the two ``valid``
+inputs are equal from 11 edges after any start (the issue register, nine evaluator stages and T1) and the two
+``order`` inputs from one edge, and no sorted element is used before 14 edges after a reset. The same properties
+fail at three evaluators (steps 11 and 1) and at bounds one edge lower, as they must. ``make formal_lanes_netlist``
+proves the same on the routed netlists: it cuts the cone of the four T1 registers (297 cells on ``mdet_e4``) with the
+kit's Liberty functions, and also fails at three evaluators and with ``scan_en`` left free. The netlist trace shows
+that each ``a22o`` is a multiplexer with complementary selects whose data pins are the T1 registers' outputs, and an
+``o22a`` on equal data gives the same output whatever the select. The two changes are therefore redundant in
+functional operation and no bench run can catch them. Not proved by a tool: the step from equal data inputs to
+equal outputs of the changed cell, which is the two-line algebra above, and the design's own immediate assertions,
+which the proof leaves out.
+
+A structural test does see them. The last run of the script, ``scan_capture``, uses the scan capture bench
+``tests/scan/mdet_scan_capture_tb.sv``. With ``scan_mode`` at 1, it shifts a random bit into each of the eight chains
+for the longest chain's length, draws the functional inputs at random, takes one ``scan_clk`` edge with ``scan_en``
+at 0 and shifts the response out while the next pattern goes in, for 32 patterns from seed 1 (about 20 s a run). The
+unchanged netlist's response is the reference, and a changed netlist is caught where a bit that the reference has
+at 0 or 1 differs. The reference must be complete and hold known bits, and the chain listing must agree with the
+netlist, or the script fails. The scan run does not see the 180 flip-flops outside the chains (spares and
+synchronizer stages), the outputs, which it does not strobe, or the SRAM contents, whose first reads are unknown.
+It is seen to fail on a listing with a wrong chain length, one with a flop left out, a truncated or unknown
+reference and a listing of the other level; an identical response or one that differs only where the reference is
+unknown is not counted as caught.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +497,25 @@ evaluators the unused fourth lane differs in ``valid``, which is why the same ce
      - 20
      - 24
      - n/a
-   * - all four
+   * - the four bench runs
      - 22
      - 24
-     - fail, listed in signoff/pending
+     - fail before the scan run
+   * - scan_capture
+     - 20
+     - 24
+     - n/a
+   * - all five
+     - 24
+     - 24
+     - pass
+
+The scan run catches every change but four on each level, among them the two sorting-network changes, which it sees
+in 15 and 20 of its 32 patterns. The four that it misses on ``mdet_e4`` (``_05979_``, ``_09384_``, ``_07188_`` and
+``_4537_``) lie deep in comparators and saturation logic that random patterns rarely steer; bench runs catch them.
+On ``mdet`` the workload catches 22, the detector run 24 and the scan run 20 of 24. The bench's reach into the
+detector is the bench runs' count, which the script prints apart from the scan run's: 22 of 24 on ``mdet_e4``, with
+the two left proved redundant, and 24 of 24 on ``mdet``.
 
 Results
 -------

@@ -242,3 +242,30 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 809,992 (no cell added)
+   * - :doc:`signoff_08_scan_capture` closing (``mdet``)
+     - 59eb6b5
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 7 of 7
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992
+   * - :doc:`signoff_08_scan_capture` closing (``mdet_e4``)
+     - 59eb6b5
+     - sign-off, SIGNOFF PASS (29 checks; 30 with --release), own checks 7 of 7 (gate changes 24 of 24 with the scan run)
+     - +0.577
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 857,587
+   * - :doc:`signoff_08_scan_capture` (``mdet``, metal-only change, li1 held)
+     - 59eb6b5 from an empty build
+     - sign-off of the change, 10 checks passed, frozen open on li1 (tool item)
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992 (no cell added)

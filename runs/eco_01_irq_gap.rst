@@ -91,10 +91,15 @@ that was right:
   items on the change's own wires. With li1 held it failed 45 items: the
   router writes a li1 pad under each new via on a cell pin. Those pads lie
   inside the pins' own li1 shapes, as a GDS comparison of the merged li1
-  mask showed (0 polygons differ). The configuration now holds via4 and met5
-  besides the cells, pins and outline, and the li1 mask is left to the
-  change's own mask check, which was seen to fail on a GDS with one li1
-  square added (``FAIL li1: 1 polygons differ, 0.2500 um2``).
+  mask showed (0 polygons differ). The change's own mask check compares
+  the merged li1 and licon masks, and was seen to fail on a GDS with one
+  li1 square added (``FAIL li1: 1 polygons differ, 0.2500 um2``). The
+  configuration first left li1 out of the held layers. It now holds li1
+  again, and the 52 pads of the closing layout stand as an open item whose
+  reason starts with ``tool:`` in ``signoff/pending``, because sign-off
+  compares routed shapes and cannot see that a pad adds nothing to the
+  mask. The frozen check therefore reads ``open``, with the mask check
+  standing in for li1 (run with li1 held in :doc:`signoff_08_scan_capture`).
 - Equivalence failed on ``u_regs.irq``. A cut point with the same simulated
   values as the needed net was the next state of ``irq_enable[1]``; the two
   differ only on a write to IRQ_ENABLE, which no random pattern hit. Cut

@@ -128,7 +128,8 @@ def main():
                 lines.append(f"  {name:12s} {status}")
                 for item in check.get("items", []):
                     if item.get("status") != "pass":
-                        lines.append(f"    {item.get('name')}: {item.get('status')}")
+                        listed = " (open item, see signoff/pending)" if item.get("pending") else ""
+                        lines.append(f"    {item.get('name')}: {item.get('status')}{listed}")
     with open(arguments.out, "w") as channel:
         channel.write("\n".join(lines) + "\n")
     print(f"eco_report: wrote {arguments.out}")

@@ -26,19 +26,17 @@ marked in `doc/images/mdet_spares.png` and `doc/images/mdet_e4_spares.png`.
 
 ## Targets and results
 
-`mdet` is **signed off** and `mdet_e4` is **not signed off**.
-`make signoff LEVEL=mdet` and `make signoff LEVEL=mdet_e4` on clean
-checkouts of commit `c563c1a`, the build commit of release 1.3, gave
-`SIGNOFF PASS mdet: 29 passed` and `SIGNOFF PASS mdet_e4: 29 passed` and
-recorded their figures in `runs/signoff.csv`. All seven of the project's
-own checks beside sign-off passed for `mdet`; for `mdet_e4` six passed and
-the single-gate change check missed two of its 24 drawn changes, which no
-input can show at four evaluators (see below and `signoff/pending`).
-`signoff run --release` on the same builds passed for both, 30 checks each.
-The figures below come from those runs (record "Sign-off with spare cells
-and release 1.3" in `runs/`); commits after `c563c1a` add the metal-only
-change stage, a directed detector case and documents, and change no input
-of the level builds. `doc/release_notes.rst` describes release 1.3.
+Both levels are **signed off**. `make signoff LEVEL=mdet` and
+`make signoff LEVEL=mdet_e4` on clean checkouts of commit `59eb6b5`, the
+build commit of release 1.3.1, gave `SIGNOFF PASS mdet: 29 passed` and
+`SIGNOFF PASS mdet_e4: 29 passed`, and all seven of the project's own
+checks beside sign-off passed for each level. Their layouts are those of
+release 1.3 (commit `c563c1a`): the same `final.def` and the same recorded
+figures in `runs/signoff.csv`. `signoff run --release` on the same builds
+passed for both, 30 checks each. The figures below come from those runs
+(records "Sign-off with spare cells and release 1.3" and "Gate changes by
+scan capture and release 1.3.1" in `runs/`); later commits change only
+documents. `doc/release_notes.rst` describes both releases.
 
 | Target | Specification | `mdet` | `mdet_e4` | Status |
 |---|---|---|---|---|
@@ -60,9 +58,9 @@ of the level builds. `doc/release_notes.rst` describes release 1.3.
 | Power on the workload | | 121.6 mW (estimate: typical SRAM view) | 129.3 mW (estimate) | |
 | LLR stream against the IHP reference | bit-identical on the workload | 2,048 of 2,048 words, four and two states | 2,048 of 2,048 words | met |
 | Bench, coverage, mutants | sign-off's bars | 99.3% lines, 98.2% branches, 100% and 90% of mutants | 99.3%, 98.7%, 96.7% and 90% | met |
-| Single-gate changes in the detector (own check) | every drawn change caught | 24 of 24 | 22 of 24 | `mdet_e4` not met: two sorting-network changes no input can show |
+| Single-gate changes in the detector (own check) | every drawn change caught | 24 of 24 (bench runs 24) | 24 of 24 (bench runs 22, scan capture 20) | met; the two changes that only the scan run catches are proved redundant in operation |
 | Spare cells | about 1 to 2% of the synthesized area | 82 groups, 9,337 um2, 1.49% | the same groups, 1.38% | met |
-| Metal-only change (drawn) | frozen, equiv, routing, antenna, DRC, LVS, slack, electrical, clocks | all pass, 0 cells added, removed or moved | not tried | met on `mdet` |
+| Metal-only change (drawn) | frozen, equiv, routing, antenna, DRC, LVS, slack, electrical, clocks | all pass but frozen li1 (open, tool), 0 cells added, removed or moved | not tried | met on `mdet`, li1 by the own mask check |
 
 The grade starts at 48.3% utilization instead of the statement of work's
 45%, because it keeps the released outline so that it can take the
@@ -85,30 +83,36 @@ the IHP reference of both levels with their timing reports, the floorplan,
 power grid, scan chains, 82 groups of spare cells in both levels, the
 core_clk distribution with leaf clock gates, routing, GDS, the hand-off
 views of both levels (`make views`, `make views LEVEL=mdet_e4`), the LLR
-comparison with the IHP reference, sign-off of `mdet`, and a drawn
-metal-only change on `mdet` (`make eco_metal LEVEL=mdet`: 27 spare cells
-reconnected, no cell added, removed or moved, every named sign-off check
-passed; record "Metal-only change: interrupt gap"). The drawn change is not
-part of the released function. Each level is flat, so flat timing across a
-hierarchy does not apply.
+comparison with the IHP reference, sign-off of both levels, the
+single-gate change check with its scan capture run, and a drawn metal-only
+change on `mdet` (`make eco_metal LEVEL=mdet`: 27 spare cells reconnected,
+no cell added, removed or moved; record "Metal-only change: interrupt
+gap"). The drawn change is not part of the released function. Each level
+is flat, so flat timing across a hierarchy does not apply.
 
-Open: the own single-gate change check of `mdet_e4` catches 22 of its 24
-drawn changes. The two left are multiplexers of the bit minimums' sorting
-network whose inputs are equal at four evaluators, so no bench run can show
-them; that rests on the issue schedule and was not proved by a tool. Power
-and every path through an SRAM rest on the macro's typical view and are
-estimates; the integration notes give what a characterized macro must meet.
-Two control mutants in the channel tracker survive in both levels, because
-no legal input reaches them, and on `mdet_e4` a third, a repeated QPSK
-candidate of evaluator 3 that changes no output, which a unit test catches
-instead. The IHP reference misses recovery by 4.14 ns on its unbuffered core
-reset net in both levels, since it is not laid out. A metal-only change of
-`mdet_e4` has no sign-off configuration yet.
+Open: sign-off's frozen check of the metal-only change counts the li1 pad
+of each new mcon via as a li1 change (52 on the drawn change), because it
+compares routed shapes and not the merged mask; the pads lie inside the
+cells' li1 pins. This stands in `signoff/pending` as a fault of the
+command, and the change's own mask check, which compares the merged li1 and
+licon masks and every cell instance with the release's, stands in for it.
+Power and every path through an SRAM rest on the macro's typical view and
+are estimates; the integration notes give what a characterized macro must
+meet. Two control mutants in the channel tracker survive in both levels,
+because no legal input reaches them, and on `mdet_e4` a third, a repeated
+QPSK candidate of evaluator 3 that changes no output, which a unit test
+catches instead. On `mdet_e4` two of the drawn single-gate changes are
+caught by the scan capture run only: they are proved redundant in
+functional operation at four evaluators, so no bench run can show them. The
+IHP reference misses recovery by 4.14 ns on its unbuffered core reset net in
+both levels, since it is not laid out. A metal-only change of `mdet_e4` has
+no sign-off configuration yet.
 
 ## Using the repository
 
 You need the installed sky130A PDK (`$PDK_ROOT`), OpenROAD, KLayout,
-Verilator, Python 3, and the `signoff` command, which is the project's
+Verilator, Yosys with SymbiYosys and Yices (for the proofs), Python 3, and
+the `signoff` command, which is the project's
 sign-off. The team's synthesis, layout, simulation and equivalence tools are
 named in `tools/`, whose README gives their versions and the step each one
 runs.
@@ -122,7 +126,8 @@ runs.
 | `make finish gds views` | clock trees, routing, fill, GDS and the hand-off views (`make handoff` is the same as `views`) |
 | `make ihp_report` | timing of the IHP reference at IHP's slow corner |
 | `make compare_ihp` | the LLR stream of the IHP reference against the routed netlist |
-| `make gate_faults` | single-gate changes in the detector netlist against the bench |
+| `make gate_faults` | single-gate changes in the detector netlist against the bench runs and a scan capture run |
+| `make formal_lanes` | proof that two sorting-network muxes see equal data at four evaluators (`formal_lanes_netlist`: on both routed netlists) |
 | `make signoff` | every result from a clean checkout, then sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
@@ -140,6 +145,7 @@ The documents are in `doc/`: the plan (the specification with its floorplan
 and clocking), the interface, the unit specifications, the integration notes,
 the port note, the review table, the test plan and the release notes. CI
 (`.ci/run`, `make ci`) runs the flow for both levels through the spare cell
-stage and the floorplan check, and the drawn change's directed test on the
-patched RTL; the layout of the change is built only by `make eco_metal`,
-and routing and sign-off only by `make signoff`.
+stage and the floorplan check, the drawn change's directed test on the
+patched RTL, and the RTL proof of `make formal_lanes` for `mdet_e4`; the
+layout of the change is built only by `make eco_metal`, and routing and
+sign-off only by `make signoff`.
