@@ -239,5 +239,5 @@ formal_lanes:
 	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes tests/formal/bit_min_lanes/run.sh
 
 formal_lanes_netlist:
-	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_NETLIST_E4=$(NETLIST_mdet_e4) \
-	    FORMAL_NETLIST=$(NETLIST_mdet) tests/formal/bit_min_lanes/netlist.sh
+	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_NETLIST_E4=$(abspath $(NETLIST_mdet_e4)) \
+	    FORMAL_NETLIST=$(abspath $(NETLIST_mdet)) tests/formal/bit_min_lanes/netlist.sh

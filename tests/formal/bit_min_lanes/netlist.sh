@@ -24,6 +24,7 @@ if [ -n "$missing" ]; then
   exit 1
 fi
 mkdir -p "$work" || { echo "FAIL bit_min_lanes netlist: cannot make $work"; exit 1; }
+work=$(cd "$work" && pwd) || { echo "FAIL bit_min_lanes netlist: cannot enter $work"; exit 1; }
 cd "$work" || exit 1
 
 # cut the cones of the mux inputs out of both netlists

@@ -18,6 +18,7 @@ if [ -n "$missing" ]; then
   exit 1
 fi
 mkdir -p "$work" || { echo "FAIL bit_min_lanes: cannot make $work"; exit 1; }
+work=$(cd "$work" && pwd) || { echo "FAIL bit_min_lanes: cannot enter $work"; exit 1; }
 cd "$here" || exit 1
 
 . "$here/tasks.sh"
