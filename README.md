@@ -36,8 +36,8 @@ figures in `runs/signoff.csv`. `signoff run --release` on the same builds
 passed for both, 30 checks each. The figures below come from those runs
 (records "Sign-off with spare cells and release 1.3" and "Gate changes by
 scan capture and release 1.3.1" in `runs/`); later commits change
-documents, the proofs' shared task runner and the format of the change's
-report, none of them an input of the level builds. `doc/release_notes.rst` describes both releases.
+documents, the proofs' scripts and the format of the change's report,
+none of them an input of the level builds. `doc/release_notes.rst` describes both releases.
 
 | Target | Specification | `mdet` | `mdet_e4` | Status |
 |---|---|---|---|---|
