@@ -32,12 +32,28 @@ module mdet_sob (
   logic        drain_done;
   logic [1:0]  full;
 
+`ifdef MDET_SRAM_WORDS
+  // The build of mdet_m4 defines MDET_SRAM_WORDS as 512: two 512-word macros a buffer.
+  // Leave it undefined for the released eight 256-word macros.
+  localparam int SRAM_WORDS = `MDET_SRAM_WORDS;
+  if (SRAM_WORDS != 512) begin : g_words_check
+    $error("MDET_SRAM_WORDS must be 512, or undefined for the 256-word macro");
+  end
+
+  logic [3:0]  macro_cs;
+  logic [1:0]  row_we;
+  logic [8:0]  row_addr [2];
+  logic [29:0] macro_wdata;
+  logic [29:0] term [4];
+  logic [29:0] bus_data;
+`else
   logic [7:0]  macro_cs;
   logic [1:0]  row_we;
   logic [7:0]  row_addr [2];
   logic [29:0] macro_wdata;
   logic [29:0] term [8];
   logic [29:0] bus_data;
+`endif
 
   mdet_sob_pack u_pack (
     .clk            (clk),
@@ -95,6 +111,54 @@ module mdet_sob (
     !(wr_en && rd_en && wr_buffer == rd_buffer))
     else $error("soft-output buffer: read and write in one buffer");
 
+`ifdef MDET_SRAM_WORDS
+  // Register the macro ports, one address per row
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_cs <= 4'd0;
+      row_we   <= 2'b00;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        macro_cs[i] <= (wr_en && {wr_buffer, wr_word[9]} == 2'(i))
+                    || (rd_en && {rd_buffer, rd_addr[9]} == 2'(i));
+      end
+      for (int b = 0; b < 2; b++) begin
+        row_we[b] <= wr_en && wr_buffer == b[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (wr_en && wr_buffer == b[0]) begin
+        row_addr[b] <= wr_word[8:0];
+      end else if (rd_en && rd_buffer == b[0]) begin
+        row_addr[b] <= rd_addr[8:0];
+      end
+    end
+    if (wr_en) begin
+      macro_wdata <= wr_data;
+    end
+  end
+
+  // Buffer 0 in the north row, buffer 1 in the south row, word n in macro n[9]
+  mdet_sob_bank u_bank0 (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .cs(macro_cs[0]), .we(row_we[0]),
+                         .addr(row_addr[0]), .wdata(macro_wdata), .term(term[0]));
+  mdet_sob_bank u_bank1 (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .cs(macro_cs[1]), .we(row_we[0]),
+                         .addr(row_addr[0]), .wdata(macro_wdata), .term(term[1]));
+  mdet_sob_bank u_bank2 (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .cs(macro_cs[2]), .we(row_we[1]),
+                         .addr(row_addr[1]), .wdata(macro_wdata), .term(term[2]));
+  mdet_sob_bank u_bank3 (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .cs(macro_cs[3]), .we(row_we[1]),
+                         .addr(row_addr[1]), .wdata(macro_wdata), .term(term[3]));
+
+  // Merge the capture registers
+  always_comb begin
+    bus_data = 30'd0;
+    for (int i = 0; i < 4; i++) begin
+      bus_data = bus_data | term[i];
+    end
+  end
+`else
   // Register the macro ports, one address per row
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,5 +213,7 @@ module mdet_sob (
       bus_data = bus_data | term[i];
     end
   end
+
+`endif
 
 endmodule

@@ -6,7 +6,11 @@ module mdet_sob_bank (
   input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
+`ifdef MDET_SRAM_WORDS
+  input  logic [8:0]  addr,
+`else
   input  logic [7:0]  addr,
+`endif
   input  logic [29:0] wdata,
   output logic [29:0] term
 );
@@ -17,7 +21,11 @@ module mdet_sob_bank (
   logic        capture_clk;
   logic [29:0] captured;
 
+`ifdef MDET_SRAM_WORDS
+  mdet_sram_512x32 u_sram (
+`else
   mdet_sram_256x32 u_sram (
+`endif
     .clk   (clk),
     .cs    (cs),
     .we    (we),
