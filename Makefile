@@ -9,22 +9,37 @@ include tools/tools.mk
 
 # Levels
 # mdet is the released block with three candidate evaluators, mdet_e4 the full-rate
-# grade with four. Both build from the same RTL, and the level picks the macro that
-# sets the evaluator count and the bench's case set.
-LEVELS := mdet mdet_e4
+# grade with four, and mdet_m4 the compact derivative with four 512-word macros. All
+# build from the same RTL, and the level picks the macros that set the evaluator count
+# and the memory depth, the SRAM views and the bench's case set.
+LEVELS := mdet mdet_e4 mdet_m4
 LEVEL ?= mdet
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
 endif
 RTL_DEFINES_mdet :=
 RTL_DEFINES_mdet_e4 := MDET_NUM_EVAL=4
+RTL_DEFINES_mdet_m4 := MDET_SRAM_WORDS=512
 CASE_SET_mdet := s43
 CASE_SET_mdet_e4 := s32
+CASE_SET_mdet_m4 := s43
 LEVEL_SETTINGS_mdet :=
 LEVEL_SETTINGS_mdet_e4 := flow/settings_mdet_e4.tcl
+LEVEL_SETTINGS_mdet_m4 := flow/settings_mdet_m4.tcl
+SRAM_WRAPPER_mdet := rtl/sky130/mdet_sram_256x32.sv
+SRAM_WRAPPER_mdet_e4 := rtl/sky130/mdet_sram_256x32.sv
+SRAM_WRAPPER_mdet_m4 := rtl/sky130/mdet_sram_512x32.sv
+KIT_VIEWS_NAME_mdet := sky130hd
+KIT_VIEWS_NAME_mdet_e4 := sky130hd
+KIT_VIEWS_NAME_mdet_m4 := sky130hd_sram512
+# The IHP reference of every level is that of mdet, whose RTL macros it keeps.
+IHP_DEFINES_mdet :=
+IHP_DEFINES_mdet_e4 := MDET_NUM_EVAL=4
+IHP_DEFINES_mdet_m4 :=
 RTL_DEFINES := $(RTL_DEFINES_$(LEVEL))
 CASE_SET := $(CASE_SET_$(LEVEL))
 LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
+IHP_DEFINES := $(IHP_DEFINES_$(LEVEL))
 export LEVEL RTL_DEFINES CASE_SET LEVEL_SETTINGS
 
 BUILD ?= build/$(LEVEL)
@@ -37,7 +52,8 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 # Sources
 RTL := $(sort $(wildcard rtl/*.sv))
-RTL_SKY130 := $(RTL) $(sort $(wildcard rtl/sky130/*.sv))
+# Each level reads the wrapper of its own SRAM only.
+RTL_SKY130 := $(RTL) $(sort rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_clock_mux.sv rtl/sky130/mdet_sync.sv $(SRAM_WRAPPER_$(LEVEL)))
 RTL_IHP := $(RTL) $(sort $(wildcard rtl/ihp/*.sv))
 SDC_FUNC := constraints/mdet_func.sdc
 SDC_SHIFT := constraints/mdet_shift.sdc
@@ -56,20 +72,23 @@ endef
 FORCE:
 
 # Kit views
-KIT_VIEWS := $(KIT_FOLDER)/$(KIT).tcl
+# The sky130 views come in one set for each SRAM, and a level reads the set of its own.
+KIT_VIEWS_NAME := $(KIT_VIEWS_NAME_$(LEVEL))
+KIT_VIEWS := $(KIT_FOLDER)/$(KIT_VIEWS_NAME).tcl
 IHP_VIEWS := $(KIT_FOLDER)/ihp-sg13g2.tcl
+KIT_VIEW_SETS := sky130hd sky130hd_sram512 ihp-sg13g2
 
-$(KIT_FOLDER)/sky130hd.hash $(KIT_FOLDER)/ihp-sg13g2.hash: FORCE
+$(foreach set,$(KIT_VIEW_SETS),$(KIT_FOLDER)/$(set).hash): FORCE
 	$(call stamp,flow/kit.tcl,$(basename $(@F)) $(PDK_ROOT) $(FLOW_HOME))
 
 $(KIT_FOLDER)/%.tcl $(KIT_FOLDER)/%.mk: $(KIT_FOLDER)/%.hash
 	tclsh flow/kit.tcl $* $(KIT_FOLDER)
 
 .PHONY: kit
-kit: $(KIT_VIEWS) $(IHP_VIEWS)
+kit: $(foreach set,$(KIT_VIEW_SETS),$(KIT_FOLDER)/$(set).tcl)
 
 ifeq ($(filter clean,$(MAKECMDGOALS)),)
-include $(KIT_FOLDER)/$(KIT).mk
+include $(KIT_FOLDER)/$(KIT_VIEWS_NAME).mk
 endif
 
 # Synthesis
@@ -86,12 +105,12 @@ synth: $(BUILD)/synth.v
 
 # IHP reference synthesis
 $(BUILD)/ihp/synth.hash: FORCE $(IHP_VIEWS)
-	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION) $(RTL_DEFINES))
+	$(call stamp,$(RTL_IHP) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS),$(SYNTH_VERSION) $(IHP_DEFINES))
 
 $(BUILD)/ihp/synth.v: $(BUILD)/ihp/synth.hash
 	rm -rf $(BUILD)/ihp/synth_stages
 	printf '%s\n' $(RTL_IHP) > $(BUILD)/ihp/synth.files
-	$(SYNTH) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS) $(BUILD)/ihp/synth.files $(SDC_FUNC) $(SIGNOFF_HOME) $(BUILD)/ihp 2>&1 | tee $(BUILD)/ihp/synth.log
+	RTL_DEFINES='$(IHP_DEFINES)' $(SYNTH) $(SYNTH_IHP_SCRIPT) $(IHP_VIEWS) $(BUILD)/ihp/synth.files $(SDC_FUNC) $(SIGNOFF_HOME) $(BUILD)/ihp 2>&1 | tee $(BUILD)/ihp/synth.log
 
 .PHONY: ihp
 ihp: $(BUILD)/ihp/synth.v

@@ -5,11 +5,11 @@
 if {[info exists ::mdet_kit] && $::mdet_kit eq "ihp-sg13g2"} {
     set data_driver sg13g2_buf_4
     set clock_driver sg13g2_buf_4
-    set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+    set sram_pattern RM_IHPSG13_*
 } else {
     set data_driver sky130_fd_sc_hd__buf_4
     set clock_driver sky130_fd_sc_hd__clkbuf_4
-    set sram sky130_sram_1kbyte_1rw1r_32x256_8
+    set sram_pattern sky130_sram_*
 }
 
 # Propagate clocks after the tree
@@ -35,10 +35,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-if {$sram eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
-    # Derate the macro by 10% either way, because its Liberty exists for the typical corner only.
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+# Derate each sky130 macro that the design links by 10% either way, because its Liberty
+# exists for the typical corner only.
+if {$sram_pattern eq "sky130_sram_*"} {
+    set sram_names {}
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ $sram_pattern"] {
+        lappend sram_names [get_property $cell ref_name]
+    }
+    foreach sram [lsort -unique $sram_names] {
+        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+    }
 }
 
 # Slew limit

@@ -1,6 +1,6 @@
 # Kit set-up
 
-# Usage: tclsh flow/kit.tcl KIT FOLDER, with KIT sky130hd or ihp-sg13g2. Writes the views list as Tcl
+# Usage: tclsh flow/kit.tcl VIEWS FOLDER, with VIEWS sky130hd, sky130hd_sram512 or ihp-sg13g2. Writes the views list as Tcl
 # (KIT.tcl) and make (KIT.mk), the don't-use lists, the routing layers and tracks, and run-time copies
 # of the SRAM views, all taken from the installed kit.
 
@@ -28,8 +28,8 @@ proc write_file {path text} {
     puts "kit: wrote $path"
 }
 
-lassign $argv kit folder
-if {$folder eq ""} { fail "usage: tclsh flow/kit.tcl KIT FOLDER" }
+lassign $argv views folder
+if {$folder eq ""} { fail "usage: tclsh flow/kit.tcl VIEWS FOLDER" }
 foreach name {PDK_ROOT FLOW_HOME} {
     if {![info exists env($name)]} { fail "$name is not set" }
 }
@@ -37,11 +37,18 @@ file mkdir $folder
 set platforms $env(FLOW_HOME)/platforms
 
 # Locate the views
-switch -- $kit {
-    sky130hd {
+# The sky130 views come with either SRAM: sky130hd names the 256-word macro, sky130hd_sram512
+# the 512-word one.
+set kit [lindex [split $views _] 0]
+switch -- $views {
+    sky130hd - sky130hd_sram512 {
         set cells $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
         set macros $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-        set macro sky130_sram_1kbyte_1rw1r_32x256_8
+        if {$views eq "sky130hd_sram512"} {
+            set macro sky130_sram_2kbyte_1rw1r_32x512_8
+        } else {
+            set macro sky130_sram_1kbyte_1rw1r_32x256_8
+        }
         # Take the technology and cell LEF that sign-off reads, so routing rules agree.
         set view(tech_lef) $platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
         set view(cell_lef) $platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -92,7 +99,7 @@ switch -- $kit {
         set barred {sighold dfrbp_2}
         set synthesis_only {sdf* dlh* dll* lgcp_* slgcp_* dlygate* ebufn_* einvn_* antennanp fill_* decap_*}
     }
-    default { fail "unknown kit '$kit'" }
+    default { fail "unknown views '$views'" }
 }
 foreach key [array names view] {
     if {[string match /* $view($key)]} { existing $view($key) }
@@ -117,8 +124,8 @@ proc expand {patterns prefix known} {
 }
 set view(dont_use) [expand $barred $view(lib_prefix) $known]
 set view(synthesis_dont_use) [lsort -unique [concat $view(dont_use) [expand $synthesis_only $view(lib_prefix) $known]]]
-write_file $folder/$kit.dont_use "[join $view(dont_use) \n]\n"
-write_file $folder/$kit.synthesis_dont_use "[join $view(synthesis_dont_use) \n]\n"
+write_file $folder/$views.dont_use "[join $view(dont_use) \n]\n"
+write_file $folder/$views.synthesis_dont_use "[join $view(synthesis_dont_use) \n]\n"
 
 # Read the routing layers
 set bodies {}
@@ -149,7 +156,7 @@ dict for {name body} $bodies {
 }
 if {[llength $layers] < 4} { fail "found only [llength $layers] routing layers in $view(tech_lef)" }
 set view(layers) $layers
-write_file $folder/$kit.tracks.tcl $tracks
+write_file $folder/$views.tracks.tcl $tracks
 
 # Copy the SRAM views for run time
 if {$kit eq "sky130hd"} {
@@ -183,7 +190,7 @@ foreach key [lsort [array names view]] {
         append make "KIT_[string toupper $key] := [join $view($key) { }]\n"
     }
 }
-append tcl [list set kit_tracks $folder/$kit.tracks.tcl] \n
-append make "KIT_TRACKS := $folder/$kit.tracks.tcl\n"
-write_file $folder/$kit.tcl $tcl
-write_file $folder/$kit.mk $make
+append tcl [list set kit_tracks $folder/$views.tracks.tcl] \n
+append make "KIT_TRACKS := $folder/$views.tracks.tcl\n"
+write_file $folder/$views.tcl $tcl
+write_file $folder/$views.mk $make
