@@ -29,10 +29,13 @@ LEVEL_SETTINGS_mdet_m4 := flow/settings_mdet_m4.tcl
 SRAM_WRAPPER_mdet := rtl/sky130/mdet_sram_256x32.sv
 SRAM_WRAPPER_mdet_e4 := rtl/sky130/mdet_sram_256x32.sv
 SRAM_WRAPPER_mdet_m4 := rtl/sky130/mdet_sram_512x32.sv
+SRAM_MODEL_mdet := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+SRAM_MODEL_mdet_e4 := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+SRAM_MODEL_mdet_m4 := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 KIT_VIEWS_NAME_mdet := sky130hd
 KIT_VIEWS_NAME_mdet_e4 := sky130hd
 KIT_VIEWS_NAME_mdet_m4 := sky130hd_sram512
-# The IHP reference of every level is that of mdet, whose RTL macros it keeps.
+# The IHP reference of mdet_m4 is that of mdet, so it keeps mdet's RTL macros.
 IHP_DEFINES_mdet :=
 IHP_DEFINES_mdet_e4 := MDET_NUM_EVAL=4
 IHP_DEFINES_mdet_m4 :=
@@ -40,7 +43,9 @@ RTL_DEFINES := $(RTL_DEFINES_$(LEVEL))
 CASE_SET := $(CASE_SET_$(LEVEL))
 LEVEL_SETTINGS := $(LEVEL_SETTINGS_$(LEVEL))
 IHP_DEFINES := $(IHP_DEFINES_$(LEVEL))
-export LEVEL RTL_DEFINES CASE_SET LEVEL_SETTINGS
+SRAM_WRAPPER := $(SRAM_WRAPPER_$(LEVEL))
+SRAM_MODEL := $(SRAM_MODEL_$(LEVEL))
+export LEVEL RTL_DEFINES CASE_SET LEVEL_SETTINGS SRAM_WRAPPER SRAM_MODEL
 
 BUILD ?= build/$(LEVEL)
 KIT_FOLDER ?= build/kit

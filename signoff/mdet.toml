@@ -11,3 +11,9 @@ kit = "build/kit"
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# SRAM macro
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]

@@ -35,12 +35,8 @@ output_ns = [0.0, 16.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# SRAM macros
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "$kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
+# SRAM pins
+# Every level's wrapper names its macro u_macro, and each level's own settings give the macro.
 [[timing.macro_pin]]
 name = ["u_sob.u_bank*.u_sram.u_macro/addr0*", "u_sob.u_bank*.u_sram.u_macro/wmask0*", "u_sob.u_bank*.u_sram.u_macro/addr1*"]
 reason = "The SRAM's Liberty limits the address and mask pins to 0.04 ns of slew, its characterized range, which no cell meets at the slow corner. The constraints hold every net, these pins too, to 0.75 ns instead."
