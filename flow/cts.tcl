@@ -42,6 +42,9 @@ set column [expr {[llength $north_row] / 2}]
 set channel_x1 [lindex $north_row [expr {$column - 1}] 1]
 set channel_x2 [lindex $north_row $column 0]
 set trunk_x [microns [expr {($channel_x1 + $channel_x2) / 2}]]
+if {$CLOCK_PIN_X ne ""} {
+    set trunk_x $CLOCK_PIN_X
+}
 set band_top [microns $band_top]
 set band_bottom [microns $band_bottom]
 set band_middle [expr {($band_top + $band_bottom) / 2}]

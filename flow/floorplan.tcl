@@ -189,6 +189,8 @@ proc region_members {patterns} {
     return $members
 }
 set regs_members [region_members $REGS_REGION_CELLS]
+# Claim the band's units first where the west patterns would also take them.
+set band_members [region_members $BAND_REGION_CELLS]
 set west_members [region_members $WEST_REGION_CELLS]
 
 # Size and make the fences

@@ -64,12 +64,12 @@ $(BUILD)/spares.odb: $(BUILD)/spares.hash
 $(LAYOUT_STAGES): %: $(BUILD)/%.odb
 
 # Floorplan and scan check
-$(BUILD)/check_floorplan.pass: $(BUILD)/spares.odb scripts/check_floorplan.py $(LAYOUT_COMMON)
+$(BUILD)/check_floorplan.pass: $(BUILD)/spares.odb $(BUILD)/global_place.odb scripts/check_floorplan.py $(LAYOUT_COMMON)
 	rm -f $@
 	mkdir -p $(BUILD)/reports
 	@echo "check_floorplan: level $(LEVEL), $(BUILD)"
 	python3 scripts/check_floorplan.py --kit $(KIT_VIEWS) $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) \
-	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/spares.def \
+	    --floorplan $(BUILD)/floorplan.def --global-placed $(BUILD)/global_place.def --placed $(BUILD)/spares.def \
 	    --chains $(BUILD)/scan_chains.txt | tee $(BUILD)/reports/check_floorplan.rpt
 	cp $(BUILD)/reports/check_floorplan.rpt $@
 

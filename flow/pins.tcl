@@ -89,6 +89,10 @@ constrain_pins $PINS_SOUTH_WEST [format "bottom:%.2f-%.2f" $west_x1 $west_x2]
 
 # Core clock north, test south, in the middle channels
 lassign [channel_span $north_row $middle] x1 x2
+if {$CLOCK_PIN_X ne ""} {
+    set x1 [expr {$CLOCK_PIN_X - 10.0}]
+    set x2 [expr {$CLOCK_PIN_X + 10.0}]
+}
 constrain_pins $PINS_NORTH_CHANNEL [format "top:%.2f-%.2f" $x1 $x2]
 lassign [channel_span $south_row $middle] x1 x2
 constrain_pins $PINS_SOUTH_CHANNEL [format "bottom:%.2f-%.2f" $x1 $x2]

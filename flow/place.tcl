@@ -24,6 +24,9 @@ if {$GPL_TIMING_DRIVEN} {
 if {$GPL_ROUTABILITY_DRIVEN} {
     lappend options -routability_driven
 }
+if {$GPL_KEEP_RESIZE_BELOW_OVERFLOW ne ""} {
+    lappend options -keep_resize_below_overflow $GPL_KEEP_RESIZE_BELOW_OVERFLOW
+}
 global_placement {*}$options
 
 # Check the placed design

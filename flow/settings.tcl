@@ -42,6 +42,8 @@ set REGS_REGION_CELLS {
     u_core_alive_sync.*
     u_bus_clock_mux.*
 }
+# Cells that the band keeps out of the west region, though no fence holds them.
+set BAND_REGION_CELLS {}
 set WEST_REGION_DENSITY 0.47
 set REGS_REGION_DENSITY 0.45
 set REGION_DENSITY_MAX 0.70
@@ -61,6 +63,9 @@ set PINS_SOUTH_WEST {
     hmastlock hwdata* hready hreadyout hresp hrdata* irq
 }
 set PINS_NORTH_CHANNEL {core_clk core_rst_n}
+# The core clock and reset pins stand in the north middle channel, or on
+# the north edge at CLOCK_PIN_X um, where the clock trunk then runs down.
+set CLOCK_PIN_X {}
 set PINS_SOUTH_CHANNEL {scan_clk scan_mode scan_en scan_in* scan_out*}
 
 # Power grid
@@ -103,6 +108,9 @@ set SCAN_ROW_BAND 30
 set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
+# Buffers that timing-driven placement keeps join no region; empty keeps
+# the placer's default.
+set GPL_KEEP_RESIZE_BELOW_OVERFLOW {}
 set PLACE_SEED 1
 
 # Detailed placement

@@ -21,6 +21,9 @@ foreach inst [macro_instances] {
 set north_row [lsort -integer -index 0 $north_row]
 set column [expr {[llength $north_row] / 2}]
 set trunk_x [expr {([lindex $north_row [expr {$column - 1}] 1] + [lindex $north_row $column 0]) / 2}]
+if {$CLOCK_PIN_X ne ""} {
+    set trunk_x [dbu $CLOCK_PIN_X]
+}
 set regs_region [[block] findRegion regs]
 if {$regs_region eq "NULL"} {
     stage_fail "no region regs"
@@ -32,8 +35,8 @@ puts [format "spares: band %.1f to %.1f um wide, %.1f to %.1f um high, trunk at 
     [microns $band_x1] [microns $band_x2] [microns $band_y1] [microns $band_y2] [microns $trunk_x]]
 
 # Keep a point in its area and off the trunk's path
-# The trunk runs down the north middle channel to the middle of the
-# band, and the tree's first levels spread from there.
+# The trunk runs down from the core clock pin to the middle of the core,
+# and the tree's first levels spread from there.
 proc spare_point {x y} {
     global band_x1 band_x2 band_y1 band_y2 core_x1 core_y1 core_y2 margin clearance trunk_x
     if {$x >= $band_x1} {
@@ -45,6 +48,9 @@ proc spare_point {x y} {
     } else {
         set x [expr {max($core_x1 + $margin, min($band_x1 - $margin, $x))}]
         set y [expr {max($core_y1 + $margin, min($core_y2 - $margin, $y))}]
+        if {abs($x - $trunk_x) < $clearance} {
+            set x [expr {$x < $trunk_x ? $trunk_x - $clearance : $trunk_x + $clearance}]
+        }
     }
     return [list [expr {round($x)}] [expr {round($y)}]]
 }

@@ -12,7 +12,7 @@ SETTINGS = [
     "MACRO_MASTER", "CORE_UTILIZATION", "CORE_SIZE", "CORE_ASPECT_RATIO", "CORE_MARGIN", "MACRO_CHANNEL",
     "MACRO_HALO_BAND", "MACROS_PER_ROW", "REGION_DENSITY_MAX", "PLACE_UTILIZATION_MAX",
     "IO_PLACER_H", "IO_PLACER_V", "PINS_WEST", "PINS_EAST", "PINS_SOUTH_WEST",
-    "PINS_NORTH_CHANNEL", "PINS_SOUTH_CHANNEL", "POWER_NET", "GROUND_NET",
+    "PINS_NORTH_CHANNEL", "PINS_SOUTH_CHANNEL", "CLOCK_PIN_X", "POWER_NET", "GROUND_NET",
     "MAX_ROUTING_LAYER", "TOP_SUPPLY_LAYER", "SCAN_CHAINS", "SCAN_CLOCK_CHAIN",
     "SCAN_ENABLE_PORT", "SCAN_CLOCK_PORT", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_EXCLUDE_CELLS",
     "BUFFER_MASTERS", "INVERTER_MASTERS", "CHANNEL_CELLS", "TIE_CELL", "TAP_CELL_NAME",
@@ -317,7 +317,7 @@ def check_keepouts(check, settings, floorplan, design, masters):
     check.report(not in_channel, "channels", "%d logic cells in channels%s" % (len(in_channel), example(in_channel)))
 
 
-def check_regions(check, settings, floorplan, design, masters):
+def check_regions(check, settings, floorplan, design, masters, stage="placed"):
     cells = standard_cells(design, masters, physical=True)
     areas = dict(design["regions"])
     areas["band"] = floorplan.band
@@ -334,11 +334,11 @@ def check_regions(check, settings, floorplan, design, masters):
             if box[0] <= cx < box[2] and box[1] <= cy < box[3]:
                 area += masters[cell["master"]]["width"] * masters[cell["master"]]["height"]
         density = area / row_area if row_area else 0.0
-        check.report(density <= limit, f"density {name}", "%.0f um2 over %.0f um2 of rows: %.3f, at most %.2f" % (area, row_area, density, limit))
+        check.report(density <= limit, f"density {name} {stage}", "%.0f um2 over %.0f um2 of rows: %.3f, at most %.2f" % (area, row_area, density, limit))
     for name, box in design["regions"].items():
         members = [n for n, c in cells.items() if c["region"] == name]
         strays = [n for n in members if not inside(cell_box(cells[n], masters), box)]
-        check.report(members and not strays, f"region {name} members", "%d cells, %d outside its box%s" % (len(members), len(strays), example(strays)))
+        check.report(members and not strays, f"region {name} members {stage}", "%d cells, %d outside its box%s" % (len(members), len(strays), example(strays)))
 
 
 def check_pins(check, settings, floorplan, design):
@@ -349,6 +349,12 @@ def check_pins(check, settings, floorplan, design):
     west_end = regs[2] if regs else floorplan.south[0][0]
     middle = len(floorplan.north) // 2
     north_channel = (floorplan.north[middle - 1][2], floorplan.north[middle][0])
+    if settings["CLOCK_PIN_X"]:
+        # Pins at CLOCK_PIN_X stand within 10 um of it, and over no macro.
+        x = float(one(settings, "CLOCK_PIN_X"))
+        north_channel = (x - 10.0, x + 10.0)
+        if any(b[0] - 1 < x < b[2] + 1 for b in floorplan.north):
+            north_channel = (0.0, -1.0)
     south_channel = (floorplan.south[middle - 1][2], floorplan.south[middle][0])
     sides = {
         "PINS_WEST": ("left", lambda p: abs(p["x"] - die[0]) < 1 and band[1] <= p["y"] <= band[3]),
@@ -599,6 +605,7 @@ def main():
     parser.add_argument("--settings", required=True, action="append",
                         help="layout settings, read in the order given (repeat for the settings of a level)")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--global-placed", help="DEF of the global placement, whose region densities are checked too")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="scan chain listing")
     args = parser.parse_args()
@@ -615,6 +622,8 @@ def main():
     check_outline(check, settings, floorplan, design, masters, plan)
     check_macros(check, settings, floorplan)
     check_keepouts(check, settings, floorplan, design, masters)
+    if args.global_placed:
+        check_regions(check, settings, floorplan, read_def(args.global_placed), masters, "global placement")
     check_regions(check, settings, floorplan, design, masters)
     check_pins(check, settings, floorplan, design)
     check_layers(check, settings, design, layers)

@@ -77,24 +77,28 @@ done
 bench=(tb/mdet_tb.sv tests/ihp/mdet_llr_log.sv)
 cells_ihp=tb/models/ihp_cells.f
 cells_sky130=tb/models/sky130_cells.f
-models_sky130=(tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv)
+[ -n "${SRAM_MODEL:-}" ] || fail "SRAM_MODEL is not set, so the memory model of level $level is unknown"
+models_sky130=("$SRAM_MODEL")
+sram_sky130=$(basename "$SRAM_MODEL" .sv)
 for path in "${bench[@]}" "$cells_ihp" "$cells_sky130" "${models_sky130[@]}"; do
     [ -f "$path" ] || fail "missing source $path"
 done
 
 # Check that each netlist is a whole block of its own kit
 check_netlist() {
-    local kit=$1 path=$2 prefix=$3 macro=$4
+    local kit=$1 path=$2 prefix=$3 macro=$4 count=$5
     grep -qE '^module mdet[[:space:](]' "$path" || fail "$path holds no module mdet"
     local cells macros
     cells=$(grep -cE "^[[:space:]]*${prefix}[a-z0-9_]+[[:space:]]" "$path")
     macros=$(grep -cE "^[[:space:]]*${macro}[[:space:]]" "$path")
     [ "$cells" -gt 0 ] || fail "$path is not the $kit netlist, it has no $prefix cells"
-    [ "$macros" -eq 8 ] || fail "$path has $macros $macro macros, not 8"
+    [ "$macros" -eq "$count" ] || fail "$path has $macros $macro macros, not $count"
     echo "compare_ihp: $kit netlist $path: $cells cells, $macros macros"
 }
-check_netlist IHP "$ihp" sg13g2_ RM_IHPSG13_1P_256x32_c2_bm_bist
-check_netlist sky130 "$sky130" sky130_fd_sc_hd__ sky130_sram_1kbyte_1rw1r_32x256_8
+# The buffer holds 2048 words in either macro size.
+check_netlist IHP "$ihp" sg13g2_ RM_IHPSG13_1P_256x32_c2_bm_bist 8
+words=$(grep -oE '32x[0-9]+' <<< "$sram_sky130" | cut -c4-)
+check_netlist sky130 "$sky130" sky130_fd_sc_hd__ "$sram_sky130" $((2048 / words))
 
 # Write the expected stream as index, last, data
 # Hex words are compared without leading zeros, because the case file and the log print them differently.

@@ -17,6 +17,8 @@ level=${LEVEL:-}
 [ -n "$level" ] || fail "LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 fourstate)"
 [ -n "${CASE_SET:-}" ] || fail "CASE_SET is not set, so the case set of level $level is unknown"
 [ -n "${RTL_DEFINES+set}" ] || fail "RTL_DEFINES is not set, so the RTL macros of level $level are unknown"
+[ -n "${SRAM_WRAPPER:-}" ] || fail "SRAM_WRAPPER is not set, so the memory wrapper of level $level is unknown"
+[ -n "${SRAM_MODEL:-}" ] || fail "SRAM_MODEL is not set, so the memory model of level $level is unknown"
 [ -d "tests/cases/$CASE_SET" ] || fail "missing case set folder tests/cases/$CASE_SET"
 defines=()
 for define in $RTL_DEFINES; do
@@ -37,8 +39,9 @@ cells=tb/models/sky130_cells.f
 [ -f "$cells" ] || fail "missing cell model list $cells"
 sources=$work/sources.f
 {
-    ls "$rtl"/*.sv "$rtl"/sky130/*.sv
-    echo tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+    ls "$rtl"/*.sv "$rtl"/sky130/mdet_clock_gate.sv "$rtl"/sky130/mdet_clock_mux.sv "$rtl"/sky130/mdet_sync.sv
+    echo "$SRAM_WRAPPER"
+    echo "$SRAM_MODEL"
     echo "$bench"
 } > "$sources" || fail "cannot list the sources"
 while read -r path; do

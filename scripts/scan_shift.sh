@@ -15,6 +15,7 @@ fail() {
 # Take the level from the environment
 level=${LEVEL:-}
 [ -n "$level" ] || fail "LEVEL is not set (make sets it, as in make LEVEL=mdet_e4 scan_shift)"
+[ -n "${SRAM_MODEL:-}" ] || fail "SRAM_MODEL is not set, so the memory model of level $level is unknown"
 build=${BUILD:-build/$level}
 
 netlist=${1:-}
@@ -138,7 +139,7 @@ echo "scan_shift: building the gate-level bench, log $log"
 rm -rf "$objects"
 timeout "$limit" tools/simulate.sh build top=mdet_scan_tb out="$objects" jobs="$jobs" random_start \
     cells=@tb/models/sky130_cells.f \
-    -- tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv "$netlist" tests/scan/mdet_scan_tb.sv > "$log" 2>&1
+    -- "$SRAM_MODEL" "$netlist" tests/scan/mdet_scan_tb.sv > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "build time-out after $limit s"
 [ $status -eq 0 ] || fail "build exit code $status, $(grep -m 3 -i -E 'error|^simulate:' "$log")"
