@@ -157,17 +157,19 @@ early: $(PLACED_DEF)
 # Checks of every landing
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+SIGNOFF_CI_OUT ?= build/signoff/ci_$(LEVEL)
+
 .PHONY: signoff-ci
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out build/signoff/ci_$(LEVEL)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out $(SIGNOFF_CI_OUT)
 
 # Unit harnesses against the model
 .PHONY: unit
 unit:
-	for harness in tests/unit/*/run.sh; do \
+	status=0; for harness in tests/unit/*/run.sh; do \
 	    echo "unit: level $(LEVEL), $$harness"; \
-	    UNIT_WORK=$(BUILD)/unit/$$(basename $$(dirname $$harness)) sh $$harness || exit 1; \
-	done
+	    UNIT_WORK=$(BUILD)/unit/$$(basename $$(dirname $$harness)) sh $$harness || status=1; \
+	done; exit $$status
 
 # Four-state simulation of the outputs after reset
 .PHONY: fourstate

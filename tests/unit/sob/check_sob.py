@@ -8,10 +8,12 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
-from buffer import BufferModel, STREAM_LLRS, CODEWORD_LLRS, CODEWORD_WORDS  # noqa: E402
+from buffer import BufferModel, STREAM_LLRS, CODEWORD_LLRS, CODEWORD_WORDS, read_address  # noqa: E402
 
 SLOT_CYCLES = 32
 KIND_CODES = {"processed": 0, "skipped": 1, "flush": 2}
+# Words either side of the macro boundary of the 512-word build, and the last
+BOUNDARY_WORDS = (511, 512, 1023)
 
 
 def stream_word(rng, values):
@@ -105,6 +107,7 @@ def check(args):
     if result.returncode != 0:
         failures.append(f"simulator exit code {result.returncode}")
     words = []
+    fills = []
     summary = None
     for line in result.stdout.splitlines():
         fields = line.split()
@@ -112,6 +115,17 @@ def check(args):
             continue
         if fields[0] == "W":
             words.append((int(fields[1]), int(fields[2], 16)))
+        elif fields[0] == "FILL":
+            layout = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
+            fills.append({"layout": layout, "rows": {}})
+        elif fields[0] == "M":
+            if not fills:
+                failures.append("macro row printed before any FILL line")
+                continue
+            try:
+                fills[-1]["rows"][(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+            except (IndexError, ValueError):
+                failures.append(f"unreadable macro row: {line.strip()}")
         elif fields[0] == "END":
             summary = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
         elif fields[0] == "PROGRESS":
@@ -147,6 +161,51 @@ def check(args):
         position += 1
     missing = len(expected) - len(received)
 
+    # Rebuild each filled buffer from its macro arrays and compare it with the codeword sent from it
+    fill_counts = [0, 0]
+    macros = CODEWORD_WORDS // args.macro_words
+    for index, fill in enumerate(fills):
+        layout = fill["layout"]
+        buffer = layout.get("buffer", -1)
+        if buffer not in (0, 1):
+            failures.append(f"fill {index} names buffer {buffer}")
+            continue
+        fill_counts[buffer] += 1
+        if layout.get("rows") != args.macro_words or layout.get("macros") != macros:
+            failures.append(f"fill {index}: the testbench has {layout.get('macros')} macros of "
+                            f"{layout.get('rows')} rows a buffer, expected {macros} of {args.macro_words}")
+            continue
+        stored = []
+        for word in range(CODEWORD_WORDS):
+            place = (word // args.macro_words, word % args.macro_words)
+            stored.append(fill["rows"].get(place))
+        absent = sum(1 for data in stored if data is None)
+        high = sum(1 for data in stored if data is not None and data >> 30)
+        if absent or high:
+            failures.append(f"fill {index}: {absent} rows not printed, {high} rows with bits [31:30] set")
+            continue
+        if index >= len(received):
+            failures.append(f"fill {index} of buffer {buffer} was never sent")
+            continue
+        sent = [data for _, data in received[index]]
+        wrong = [m for m in range(min(len(sent), CODEWORD_WORDS)) if stored[read_address(m)] != sent[m]]
+        if wrong or len(sent) != CODEWORD_WORDS:
+            first = read_address(wrong[0]) if wrong else None
+            failures.append(f"fill {index} of buffer {buffer}: {len(wrong)} words differ from the codeword sent"
+                            + (f", first word {first} at macro {first // args.macro_words} row "
+                               f"{first % args.macro_words}" if wrong else ""))
+        if fill_counts[buffer] == 1:
+            for word in BOUNDARY_WORDS:
+                macro, row = word // args.macro_words, word % args.macro_words
+                position = next(m for m in range(CODEWORD_WORDS) if read_address(m) == word)
+                verdict = "matches" if position < len(sent) and sent[position] == stored[word] else "differs"
+                print(f"  buffer {buffer} word {word} in macro {macro} row {row}: {stored[word]:08x}, "
+                      f"sent as word {position}, {verdict}", flush=True)
+    if len(fills) != len(received):
+        failures.append(f"{len(fills)} buffers filled, {len(received)} codewords sent")
+    if len(received) >= 2 and min(fill_counts) == 0:
+        failures.append(f"buffer fills {fill_counts[0]} and {fill_counts[1]}: one buffer never filled")
+
     overflow_count = summary.get("overflow", -1)
     if args.ready_mode != 2:
         if received != expected:
@@ -163,7 +222,7 @@ def check(args):
         failures.append(f"{summary.get('errors')} testbench errors")
 
     print(f"{name}: received {len(received)}, missing {missing}, overflow count {overflow_count}, "
-          f"cycles {summary.get('cycles')}", flush=True)
+          f"buffer fills {fill_counts[0]} and {fill_counts[1]}, cycles {summary.get('cycles')}", flush=True)
     for failure in failures[:10]:
         print(f"  FAIL {failure}", flush=True)
     print(f"{name}: {'PASS' if not failures else 'FAIL'}", flush=True)
@@ -181,6 +240,7 @@ def main():
     parser.add_argument("--flushes", type=int, default=0)
     parser.add_argument("--skip-rate", type=float, default=0.1)
     parser.add_argument("--latency", type=int, default=80)
+    parser.add_argument("--macro-words", type=int, choices=(256, 512), default=256)
     args = parser.parse_args()
     sys.exit(0 if check(args) else 1)
 

@@ -6,11 +6,38 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${UNIT_WORK:-$root/build/unit/sob}
 jobs=${UNIT_JOBS:-4}
 defines=
+words=256
 for define in ${RTL_DEFINES:-}; do
   defines="$defines define:$define"
+  case $define in
+    MDET_SRAM_WORDS=*) words=${define#*=} ;;
+  esac
 done
 mkdir -p "$work"
 cd "$root" || exit 1
+
+# Pick the macro model and wrapper of the buffer's depth
+case $words in
+  256)
+    model=tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+    wrapper=rtl/sky130/mdet_sram_256x32.sv
+    ;;
+  512)
+    model=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+    wrapper=rtl/sky130/mdet_sram_512x32.sv
+    ;;
+  *)
+    echo "FAIL MDET_SRAM_WORDS=$words is neither 256 nor 512"
+    exit 1
+    ;;
+esac
+
+# Hold the build's own choice to the same files
+if [ "${SRAM_MODEL:-$model}" != "$model" ] || [ "${SRAM_WRAPPER:-$wrapper}" != "$wrapper" ]; then
+  echo "FAIL the build names ${SRAM_MODEL:-} and ${SRAM_WRAPPER:-} for $words-word macros"
+  exit 1
+fi
+echo "buffer of $words-word macros: $model, $wrapper"
 
 passed=0
 failed=0
@@ -22,8 +49,8 @@ build() {
   echo "building $name${RTL_DEFINES:+, macros $RTL_DEFINES}"
   # shellcheck disable=SC2086
   if tools/simulate.sh build top="$name" out="$work/$name" jobs="$jobs" assertions \
-      cells=@tb/models/sky130_cells.f $defines -- tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
-      rtl/sky130/mdet_sram_256x32.sv rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_sync.sv \
+      cells=@tb/models/sky130_cells.f $defines -- "$model" "$wrapper" \
+      rtl/sky130/mdet_clock_gate.sv rtl/sky130/mdet_sync.sv \
       "$@" > "$work/$name.build.log" 2>&1; then
     return 0
   fi
@@ -44,7 +71,7 @@ check() {
 sob="$work/sob_tb/sob_tb"
 if build sob_tb rtl/mdet_sob.sv rtl/mdet_sob_pack.sv rtl/mdet_sob_read.sv rtl/mdet_sob_bank.sv \
     tests/unit/sob/sob_tb.sv; then
-  sob_check="python3 tests/unit/sob/check_sob.py --binary $sob --work $work"
+  sob_check="python3 tests/unit/sob/check_sob.py --binary $sob --work $work --macro-words $words"
   check $sob_check --seed 1 --ready-mode 0 --mods fixed --codewords 3 --skip-rate 0
   check $sob_check --seed 2 --ready-mode 0 --mods symbol --codewords 4
   check $sob_check --seed 3 --ready-mode 1 --mods segment --codewords 4 --flushes 3 --latency 46

@@ -92,6 +92,57 @@ module sob_tb;
     end
   end
 
+  // Macro rows of the build
+`ifdef MDET_SRAM_WORDS
+  localparam int MACRO_ROWS = `MDET_SRAM_WORDS;
+`else
+  localparam int MACRO_ROWS = 256;
+`endif
+  localparam int BUFFER_MACROS = 1024 / MACRO_ROWS;
+
+  // Read a row straight from a macro model's array
+  function automatic logic [31:0] peek(int macro, int row);
+    case (macro)
+      0: return dut.u_bank0.u_sram.u_macro.memory[row];
+      1: return dut.u_bank1.u_sram.u_macro.memory[row];
+      2: return dut.u_bank2.u_sram.u_macro.memory[row];
+      3: return dut.u_bank3.u_sram.u_macro.memory[row];
+`ifndef MDET_SRAM_WORDS
+      4: return dut.u_bank4.u_sram.u_macro.memory[row];
+      5: return dut.u_bank5.u_sram.u_macro.memory[row];
+      6: return dut.u_bank6.u_sram.u_macro.memory[row];
+      7: return dut.u_bank7.u_sram.u_macro.memory[row];
+`endif
+      default: return 32'hxxxx_xxxx;
+    endcase
+  endfunction
+
+  // Print every row of a buffer's macros once it fills
+  // The last word lands at the second falling edge after the buffer is marked full, so the rows
+  // are printed at the fourth.
+  logic [1:0]  full_before = 2'b00;
+  int unsigned dump_wait [2] = '{0, 0};
+
+  always @(negedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (dump_wait[b] != 0) begin
+        dump_wait[b]--;
+        if (dump_wait[b] == 0) begin
+          $display("FILL buffer %0d macros %0d rows %0d cycle %0d", b, BUFFER_MACROS, MACRO_ROWS, cycle);
+          for (int index = 0; index < BUFFER_MACROS; index++) begin
+            for (int row = 0; row < MACRO_ROWS; row++) begin
+              $display("M %0d %0d %08h", index, row, peek(b * BUFFER_MACROS + index, row));
+            end
+          end
+        end
+      end
+      if (rst_n && dut.full[b] && !full_before[b]) begin
+        dump_wait[b] = 3;
+      end
+      full_before[b] = dut.full[b];
+    end
+  end
+
   // Apply the stimulus: DELTA CODE A B C, with C the wait-for-idle code
   initial begin
     int file;
