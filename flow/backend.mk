@@ -140,3 +140,15 @@ $(BUILD)/layout_routed.png: $(BUILD)/$(LAYOUT_FINAL).odb flow/picture_routed.tcl
 
 .PHONY: picture_routed
 picture_routed: $(BUILD)/layout_routed.png
+
+# Congestion map of the global route, with the nets across the band's mouth
+$(BUILD)/global_route.guide: $(BUILD)/global_route.odb flow/guides.tcl
+	$(LAYOUT_ENV) $(PNR_RUN) flow/guides.tcl 2>&1 | tee $(BUILD)/logs/guides.log
+
+$(BUILD)/congestion.png: $(BUILD)/global_route.guide scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $< --def $(BUILD)/global_route.def --tech-lef $(KIT_TECH_LEF) \
+	    --mouth $$(awk '/^mouth_um / {print $$2, $$3, $$4}' $(BUILD)/reports/floorplan.rpt) --png $@ \
+	    | tee $(BUILD)/reports/congestion.rpt
+
+.PHONY: congestion_map
+congestion_map: $(BUILD)/congestion.png

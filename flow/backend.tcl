@@ -218,6 +218,16 @@ proc report_corners {stage} {
     close $report
     report_check_types -violators -max_slew -max_capacitance -max_fanout \
         > [file join $::REPORTS_DIR $stage.electrical.rpt]
+    report_macro_arcs [file join $::REPORTS_DIR $stage.macro_arcs.rpt]
+}
+
+# Show the macro's read arc as the library gives it and as the path times it
+# The constraints derate the SRAM by 10%, and the two delays show it.
+proc report_macro_arcs {report} {
+    set macro [[lindex [macro_instances] 0] getName]
+    set to [get_pins "$macro/dout0\\\[0\\\]"]
+    report_dcalc -from [get_pins $macro/clk0] -to $to -scene func_slow -max > $report
+    report_checks -through $to -scenes func_slow -format full_clock_expanded -digits 3 >> $report
 }
 
 # Legalize

@@ -236,6 +236,7 @@ puts $report [format "west_region_width_um %.2f" $fence_width]
 puts $report [format "band_height_um %.2f" $band_height]
 puts $report [format "channel_um %.2f" $channel]
 puts $report [format "utilization_pct %.2f" $utilization]
+puts $report [format "mouth_um %.2f %.2f %.2f" $west_edge [expr {$core_y1 + $macro_height}] [expr {$core_y2 - $macro_height}]]
 close $report
 
 save_stage floorplan
