@@ -631,3 +631,170 @@ Findings on release 1.2
        (0.166 and 0.189 ns of margin) and the routed figure to 3.162 ns in
        both, within the aim of 3.35 ns.
      - The tree step of every layout run; runs/clock_03_spares.rst.
+
+Compact derivative mdet_m4
+--------------------------
+
+The plan's section on the compact derivative was reviewed before design
+work by a reviewer who had not written it and had the statement of work,
+the plan, the drafted limits and the released implementation to read. The
+review showed four faults, and the plan was fixed for each as the table
+says. The covering runs are named here, and their results stand in the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - Making the number of macros a buffer a parameter needs a generate
+       loop, which renames ``u_sob.u_bank4.u_sram.u_macro`` into a
+       ``g_bank[4]`` scope in the flat netlist. The released ``synth.v`` of
+       both levels and ``mdet``'s closing ``final.def``, the start of the
+       metal-only change, then change, and the SRAM pin pattern in the
+       settings that every level includes matches nothing. A wildcard over
+       the sky130 wrappers also brings the new wrapper into the released
+       synthesis.
+     - The preprocessor macro ``MDET_SRAM_WORDS`` chooses the macro depth,
+       and without it the RTL elaborates as released. The released
+       synthesis does not read ``mdet_sram_512x32``. A change to a file
+       that the released levels read lands only when their recorded
+       checksums hold.
+     - The checksums of both released ``synth.v`` and of ``mdet``'s closing
+       ``final.def`` against release 1.3.1, in the run record of the
+       closing runs of release 1.4.
+   * - D2
+     - high
+     - The constraints name ``sky130_sram_1kbyte_1rw1r_32x256_8`` for every
+       sky130 level and derate it by 10%. On the derivative that cell is
+       not loaded, the timer reports it as not found and the stage fails.
+       Without the command the 512-word macro would be timed without its
+       derate. The kit set-up writes only the 256-word views and the
+       Liberty copy without the 0.04 ns slew limit of the address and mask
+       pins, which the 512-word view also has.
+     - The constraints take the macro's name from the linked design and
+       derate it. The kit set-up writes the views and Liberty copies of
+       both macros, and each level reads its own.
+     - The derivative's placed and routed timing reports, which list the
+       derate on its macro arcs; sign-off's sdc and slack checks of all
+       three levels.
+   * - D3
+     - medium
+     - Three evaluators and the bit minimums (about 0.2 mm2 of cells,
+       0.235 mm2 placed) in the band's west half (713 by 292 um, 0.208
+       mm2) load it past 100%. With the channel tracker and QR in the west
+       region, their 330 to 640 bits of broadcast to the evaluators cross
+       the 312 um mouth between the west macros and take about three
+       quarters of its met3 tracks.
+     - The evaluators stand in the west region beside the tracker's banks,
+       so only their 69 output nets and the bit minimums' control cross
+       into the band. The band takes the bit minimums and the buffer.
+     - Region densities after global placement from the floorplan check,
+       and the congestion map and mouth usage of the first global route,
+       in runs/.
+   * - D4
+     - low
+     - The flow's aspect is the core's. A core 1.8 times as wide as it is
+       tall gives a die of 2,188.10 by 1,225.84 um, an aspect of 1.785,
+       under the goal's 1.8.
+     - The aspect in the plan is the die's, from 1.8 to 2.2, which allows
+       a core from about 1.82 to 2.22.
+     - Sign-off's die aspect goal.
+
+Checked and found sound by the review: the macros' area and the outline
+arithmetic (a die of about 2,305 by 1,166 um, 2.69 mm2, under the goal of
+2.75 mm2); the edges and layers of the pins of both ports, and the port 1
+ties in the margin and the channels; the address mapping and the ping-pong
+with one access a macro a cycle; the read bus of four inputs; the
+half-cycle read (about 4.4 ns of slack on the derated typical view) and
+its hold; clock branches of about 2.0 to 2.1 mm against 3.5 ns; 9 mW a
+macro, which is stricter than 6 mW, and the static IR drop; the limits
+against those of the released level; the locked bench, which names no
+SRAM hierarchy. Not checked by the review: global routing, the spare and
+scan scripts with two macros a row, the antenna rules of the macro pins,
+and whether the IHP comparison script takes a level with four macros.
+
+Review of the derivative's section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The section of :doc:`plan` on the derivative, written from the level's
+first synthesis, was then reviewed by a reviewer who had not written it and
+read only the statement of work, the plan and the kit's views. The review
+worked the densities of the band and the west region, the routing across
+the band's mouth, the clock from the chosen root to the farthest macro and
+the half-cycle read, and was to stop at five faults that it could show. It
+showed three. The first routed layout of the level (record
+:doc:`../runs/place_03_compact`) came after the review and is what the
+last column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The west region holds 543,196 um2 of cells at synthesis (0.54 of
+       its rows). The released level grew by 1.37 times from synthesis to
+       the routed layout, which gives 0.74 routed, where 74% once failed to
+       route on met1 to met4. No outline within the die and aspect goals
+       brings the region under 0.65 with this split.
+     - The plan states the density of each region at every stage, as
+       measured, and keeps the split, because the first routed layout
+       closed with 0 router violations at 0.695 in the west region (cells
+       and taps, fill left out). The region check after global placement
+       (0.617) cannot show this growth, so the routed figure is recorded.
+       The west region has little room left for a later change.
+     - Region densities of the floorplan check after global and detailed
+       placement, the routed density and the router's violation count in
+       the run record.
+   * - M2
+     - medium
+     - The section counts 69 evaluator outputs and some control across the
+       mouth. The west macros' left-edge pins (``csb0``, ``web0`` and
+       ``addr0[8:2]``, 18 nets) are driven from the buffer in the band, and
+       the scan pins in the south channel bring 15 to 19 nets, the clock
+       another, and configuration and status 10 to 20 more, about 115 to
+       130 in all.
+     - The section lists the nets that cross by class and corrects the
+       sentence that had the west macros addressed from the west region.
+       The scan pins stay in the south channel, because the measured use of
+       the mouth is under half of its horizontal tracks.
+     - The nets across the mouth and their tracks on met1 and met3 from the
+       congestion map of the first global route.
+   * - M3
+     - low
+     - The section builds spares "as for ``mdet``". On that grid (12 by 4
+       points in the band, 2 by 8 in the west part) the west part, with 87%
+       of the cells, gets 16 of 64 groups about 470 by 134 um apart, and a
+       cell can stand 244 um from the nearest group.
+     - The section gives the level's grid: 6 by 8 points in the west part
+       and 8 by 2 in the band, with the same groups around the control
+       units, 82 groups in all, and says that the trunk clearance applies to
+       the trunk above the west region.
+     - The floorplan check's spare-cell section on the placed layout.
+
+Checked and found sound by this review: the outline arithmetic (utilization
+44.86%, die 2,678,125 um2 at an aspect of 2.126); the macro pin table
+against the kit's LEF; the clock, with about 560 um from the pin to the
+trunk and 1,314 um from the trunk to the east macros' ``clk0``, shorter than
+the released level's longest branch; the east macros clocked up the channel
+without crossing a macro; the half-cycle read, 0.38 to 0.53 ns on the
+typical view, 0.58 ns derated, about 4.4 ns of slack; the 9 mW a macro and
+the static drop. The review also noted, without a failing case, that a 10%
+derate is small against the standard cells' factor of about two from tt to
+ss, which would leave about 3.9 ns of slack with the macro read at 1.11 ns,
+and that the clock mux stands inside the west fence's box. The mux is moved
+to the pin only after the tree stage has taken the fences down. Not checked
+by the review: the RTL, scripts and layouts, hold at the fast corner, scan
+chains and crossings.

@@ -1304,3 +1304,421 @@ that of the release. The bench is locked with the released function, so it
 runs unchanged on the changed netlist, and a run that checks what the change
 alters fails there. The change carries a directed test of its own, and its
 record lists the bench runs that see the change and why.
+
+Compact derivative mdet_m4
+--------------------------
+
+The derivative ``mdet_m4`` is the released block with its codeword buffer in
+four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros instead of eight of the
+256-word kind, in a smaller outline. You choose it with ``make
+LEVEL=mdet_m4``, whose design description defines the preprocessor macro
+``MDET_SRAM_WORDS`` as 512. Its function, clocks, modes, ports,
+constraints, port budgets and throughput are those of ``mdet``, with three
+evaluators and 43 cycles a symbol. Its limits differ only in the die area,
+at most 2,750,000 um2, and in the power counted for each macro. The
+routed netlist must give the same LLR stream as the IHP reference of
+``mdet`` on the S = 43 cases.
+
+The derivative is not a drop-in. The die and the pin positions change,
+while the port names, the edge of each interface and the order of the pins
+along each edge stay. Without ``MDET_SRAM_WORDS`` the RTL elaborates as
+released, with ``u_bank0`` to ``u_bank7`` and the wrapper
+``mdet_sram_256x32``, and the released levels' synthesis does not read the
+new wrapper ``mdet_sram_512x32``. So ``mdet`` and ``mdet_e4`` keep their
+synthesized netlists byte for byte. Scan, clock gating, spare cells and the
+hand-off views are built for the derivative as for ``mdet``.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First synthesis
+     - ``mdet_m4``
+     - ``mdet``
+   * - Cells
+     - 64,755
+     - 65,475
+   * - Registers
+     - 11,317
+     - 11,447
+   * - Standard-cell area
+     - 623,812 um2
+     - 627,790 um2
+   * - Clock gates in the RTL
+     - 74
+     - 78
+   * - Macros
+     - 4 of 683.10 x 416.54 um
+     - 8 of 479.78 x 397.5 um
+   * - Macro area
+     - 1.138 mm2
+     - 1.526 mm2
+
+The 130 registers fewer are four capture registers of 30 flip-flops, and
+the chip select and read tracking of four banks (12 flip-flops), less the
+two row address bits that the deeper macro adds. The read bus loses four
+of its eight inputs.
+
+Codeword buffer
+~~~~~~~~~~~~~~~
+
+A codeword buffer is two macros, one row. Word n of a buffer is stored in
+macro n[9] of its row at row address n[8:0]. The packer, the 32 x 32 word
+interleaver of the reader, the ping-pong between the two buffers, the
+overflow rule and the output skid buffer do not change, and a macro still
+sees at most one access a cycle. The wrapper ties port 1 off (``clk1`` and
+``addr1`` at 0, ``csb1`` at 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 20 30
+
+   * - Instance
+     - Place
+     - Buffer
+     - Words
+   * - ``u_sob.u_bank0``
+     - north row, west, R0
+     - 0
+     - 0 to 511
+   * - ``u_sob.u_bank1``
+     - north row, east, R0
+     - 0
+     - 512 to 1,023
+   * - ``u_sob.u_bank2``
+     - south row, west, MX
+     - 1
+     - 0 to 511
+   * - ``u_sob.u_bank3``
+     - south row, east, MX
+     - 1
+     - 512 to 1,023
+
+Outline
+~~~~~~~
+
+Utilization is defined as in Floorplan, and the outline is again sized to
+45% of the area open to cells. Each row is two macros flush with its core
+edge and aligned to the east edge, with one channel between them, so the
+west part beside the rows is far wider than in ``mdet`` and the band
+between the rows is lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Four macros
+     - 1,138,154 um2
+     - 4 x 683.10 x 416.54 um
+   * - Band-side halos
+     - 27,324 um2
+     - 4 x 683.10 x 10 um
+   * - Channels between macros
+     - 50,201 um2
+     - 2 x 60.26 x 416.54 um, 60 um snapped to sites
+   * - Area closed to cells
+     - 1,215,679 um2
+     - sum of the three above
+   * - Open area at 45%
+     - 1,386,249 um2
+     - 623,812 / 0.45
+   * - Core
+     - 2,365.78 x 1,101.60 um
+     - 2,601,928 um2 with the height 0.465 of the width, snapped to 405
+       rows of 5,143 sites (2,606,143 um2)
+   * - Utilization
+     - 44.9%
+     - 623,812 / (2,606,143 - 1,215,679)
+   * - Macro row
+     - 1,426.46 um
+     - 2 x 683.10 + 60.26 um
+   * - West part
+     - 939.32 x 1,101.60 um
+     - 2,365.78 - 1,426.46 um wide
+   * - Band
+     - 1,426.46 x 268.52 um
+     - 1,101.60 - 2 x 416.54 um tall, 248.52 um open between the halos
+   * - Die
+     - 2,385.90 x 1,122.48 um
+     - core plus 10.12 um west, 10.88 um south and 10 um north and east
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline goal
+     - Limit
+     - ``mdet_m4``
+   * - Die area
+     - at most 2,750,000 um2
+     - 2,678,125 um2
+   * - Die aspect, width over height
+     - 1.8 to 2.2
+     - 2.126
+
+The aspect goal is the die's, not the core's. The margins add more to the
+height than to the width in proportion, so the die's aspect is a little
+lower than the core's (2.148), and a core from about 1.82 to 2.22 times as
+wide as it is tall keeps the die within the goal (review finding D4 in
+:doc:`design_review`). The die is 16% smaller than the released 3.18 mm2.
+A first trial with a core twice as wide as it is tall (die 2,301.72 x
+1,163.28 um, west part 855.14 um) did not complete global routing, and the
+run records in runs/ give the cause. The wider core gives the west part,
+which holds most of the logic, 84 um more.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 40 16
+
+   * - Region
+     - Box (um)
+     - Contents
+     - Density at synthesis
+   * - West (fence)
+     - 10.12 to 949.44, 38.08 to 1,112.48
+     - ``u_equalizer`` and ``u_detector`` but the bit minimums: sample
+       registers, delay lines, taps, lanes, phase trackers, channel
+       tracker, QR and the three evaluators (56,173 cells, 543,196 um2)
+     - 0.54
+   * - Register (fence)
+     - 10.12 to 949.44, 10.88 to 38.08
+     - Register block and crossings (763 cells, 10,800 um2)
+     - 0.42
+   * - Band
+     - 949.44 to 2,375.90, 437.42 to 685.94
+     - Bit minimums (``u_detector.u_bit_min``) and the buffer
+       (``u_sob``), not fenced. All cells outside the fences come to
+       69,816 um2.
+     - about 0.20
+
+In ``mdet`` the west region holds the sample registers, delay lines, taps
+and lanes, and the phase trackers and the detector stand in the band. Here
+the band is too low and too short for the detector, so the west region
+takes all of it but the bit minimums. Within the region the data flows
+west to east as in the band of ``mdet``. The sample registers, delay lines
+and taps lie at its west side, then the lanes and phase trackers, and the
+channel tracker, QR and evaluators lie at its east side by the band. The
+register block and its crossings stay at the south end of the west part,
+in a region ten rows tall by the AHB-Lite pins.
+
+The split follows the widest nets of the detector. The channel tracker's
+two banks of Q, R and 1/r11 are broadcast to every evaluator, 330 bits
+after the bank select and 640 before it. With the evaluators in the band
+that broadcast would cross the band's mouth between the two west macros,
+which is 268.52 um tall, or about 395 met3 tracks, and 330 bits would take
+84% of them before any other net. The evaluators therefore stand beside the
+tracker's banks, and only their outputs (23 nets each, 69 in all) and the
+bit minimums' control cross into the band. Three evaluators and the bit
+minimums, about 0.2 mm2 of cells, would also not fit the band's west half
+(713 x 248.52 um, 0.177 mm2).
+
+The band then holds the bit minimums at its west end, by the mouth, and
+the packer, the capture registers, the read bus and the output skid buffer
+towards the LLR pins at its east end. Its cells fill it to about 0.20, so
+its height is set by the macros and the aspect, not by its logic.
+
+Scan, the clock tree, leaf gates, taps and repair grow the west region far
+more than the band, so its density is the binding one. The released level
+grew by about 1.37 times from synthesis to the routed layout, and on met1
+to met4 a final density of 68% has routed clean where 74% has not. The
+first routed layout of the derivative gave these densities (cells and
+taps, fill left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - West region
+     - Register block
+     - Band
+   * - Synthesis
+     - 0.54
+     - 0.42
+     - about 0.20
+   * - Global placement
+     - 0.617
+     - 0.519
+     - 0.234
+   * - Detailed placement with spare cells
+     - 0.631
+     - 0.569
+     - 0.250
+   * - Routed
+     - 0.695
+     - 0.660
+     - 0.282
+
+It routed with no router violation, but the west region has little room
+left for a later change of its logic.
+
+Few nets cross the mouth. They are the evaluators' outputs to the bit
+minimums, the control of the bit minimums and the buffer, the address,
+select and write pins of the two west macros, whose drivers stand in the
+band beside the row address registers and whose pins face the west region,
+the scan signals from the pins in the south channel, one branch of the
+clock tree, which feeds the band and the east macros, and configuration and
+status between the register block and the buffer. On the first global
+route of the level 322 nets crossed the mouth, with 188 of them on met1 and
+163 on met3, less than half of the free tracks of either layer.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Interface
+     - Pins
+     - Placement
+   * - Samples (``smp_valid``, ``smp_data``)
+     - 41
+     - West edge, centred on the band, on met3
+   * - LLRs (``llr_valid``, ``llr_data``, ``llr_last``, ``llr_ready``)
+     - 33
+     - East edge, centred on the band, on met3
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``irq``
+     - 97
+     - South edge, under the west region (x 10.12 to 949.44 um), on met2
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - North edge at x = 555 um, above the west region, on met2
+   * - Scan (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``)
+     - 19
+     - South edge, in the south channel (x 1,632.54 to 1,692.80 um), on
+       met2
+
+The AHB-Lite pins have the 939 um of the west part, 9.7 um of edge a pin,
+and the scan pins keep 3.2 um a pin in the south channel.
+
+In ``mdet`` core_clk enters in the north middle channel, near the middle
+of the band. Here the north channel lies at x = 1,632.54 to 1,692.80 um,
+east of most core_clk registers, which now stand in the west region. So
+core_clk enters on the north edge where the tree's root is nearest the
+centroid of the placed core_clk registers, above the west region and clear
+of the north macros, which start at x = 949.44 um. In a trial placement of
+this floorplan the 11,078 core_clk flip-flops and clock gates had their
+centroid at x = 554.7 um, y = 548.4 um, so the pins stand at x = 555 um
+and the trunk buffer at x = 555 um, y = 561.7 um. The clock mux stands
+at the pin, and the trunk buffer below it at the band's middle height. The
+limits of Clock distribution apply unchanged.
+
+Macro pins
+~~~~~~~~~~
+
+The 512-word macro places its pins differently from the 256-word macro,
+whose clk0 is on the bottom edge with the data pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Edge
+     - Port 0
+     - Port 1
+   * - Bottom, met4
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``
+     - ``addr1[8:7]``
+   * - Left, met3
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+     -
+   * - Top, met4
+     -
+     - ``clk1``, ``dout1``, ``addr1[1:0]``
+   * - Right, met3
+     -
+     - ``csb1``, ``addr1[6:2]``
+
+With R0 in the north row and MX in the south row, the bottom edge of every
+macro faces the band and the left edge faces west. The left-edge pins lie
+within 185 um of the band-side corner. The left edge of the west macro of a
+row is the boundary of the west region, so that macro's clock, select,
+write and address nets turn round the corner of the mouth from the band,
+where their registers stand, and run up along the fence's east edge. The
+east macro of a row takes them in the channel.
+
+The top edge faces the core edge, so ``clk1`` and ``addr1[1:0]`` are tied
+in the 10 um die margin, and ``dout1`` is left open. The right edge of the
+east macro lies on the east core edge and is tied in the margin too, while
+that of the west macro faces the channel and is tied there. ``addr1[8:7]``
+face the band and are tied from it, beside port 0's pins.
+
+Half-cycle read
+~~~~~~~~~~~~~~~
+
+The read works as described in Half-cycle SRAM read. The kit's typical view
+gives 0.38 to 0.53 ns from clk0 to dout0 for the 512-word macro, against
+0.34 to 0.48 ns for the 256-word macro, and 0.58 ns with the 10% derate.
+That is 0.03 ns more than the 0.55 ns in that budget, and the estimated
+slack stays at 4.4 ns. The view is typical only, so the slack is an
+estimate.
+
+The 30 used ``dout0`` pins span about 363 um of the bottom edge, twice the
+182 um of the 256-word macro. The view's tables end at 27.6 fF on
+``dout0``, which is also its maximum capacitance. A capture flip-flop's D
+pin takes 1.6 fF at ss, which leaves about 26 fF, or about 120 um of
+signal wire at about 0.2 fF a micron on the lower metals. Each capture
+register therefore stands along its macro's data pins in the band, each
+flip-flop near its pin. As one block at the middle of the pins, its end
+flip-flops would be about 180 um from their pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of the released levels: met1 rails, met4 and met5 straps,
+and met5 straps over each macro joined to its met4 rings. The static IR
+drop must stay at or under 3% on each rail, with each 512-word macro
+counted at 9 mW. That is the statement of work's 6 mW for the 256-word
+macro, scaled by the two macros' clock-pin energy per access in the kit's
+typical views (13.81 against 9.59, which gives 8.64 mW) and rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Static IR estimate
+     - ``mdet_m4``
+     - ``mdet``
+   * - Macros
+     - 36 mW
+     - 48 mW
+   * - Current with 22 mW of logic
+     - 32 mA
+     - 39 mA
+   * - met5 straps of each net
+     - about 40
+     - about 44
+   * - Current a strap
+     - 0.8 mA
+     - 0.9 mA
+   * - Drop, strap fed at both ends
+     - about 4 mV (0.2%)
+     - about 5 mV (0.3%)
+   * - Drop, strap fed at one end
+     - about 17 mV (0.9%)
+     - about 19 mV (1.1%)
+
+A strap is about 2,366 um long and 42 ohm, as in ``mdet``. Each macro's
+5 mA enters its rings through about 30 met5 crossings for each net.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups are those of Spare cells and metal-only changes, on a grid
+drawn for this outline, because the west part now holds most of the logic.
+The west part takes 6 by 8 grid points, about 157 by 134 um apart, and the
+band 8 by 2, about 178 by 124 um apart, with the same groups around the
+control units as in ``mdet``, 82 groups in all. Points are kept 30 um clear
+of the clock trunk, which here runs down from the pin at x = 555 um in the
+west part.
