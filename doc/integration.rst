@@ -461,9 +461,9 @@ To make a change:
    new registers, maps the patch onto the spare masters, takes the nearest
    free spares, reconnects them and routes the changed nets, writes the GDS,
    compares its cells and masks up to li1 with the release's, runs the
-   directed test and signs the result off with ``signoff/mdet_eco.toml``.
-   Everything goes to ``build/eco/mdet``, and sign-off to
-   ``build/signoff/eco_mdet``.
+   directed test, writes the hand-off views of the changed layout and signs
+   the result off with ``signoff/mdet_eco.toml``. Everything goes to
+   ``build/eco/mdet``, and sign-off to ``build/signoff/eco_mdet``.
 #. Read ``build/eco/mdet/eco_metal.rpt``. Every sign-off check must pass
    except the frozen check's li1 item, which stands open in
    ``signoff/pending``: sign-off counts the li1 pad of each new mcon via
@@ -472,12 +472,55 @@ To make a change:
    report lists the changed registers,
    the patch, the spare cells used, the cells added, removed, resized and
    moved (all must be 0), the nets reconnected and rerouted, the slack of
-   every scene before and after, the slack at the edited register pins and
-   the time of each step.
-#. Give chip integration ``build/eco/mdet/final.gds`` and the netlist
-   ``final.v``. The stage writes no new timing views, so time the change at
-   the chip from ``final.v`` with the SPEF that sign-off extracts
-   (``build/signoff/eco_mdet/parasitics``).
+   every scene before and after, the slack at the edited register pins, the
+   time of each step and the size of every view.
+#. Once sign-off passes, give chip integration the whole folder
+   ``build/eco/mdet/views``. It replaces every view of the release.
+
+The views of a change are the set that ``make views`` writes for the
+released block (see `Hand-off views`_), with the same file names and cell
+name, plus the routed DEF. The release's views step writes them from the
+changed layout, in sessions of one corner and mode each, and ``mdet.gds``
+and ``mdet.def`` are copies of the ``final.gds`` and ``final.def`` that
+sign-off judges. The step fails when a view is missing or empty, and it is
+redone only when the changed layout or the views step changes. For the
+interrupt gap change it took about 3 minutes on three cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View of the change
+     - What differs from the release's
+   * - ``mdet.gds``
+     - The change's wires on mcon, met1 to met4 and their vias. Cells and
+       the masks up to li1 are those of the release.
+   * - ``mdet.def``
+     - The routed layout as signed off, which the release does not hand
+       off. Use it where the chip's flow reads the block as DEF, for example
+       for flat extraction.
+   * - ``mdet.v``, ``mdet_power.v``
+     - The spare cells that the change uses are connected, and its new nets
+       (named ``eco_*``) are added. No instance is added or removed.
+   * - ``mdet_CORNER.spef``
+     - Extracted again at each corner, with the changed and new nets
+   * - ``mdet_MODE_CORNER.lib``, ``mdet_MODE_CORNER.sdc``
+     - Written again from the new extraction. In the interrupt gap change,
+       90 of the 192 pins changed, all of them AHB, scan and clock pins on
+       the south edge by the register block: ``hready`` gained 0.9 fF of
+       pin capacitance, and single table entries moved by up to 0.2 ns at
+       ss. The port budgets of an SDC can count from another register
+       nearest the same mean arrival.
+   * - ``mdet.lef``
+     - The same outline, pins and obstructions. The antenna figures of the
+       pins whose nets the change reroutes are those of the new wires
+       (11 AHB input pins in the interrupt gap change), so run the chip's
+       antenna check with this LEF.
+
+A cell whose output the change disconnects stays in place and drives a net
+with no load (``u_regs._394_`` in the interrupt gap change). The SPEF leaves
+such a net out, as it leaves out the 282 nets without a load in the
+release, and a chip timer lists its driver as unannotated.
 
 The stage fails on a changed output port (seen on a trial patch of
 ``hrdata``), a slew, capacitance or fanout violator that the release did

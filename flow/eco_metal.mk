@@ -112,21 +112,75 @@ $(ECO_BUILD)/test.pass: $(ECO_BUILD)/design.json $(wildcard eco/$(ECO_NAME)/test
 $(ECO_BUILD)/eco_metal.rpt: $(ECO_BUILD)/final.gds $(ECO_BUILD)/masks.pass $(ECO_BUILD)/test.pass scripts/eco_report.py
 	$(ECO_PYTHON) scripts/eco_report.py --build $(ECO_BUILD) --out $@
 
-.PHONY: eco_metal eco_metal_layout eco_metal_bench eco_test
+# Hand-off views of the change
+# The released levels' views step runs on the changed layout, one corner
+# a session, and the DEF that sign-off judges goes with the views.
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEWS_FILES = $(VIEWS_FILES) mdet.def
+
+# One views session on the changed layout
+# Words: step, mode, corner role, extra settings.
+define eco_views_session
+$(call eco_step,views_$(1)_$(2)_$(3),$(LAYOUT_ENV) RESULTS_DIR=$(ECO_BUILD) SDC_SHIFT=$(SDC_SHIFT) VIEWS_STAGE=final VIEWS_STEP=$(1) VIEWS_CORNER=$(3) SDC_FILE=$(if $(filter shift,$(2)),$(SDC_SHIFT),$(SDC_FUNC)) $(4) taskset -c $(PNR_CPUS) $(PNR_RUN) flow/views.tcl)
+endef
+
+$(ECO_BUILD)/views.hash: FORCE $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+	$(call stamp,flow/views.tcl $(BACKEND_COMMON) $(sort $(SDC_FILES) $(SDC_FUNC) $(SDC_SHIFT)) $(SIGNOFF_HOME)/sdc.tcl $(KIT_MACRO_LIB) $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds,$(LAYOUT_KEY) $(ECO_VIEWS_FILES))
+
+$(ECO_VIEWS_DIR)/manifest.txt: $(ECO_BUILD)/views.hash
+	rm -rf $(ECO_VIEWS_DIR) $(ECO_BUILD)/views_work $(ECO_BUILD)/times/views_*
+	$(call eco_views_session,constraints,func,slow,VIEWS_EXTRACT=1 VIEWS_LAYOUT=1)
+	$(call eco_views_session,constraints,func,typical,VIEWS_EXTRACT=1)
+	$(call eco_views_session,constraints,func,fast,VIEWS_EXTRACT=1)
+	$(call eco_views_session,constraints,shift,slow)
+	$(call eco_views_session,constraints,shift,typical)
+	$(call eco_views_session,constraints,shift,fast)
+	$(call eco_views_session,model,func,slow)
+	$(call eco_views_session,model,func,typical)
+	$(call eco_views_session,model,func,fast)
+	$(call eco_views_session,model,shift,slow)
+	$(call eco_views_session,model,shift,typical)
+	$(call eco_views_session,model,shift,fast)
+	cp $(ECO_BUILD)/final.gds $(ECO_VIEWS_DIR)/mdet.gds
+	cp $(ECO_BUILD)/final.def $(ECO_VIEWS_DIR)/mdet.def
+	@echo "eco_metal: checking $(words $(ECO_VIEWS_FILES)) views in $(ECO_VIEWS_DIR)"
+	@cd $(ECO_VIEWS_DIR) && failed=0 && for view in $(ECO_VIEWS_FILES); do \
+	    case $$view in \
+	        *.lib) marker='timing_type : setup_rising' ;; \
+	        *.lef) marker='^ *PIN ' ;; \
+	        *.v) marker='^module ' ;; \
+	        *.def) marker='^COMPONENTS ' ;; \
+	        *.spef) marker='^[*]D_NET ' ;; \
+	        *.sdc) marker='^create_clock ' ;; \
+	        *) marker='' ;; \
+	    esac; \
+	    if [ ! -s $$view ]; then \
+	        echo "eco_metal: FAIL view $$view is missing or empty"; failed=$$((failed + 1)); \
+	    elif [ -n "$$marker" ] && ! grep -q -m 1 "$$marker" $$view; then \
+	        echo "eco_metal: FAIL view $$view has no line matching '$$marker'"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "eco_metal: $$failed of $(words $(ECO_VIEWS_FILES)) views failed"; exit 1; fi
+	cd $(ECO_VIEWS_DIR) && stat -c '%s %n' $(ECO_VIEWS_FILES) > $(abspath $@).new
+	mv $@.new $@
+	@echo "eco_metal: $(words $(ECO_VIEWS_FILES)) views written to $(ECO_VIEWS_DIR)"
+
+.PHONY: eco_metal eco_metal_layout eco_metal_views eco_metal_bench eco_test
 eco_test: $(ECO_BUILD)/test.pass
 eco_metal_layout: $(ECO_BUILD)/eco_metal.rpt
+eco_metal_views: $(ECO_VIEWS_DIR)/manifest.txt
 
 # Sign-off of the ECO layout
-# The report is written again with the sign-off's time and verdict, also
-# when sign-off fails.
-eco_metal: eco_metal_layout
+# The report is written again with the sign-off's time and verdict and the
+# views, also when sign-off fails.
+eco_metal: eco_metal_layout eco_metal_views
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/times
 	start=$$(date +%s); status=0; \
 	    $(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(THREADS) --only $(ECO_SIGNOFF_CHECKS) \
 	    --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
 	    echo $$(( $$(date +%s) - start )) > $(ECO_BUILD)/times/signoff; \
 	    $(ECO_PYTHON) scripts/eco_report.py --build $(ECO_BUILD) --signoff $(ECO_SIGNOFF_OUT) \
-	    --out $(ECO_BUILD)/eco_metal.rpt || status=1; \
+	    --views $(ECO_VIEWS_DIR) --out $(ECO_BUILD)/eco_metal.rpt || status=1; \
 	    exit $$status
 
 # Bench runs on the patched RTL and netlists alone

@@ -2,6 +2,7 @@
 """Report of a metal-only ECO build."""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -32,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="ECO build folder")
     parser.add_argument("--signoff", help="sign-off output folder of the ECO")
+    parser.add_argument("--views", help="hand-off views folder of the ECO")
     parser.add_argument("--out", required=True, help="report to write")
     arguments = parser.parse_args()
     build = arguments.build
@@ -110,7 +112,28 @@ def main():
             sys.exit(f"eco_report: FAIL no time of step {step}")
     lines.append(f"{'  of it: edits':16s} {seconds['edit']:8d}")
     lines.append(f"{'  of it: routing':16s} {seconds['route']:8d}")
+    sessions = sorted(glob.glob(os.path.join(build, "times", "views_*")))
+    if arguments.views and not sessions:
+        sys.exit("eco_report: FAIL no time of the views sessions")
+    if sessions:
+        total = sum(int(read(path)) for path in sessions)
+        lines.append(f"{'views':16s} {total:8d}")
+        lines.append(f"{'  sessions':16s} {len(sessions):8d}")
     lines.append("")
+
+    # Hand-off views
+    if arguments.views:
+        manifest = read(os.path.join(arguments.views, "manifest.txt")).splitlines()
+        if not manifest:
+            sys.exit(f"eco_report: FAIL the views manifest in {arguments.views} is empty")
+        lines += [f"Hand-off views in {arguments.views}", ""]
+        lines.append(f"{'view':28s} {'bytes':>12s}")
+        for entry in manifest:
+            match = re.match(r"(\d+) (\S+)$", entry)
+            if not match:
+                sys.exit(f"eco_report: FAIL unparsed line in the views manifest: {entry}")
+            lines.append(f"{match.group(2):28s} {int(match.group(1)):12d}")
+        lines.append("")
 
     # Sign-off verdict
     if arguments.signoff:

@@ -25,3 +25,9 @@ start = "$build/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["li1", "met5", "via4"]
 reason = "the interrupt fix is wired into spare cells that the routed layout already holds"
+
+# SRAM macro
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
