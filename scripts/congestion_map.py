@@ -116,34 +116,36 @@ def main():
     gcell = sizes[0]
     columns = int(np.ceil((die[2] - die[0]) / gcell))
     rows = int(np.ceil((die[3] - die[1]) / gcell))
-    demand = np.zeros((rows, columns))
-    capacity = 0.0
-    for name, layer in layers.items():
-        capacity += gcell / layer["pitch"] * (1.0 - ADJUSTMENT[name])
 
-    # Count one wire for each net and layer in every gcell that its guides run through
-    # Guide boxes of one net overlap, so each gcell counts once a net and layer. A box one
-    # gcell long along the layer's direction only reaches a pin or a via and is left out.
+    # Count the edges between gcells that each net's guides cross, once a net and layer
+    # The router counts its use on these edges, horizontal and vertical layers apart. Guides
+    # are wider than the routes, around pins above all, so the shares overstate the use.
+    usage = {"horizontal": np.zeros((rows, columns)), "vertical": np.zeros((rows, columns))}
+    capacity = {"horizontal": 0.0, "vertical": 0.0}
+    for name, layer in layers.items():
+        capacity[layer["direction"]] += gcell / layer["pitch"] * (1.0 - ADJUSTMENT[name])
     for boxes in guides.values():
-        covered = set()
+        edges = set()
         for x1, y1, x2, y2, layer in boxes:
             if layer not in layers:
                 continue
-            length = (x2 - x1) if layers[layer]["direction"] == "horizontal" else (y2 - y1)
-            if length < 1.5 * gcell:
-                continue
             c1, c2 = int((x1 - die[0]) / gcell), int(np.ceil((x2 - die[0]) / gcell - 1e-6))
             r1, r2 = int((y1 - die[1]) / gcell), int(np.ceil((y2 - die[1]) / gcell - 1e-6))
-            covered.update((layer, r, c) for r in range(r1, r2) for c in range(c1, c2))
-        if covered:
-            cells = np.array([(r, c) for _, r, c in covered])
-            np.add.at(demand, (cells[:, 0], cells[:, 1]), 1.0)
-    ratio = demand / capacity
-    print(f"congestion_map: gcell {gcell:.2f} um, {columns} x {rows} gcells, capacity {capacity:.1f} wires a gcell")
+            if layers[layer]["direction"] == "horizontal":
+                edges.update((layer, "horizontal", r, c) for r in range(r1, r2) for c in range(c1, c2 - 1))
+            else:
+                edges.update((layer, "vertical", r, c) for r in range(r1, r2 - 1) for c in range(c1, c2))
+        for direction in usage:
+            cells = np.array([(r, c) for _, d, r, c in edges if d == direction], dtype=int).reshape(-1, 2)
+            np.add.at(usage[direction], (cells[:, 0], cells[:, 1]), 1.0)
+    ratio = np.maximum(usage["horizontal"] / capacity["horizontal"], usage["vertical"] / capacity["vertical"])
+    total = sum(u.sum() for u in usage.values()) / (sum(capacity.values()) * rows * columns)
+    print(f"congestion_map: gcell {gcell:.2f} um, {columns} x {rows} gcells, {capacity['horizontal']:.1f} horizontal "
+          f"and {capacity['vertical']:.1f} vertical tracks an edge")
     for limit in (0.8, 1.0):
         share = 100.0 * np.count_nonzero(ratio > limit) / ratio.size
-        print(f"congestion_map: {share:.1f}% of gcells with wires over {100 * limit:.0f}% of their tracks")
-    print(f"congestion_map: wires use {100.0 * demand.sum() / (capacity * ratio.size):.1f}% of the tracks of the die")
+        print(f"congestion_map: {share:.1f}% of gcells with an edge over {100 * limit:.0f}% of its tracks")
+    print(f"congestion_map: guides use {100.0 * total:.1f}% of the tracks of the die")
 
     # Count the nets across the line
     if args.mouth:
