@@ -9,12 +9,17 @@ edge. The block uses every signal layer from met1 to met4 and its own met5
 supply straps, so no chip wire may cross it.
 
 The behaviour at the ports and registers is specified in :doc:`interface`.
-The block comes in two levels with the same ports, pins and die: ``mdet``,
-the released block with three candidate evaluators (43 cycles a symbol), and
-``mdet_e4``, the full-rate grade with four (32 cycles a symbol). Either one
-takes the same place in the chip, and :doc:`port_note` (Levels) lists what
-differs between them. Every figure in this page names the build it comes
-from.
+The block comes in three levels with the same ports. ``mdet`` is the
+released block with three candidate evaluators (43 cycles a symbol), and
+``mdet_e4`` is the full-rate grade with four (32 cycles a symbol). Either
+one takes the same place in the chip, with the same pins and die. The
+compact derivative ``mdet_m4`` is ``mdet`` with its codeword buffer in four
+512-word macros, in a die of 2,385.90 by 1,122.48 um. Its ports keep their
+names, their edges and their order along each edge, but the pins stand
+elsewhere, so the chip must be floorplanned and wired for it. Where this
+page gives no separate figure for the derivative, the text holds for every
+level. :doc:`port_note` (Levels) lists what differs between the levels, and
+every figure in this page names the build it comes from.
 
 
 Hand-off views
@@ -22,9 +27,10 @@ Hand-off views
 
 ``make views`` (or ``make handoff``) writes every view into ``views/`` of the
 build folder, from the signed-off database: ``build/mdet/views`` for the
-released block, and ``build/mdet_e4/views`` with ``make views
-LEVEL=mdet_e4``. The file names and the cell name ``mdet`` are the same in
-both levels, so take the views of the level that you place. It writes each corner in
+released block, ``build/mdet_e4/views`` with ``make views LEVEL=mdet_e4``
+and ``build/mdet_m4/views`` with ``make views LEVEL=mdet_m4``. The file
+names and the cell name ``mdet`` are the same in every level, so take the
+views of the level that you place. It writes each corner in
 OpenROAD sessions of its own, because with several corners loaded the fast
 view took the slow clock-to-output and hid hold. The step fails when a view
 is missing or empty. CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95,
@@ -37,10 +43,10 @@ and MODE is ``func`` or ``shift``.
    * - File
      - Content and use
    * - ``mdet.gds``
-     - The routed block merged with the standard cells and the eight SRAM
-       macros. Pin shapes are drawn on the drawing datatype as well as the
-       pin datatype, so your wires end on metal. Use it for the chip's GDS,
-       DRC and LVS.
+     - The routed block merged with the standard cells and the SRAM macros
+       (eight, or four 512-word macros in ``mdet_m4``). Pin shapes are
+       drawn on the drawing datatype as well as the pin datatype, so your
+       wires end on metal. Use it for the chip's GDS, DRC and LVS.
    * - ``mdet.lef``
      - The abstract for place and route: outline, signal pins on the edges
        with their antenna data, and the ``vccd1`` and ``vssd1`` pins on
@@ -72,9 +78,17 @@ and MODE is ``func`` or ``shift``.
    * - ``manifest.txt``
      - The size of every view, written once all of them are checked
 
-The SPEF lists the pins of the two antenna diodes, which ``mdet.v`` leaves
-out. A timer that reads the two together warns about them and drops their
-load, about 1 fF each.
+The SPEF lists the pins of the two antenna diodes (nine in ``mdet_m4``),
+which ``mdet.v`` leaves out. A timer that reads the two together warns
+about them and drops their load, about 1 fF each.
+
+For ``mdet_m4`` the views step writes the same 19 views and
+``manifest.txt``. Its LEF gives the derivative's outline, 2,385.9 by
+1,122.48 um, and its pins, and its met5 obstruction leaves 10.12 um open at
+the west end and 10 um at the east end, as in ``mdet``. Its netlists hold
+the four ``sky130_sram_2kbyte_1rw1r_32x512_8`` instances
+``u_sob.u_bank0.u_sram.u_macro`` to ``u_sob.u_bank3.u_sram.u_macro``, and
+its timing models carry that macro's derated typical arcs.
 
 The port budgets in the SDC count from the register whose clock arrives
 nearest the mean arrival at that corner, so each corner has its own file.
@@ -224,6 +238,42 @@ its registers at a mean of 4.030 ns at ss, 2.239 ns at tt and 1.506 ns at ff.
 The front end and the decoder are balanced to the mean of the level that the
 chip places, which is about 0.03 ns earlier at ss in the grade.
 
+The compact derivative has its own tree, which starts at the core_clk pin
+on the north edge above the west region. Its figures come from the views
+sessions of the first routed build of ``mdet_m4`` (commit 9a4b206 tree),
+with the mean from sign-off on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (``mdet_m4``)
+     - core_clk insertion, earliest to latest sink
+     - core_clk skew
+     - core_clk mean arrival
+     - hclk insertion
+   * - ss_100C_1v60
+     - 2.738 to 2.932 ns
+     - 0.195 ns
+     - 2.725 ns
+     - 1.890 to 1.900 ns
+   * - tt_025C_1v80
+     - 1.502 to 1.611 ns
+     - 0.109 ns
+     - 1.532 ns
+     - 1.042 to 1.050 ns
+   * - ff_n40C_1v95
+     - 1.012 to 1.090 ns
+     - 0.078 ns
+     - 1.042 ns
+     - 0.682 to 0.688 ns
+
+With sign-off's parasitics the derivative's latest sink is at 2.970 ns and
+its skew 0.212 ns (the project's clock report). In shift mode scan_clk
+reaches its registers at a mean of 4.045 ns at ss, 2.258 ns at tt and
+1.511 ns at ff. Its core_clk mean is 0.18 ns earlier at ss than that of
+``mdet``, so a chip that takes the derivative must balance the front end and
+the decoder to it again.
+
 Resets
 ------
 
@@ -365,6 +415,17 @@ next.
 
 .. include:: integration_pins.inc
 
+The pins of ``mdet_m4`` follow, generated in the same way from its routed
+layout. Each port has the edge, layer, shape and pitch that it has in
+``mdet``, and the pins of each edge are in the same order. Only the
+positions differ: the samples and the LLRs move down with the band between
+the macro rows, the AHB-Lite pins start about 243 um further east, and
+core_clk and core_rst_n stand at x = 564 um above the west region instead
+of x = 1,422 um. The test pins stand in the south channel between the
+macros, at x = 1,676 to 1,693 um.
+
+.. include:: integration_pins_m4.inc
+
 
 Power
 -----
@@ -386,6 +447,35 @@ the macros (estimate). A strap of about 44 ohm carries about 1.4 mA, so it drops
 fed at one end. These two figures are estimates from the strap resistance and
 the workload current. Feed both ends of every strap, and keep the chip's
 own drop up to the pins under 2.5%.
+
+In ``mdet_m4`` the same 3% counts each of its four 512-word macros at 9 mW.
+Its supply pins are 40 straps of ``vccd1`` and 41 of ``vssd1`` on met5, from
+x = 10.12 to 2,375.90 um. The figures below come from the power and IR
+drop reports of the sign-off run of the first routed build of ``mdet_m4``
+(commit 9a4b206 tree), on the same workload at tt_025C_1v80.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Sign-off figure
+     - ``mdet_m4``
+   * - Power on the workload
+     - 104.6 mW (58 mA)
+   * - Power of the four macros
+     - 44.4 mW
+   * - Clock power
+     - 17.1 mW
+   * - Static IR drop, each rail
+     - 0.053% (0.96 mV)
+
+The macro power is the 36 mW counted for the four macros plus the 8.4 mW
+(2.1 mW a macro) that their typical view gives for the workload's clock and
+accesses, so the total is an estimate too. A strap of about 42 ohm then
+carries about 1.45 mA, so it drops about 8 mV (0.42%) at its middle when fed
+at both ends and about 31 mV (1.7%) when fed at one end. As for ``mdet``,
+feed both ends of every strap and keep the chip's own drop up to the pins
+under 2.5%.
 
 
 Scan
@@ -420,11 +510,14 @@ and the 164 spare flip-flops are left out of the chains.
      - core_clk
      - 1,601
 
-The lengths are those of the routed ``mdet``; the chains of ``mdet_e4``
-hold 1,700 or 1,701 core_clk flip-flops. The flow stitches the
-chains by location, so they can change by a few flip-flops with the layout
-and are read from the build's ``scan_chains.txt``, which lists every
-flip-flop from scan input to scan output.
+The lengths are those of the routed ``mdet``. The chains of ``mdet_e4``
+hold 1,700 or 1,701 core_clk flip-flops. In ``mdet_m4``, which has 130
+registers fewer, chain 0 holds the same 228 hclk flip-flops, chain 1 holds
+1,581 core_clk flip-flops and chains 2 to 7 hold 1,582 each (the first
+routed build, commit 9a4b206 tree). The flow stitches the chains by
+location, so they can change by a few flip-flops with the layout and are
+read from the build's ``scan_chains.txt``, which lists every flip-flop from
+scan input to scan output.
 
 To shift, hold ``scan_mode`` at 1 for the whole test, which puts both clock
 trees on scan_clk and holds both resets inactive, and set ``scan_en`` to 1,
@@ -432,8 +525,8 @@ which also opens every clock gate. Each rising edge of scan_clk moves every
 chain by one flip-flop, so a bit applied at ``scan_in[n]`` appears at
 ``scan_out[n]`` after exactly the chain's length in rising edges, without
 inversion. A full load of the longest chain takes 1,601 edges, 64 us at
-25 MHz. With ``scan_en`` at 0 and ``scan_mode`` at 1, one scan_clk edge
-captures the functional response. Only the shift mode is timed. Shift
+25 MHz, and 1,582 edges, 63 us, in ``mdet_m4``. With ``scan_en`` at 0 and
+``scan_mode`` at 1, one scan_clk edge captures the functional response. Only the shift mode is timed. Shift
 is simulated through every chain on the routed netlist, and capture with 32
 random patterns, without delays, by the scan run of the single-gate change
 check (:doc:`verification`, Gate changes).
@@ -442,10 +535,11 @@ check (:doc:`verification`, Gate changes).
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry 82 groups of spare cells, listed in :doc:`port_note`
+Every level carries 82 groups of spare cells, listed in :doc:`port_note`
 (Spare cells) and placed as :doc:`plan` (Spare cells and metal-only
-changes) describes. A fix found after the masks are made can be wired into
-them by changing only mcon, met1 to met4 and their vias. The flow does this
+changes) describes, on a grid of its own in ``mdet_m4``. A fix found after
+the masks are made can be wired into them by changing only mcon, met1 to
+met4 and their vias. The flow does this
 from the routed database of the released commit, in a build folder of its
 own, and the released levels are built without any change.
 
@@ -531,22 +625,23 @@ and a new register with a set, constant patch inputs and spares used by an
 earlier change have not been tried. A hold miss may be mended with
 spare inverters or a spare mux as a delay, never with a new cell. The
 stage starts from the release each time, so two fixes are made as one
-patch. Only ``mdet`` has a sign-off configuration for a change; a change of
-``mdet_e4`` needs ``signoff/mdet_e4_eco.toml`` written the same way.
+patch. Only ``mdet`` has a sign-off configuration for a change. A change of
+``mdet_e4`` or ``mdet_m4`` needs ``signoff/mdet_e4_eco.toml`` or
+``signoff/mdet_m4_eco.toml`` written the same way.
 
 SRAM figures
 ------------
 
-The sky130 SRAM macro comes with a typical Liberty view only. Every figure
-that rests on it is an estimate:
+The sky130 SRAM macros come with a typical Liberty view only. Every figure
+that rests on one is an estimate:
 
 - the half-cycle read from each macro to its capture register (4.4 ns of
   planned slack, :doc:`plan`, Half-cycle SRAM read), and hold into the
   macros at ff,
 - the macro arcs in every timing model, which use the typical view with a
   10% derate at all three corners,
-- the 59.6 mW of macro power on the workload, out of 121.6 mW, and the
-  current and strap drop derived from it.
+- the 59.6 mW of macro power on the workload, out of 121.6 mW (44.4 mW of
+  104.6 mW in ``mdet_m4``), and the current and strap drop derived from it.
 
 A macro with characterized views must therefore meet the figures below for
 the routed block to pass as signed off. Each is the present figure of the
@@ -589,6 +684,38 @@ derate, so a macro like the kit's older 1RW+1R 32x256 one, whose typical
 3.3 ns and could not be dropped in. The derate stays at 10%, because there
 is no founded figure for another.
 
+The 512-word macro of ``mdet_m4`` must meet the figures below. They come
+from ``make sram_budget LEVEL=mdet_m4`` on the first routed build of
+``mdet_m4`` (commit 9a4b206 tree), with sign-off's parasitics of that build
+and one corner a session. In shift mode the hold figures are those of
+functional mode and the others are looser, so shift binds nothing here
+either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (functional mode)
+     - ``mdet_m4``
+     - Typical view as timed
+   * - Largest clock to read data, ss_100C_1v60
+     - 4.651 ns (bank 0, ``dout0[22]``)
+     - 0.36 to 0.44 ns
+   * - Largest setup, ss_100C_1v60
+     - 9.90 ns (``addr0[6]`` of bank 2)
+     - 0.103 ns
+   * - Largest hold, ff_n40C_1v95
+     - 0.244 ns (``csb0`` of bank 3)
+     - -0.056 ns
+   * - Least clock to read data, ff_n40C_1v95
+     - no bound (hold slack 7.03 ns)
+     - 0.37 ns
+
+The hold figure binds first here too. A characterized view of the 512-word
+macro whose hold at ff exceeds 0.244 ns into ``csb0``, or 0.255 ns into
+``din0``, needs hold buffers on those nets. The clock to read data leaves
+4.2 ns in Liberty terms at the present 10% derate.
+
 
 Checklist
 ---------
@@ -596,6 +723,9 @@ Checklist
 Before you release the chip around the block, check that it does the
 following:
 
+- It takes the views, the pin positions and the core_clk mean arrival of
+  the level that it places, which for ``mdet_m4`` differ from those of
+  ``mdet``.
 - It clocks the front end, the block and the decoder from one core_clk
   source, with the front end and the decoder balanced to the block's mean
   arrival.

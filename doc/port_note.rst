@@ -177,42 +177,102 @@ sign-off configuration.
 Levels
 ------
 
-Two levels are built from the same RTL and constraints: the released
-``mdet`` with three candidate evaluators and the full-rate grade
-``mdet_e4`` with four. Nothing differs at the ports. Both have the same
-port list, pin positions, die, macro placement, supply pins, clocks, modes,
-port budgets, drivers and loads, so the grade drops into the place of the
-released block without a change to the chip.
+Three levels are built from the same RTL and constraints: the released
+``mdet`` with three candidate evaluators, the full-rate grade ``mdet_e4``
+with four, and the compact derivative ``mdet_m4``, which is ``mdet`` with
+its codeword buffer in four 512-word macros. The grade has the same port
+list, pin positions, die, macro placement, supply pins, clocks, modes, port
+budgets, drivers and loads as the released block, so it drops into its
+place without a change to the chip. The derivative does not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - Item
      - ``mdet``
      - ``mdet_e4``
+     - ``mdet_m4``
    * - RTL macro
      - none (``NUM_EVAL`` = 3)
      - ``MDET_NUM_EVAL`` = 4
+     - ``MDET_SRAM_WORDS`` = 512
    * - Cycles a symbol
      - 43 (1.74 Mbaud a stream)
      - 32 (2.34 Mbaud a stream)
+     - 43 (1.74 Mbaud a stream)
+   * - SRAM macros
+     - eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - as ``mdet``
+     - four ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - Memory wrapper
+     - ``mdet_sram_256x32``, in ``u_sob.u_bank0`` to ``u_bank7``
+     - as ``mdet``
+     - ``mdet_sram_512x32``, in ``u_sob.u_bank0`` to ``u_bank3``
    * - Synthesized cells
      - 65,475
      - 70,506
+     - 64,755
+   * - Die
+     - 2,511.48 x 1,266.64 um
+     - as ``mdet``
+     - 2,385.90 x 1,122.48 um
    * - Utilization at the floorplan
      - 45.0%
      - 48.3%, in the released outline
+     - 44.9%, in its own outline
    * - Clock gate groups
      - groups of one or two registers merged, 771 leaf gates
      - groups of one or two registers merged, 752 leaf gates
+     - groups of one or two registers merged, 751 leaf gates
+   * - Power of each macro in the static IR drop
+     - 6 mW
+     - 6 mW
+     - 9 mW
    * - Build and views
      - ``make LEVEL=mdet``, ``build/mdet``
      - ``make LEVEL=mdet_e4``, ``build/mdet_e4``
+     - ``make LEVEL=mdet_m4``, ``build/mdet_m4``
 
-The configuration registers and the LLR stream are the same, and the
-grade's throughput only shortens the symbol slot. The timing views differ in
-their figures, so chip timing must read those of the level that it places.
+The configuration registers and the LLR stream are the same in every level,
+and the grade's throughput only shortens the symbol slot. The timing views
+differ in their figures, so chip timing must read those of the level that it
+places.
+
+The derivative's function, clocks, modes, port list, constraints and port
+budgets are those of ``mdet``. Its port names stay, each interface keeps its
+edge, and the pins keep their order along each edge, but the die and every
+pin position change. The samples and the LLRs stay on met3 at the height of
+the band between the macro rows, and the AHB-Lite pins stay on met2 under
+the west part. ``core_clk`` and ``core_rst_n`` move from the north middle
+channel to the north edge above the west region, where most core_clk
+registers now stand. The test pins stay in the south channel between the
+macros, which lies further east with two macros a row. The supply straps
+are 40 of ``vccd1`` and 41 of ``vssd1``, against 45 and 46. A chip that
+takes the derivative in place of ``mdet`` must therefore be floorplanned
+and wired to the block again, from the pin table in :doc:`integration`
+(Pins).
+
+The wrapper ``mdet_sram_512x32`` uses the 512-word macro as
+``mdet_sram_256x32`` uses the 256-word macro. Only port 0 is used, with
+``csb0`` from ``~cs``, ``web0`` from ``~we`` and ``wmask0`` all ones, and
+port 1 is tied off (``csb1`` high, ``clk1`` and ``addr1`` low, ``dout1``
+open). The read timing, the 10% derate on the typical-only view and the
+run-time Liberty copy without the 0.04 ns slew limit are as in Memories.
+The macro measures 683.10 by 416.54 um, and the four take 1.138 mm2 against
+the 1.526 mm2 of the eight 256-word macros. A codeword buffer is one row of
+two macros, with word n in macro n[9] at row address n[8:0]. The 9 mW
+counted for each macro is the statement of work's 6 mW scaled by the two
+macros' clock-pin energy per access in the kit's typical views (13.81
+against 9.59), and rounded up.
+
+Without ``MDET_SRAM_WORDS`` the RTL elaborates as released, and the
+released levels' synthesis does not read the new wrapper, so ``mdet`` and
+``mdet_e4`` keep their synthesized netlists byte for byte. The derivative
+has no IHP wrapper of its own. Its routed netlist must give the same LLR
+stream as the IHP reference of ``mdet`` on the 43-cycle cases. It carries
+the same 82 groups of spare cells as the other levels, on a grid drawn for
+its outline.
 
 
 Spare cells
