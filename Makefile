@@ -251,19 +251,29 @@ $(BUILD)/ihp/timing.rpt: $(BUILD)/ihp/timing_func.rpt $(BUILD)/ihp/timing_shift.
 .PHONY: ihp_report
 ihp_report: $(BUILD)/ihp/timing.rpt
 
-# Single-gate changes in the bit minimums and evaluators of the routed netlist, each seen by a bench run
+# Single-gate changes in the bit minimums and evaluators of the routed netlist, each seen by a run
+# A change that only the scan capture run sees must be listed as redundant, with proofs that passed on
+# this netlist, so the proofs that the list names for the level run first.
 .PHONY: gate_faults
 gate_faults: $(BUILD)/final.odb
-	BUILD=$(BUILD) GATE_FAULT_JOBS=$(THREADS) scripts/gate_faults.py $(BUILD)/final.v
+	status=0; proofs=$$(scripts/gate_faults.py --proofs) || status=1; \
+	for proof in $$proofs; do \
+	    $(MAKE) --no-print-directory $$proof LEVEL=$(LEVEL) BUILD=$(BUILD) NETLIST_mdet= || status=1; \
+	done; \
+	BUILD=$(BUILD) GATE_FAULT_JOBS=$(THREADS) scripts/gate_faults.py $(BUILD)/final.v || status=1; \
+	exit $$status
 
 # Proofs that the sorting network's valid and order muxes see equal inputs at four evaluators
-# The RTL proof needs no build; the netlist proof reads the routed netlists of both levels.
+# The RTL proof needs no build. The netlist proof reads the routed netlist of mdet_e4, that of this
+# build at that level, and that of mdet for its three-evaluator controls unless NETLIST_mdet is empty.
 NETLIST_mdet ?= build/mdet/final.v
-NETLIST_mdet_e4 ?= build/mdet_e4/final.v
+NETLIST_mdet_e4 ?= $(if $(filter mdet_e4,$(LEVEL)),$(BUILD),build/mdet_e4)/final.v
 .PHONY: formal_lanes formal_lanes_netlist
 formal_lanes:
-	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes tests/formal/bit_min_lanes/run.sh
+	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
+	    tests/formal/bit_min_lanes/run.sh
 
 formal_lanes_netlist:
-	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_NETLIST_E4=$(abspath $(NETLIST_mdet_e4)) \
-	    FORMAL_NETLIST=$(abspath $(NETLIST_mdet)) tests/formal/bit_min_lanes/netlist.sh
+	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
+	    FORMAL_NETLIST_E4=$(abspath $(NETLIST_mdet_e4)) FORMAL_NETLIST=$(abspath $(NETLIST_mdet)) \
+	    tests/formal/bit_min_lanes/netlist.sh

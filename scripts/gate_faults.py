@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import os
 import random
 import re
@@ -32,6 +33,11 @@ SCAN_PATTERNS = 32
 SCAN_SEED = 1
 SCAN_CHAINS = 8
 
+# Changes proved redundant in functional operation, and the folder of the proofs' pass files in the build
+REDUNDANT = 'tests/formal/redundant_changes.txt'
+LISTED = re.compile(r'^(\S+)\s+(u_\S+)\s+([\w,]+)\s+(\w+ -> \w+|\w+ input \w+ inverted)$')
+PASSES = 'formal'
+
 # Storage, clock, tie and physical cells are left alone
 SKIPPED = re.compile(r'^(s?df|s?dl|conb|tap|fill|decap|diode|clk)')
 
@@ -49,6 +55,68 @@ def stop(message):
     say(message)
     say('FAIL')
     sys.exit(1)
+
+
+def read_redundant(path):
+    """{(level, instance): entry} from the list of changes proved redundant, and the problems found in it."""
+    if not os.path.isfile(path):
+        return {}, ['missing list of redundant changes %s' % path]
+    entries = {}
+    problems = []
+    for number, line in enumerate(open(path, errors='replace'), 1):
+        line = ' '.join(line.split())
+        if not line or line.startswith('#'):
+            continue
+        match = LISTED.match(line)
+        if not match:
+            problems.append('%s:%d: unparsed line: %s' % (path, number, line))
+            continue
+        level, instance, proofs, change = match.groups()
+        proofs = proofs.split(',')
+        if not all(re.match(r'^formal_\w+$', proof) for proof in proofs):
+            problems.append('%s:%d: a proof is named by its make target, formal_*: %s' % (path, number,
+                                                                                       ','.join(proofs)))
+        elif (level, instance) in entries:
+            problems.append('%s:%d: %s of %s is listed twice' % (path, number, instance, level))
+        else:
+            entries[(level, instance)] = dict(proofs=proofs, change=change, line=number)
+    return entries, problems
+
+
+def digest(path, known={}):
+    if path not in known:
+        sha256 = hashlib.sha256()
+        with open(path, 'rb') as handle:
+            for block in iter(lambda: handle.read(1 << 20), b''):
+                sha256.update(block)
+        known[path] = sha256.hexdigest()
+    return known[path]
+
+
+def read_pass(path):
+    """The netlists and changes that a proof's pass file names, or the reason it does not count."""
+    if not os.path.isfile(path):
+        return None, 'no pass file %s, so the proof did not run in this build or did not pass' % path
+    lines = [line.rstrip('\n') for line in open(path, errors='replace')]
+    if not lines or lines[-1] != 'PASS':
+        return None, '%s does not end in PASS' % path
+    netlists = set()
+    changes = set()
+    for line in lines[:-1]:
+        kind = line.split(' ', 1)[0]
+        words = line.split(' ', 2) if kind in ('netlist', 'input') else line.split()
+        if len(words) == 3 and kind in ('netlist', 'input'):
+            if not os.path.isfile(words[2]):
+                return None, '%s: input %s is gone' % (path, words[2])
+            if digest(words[2]) != words[1]:
+                return None, '%s: %s changed after the proof ran' % (path, words[2])
+            if kind == 'netlist':
+                netlists.add(words[1])
+        elif len(words) >= 4 and kind == 'change':
+            changes.add((words[1], words[2], ' '.join(words[3:])))
+        else:
+            return None, '%s: unparsed line: %s' % (path, line[:80])
+    return dict(netlists=netlists, changes=changes), None
 
 
 def cell_ports(library):
@@ -123,12 +191,12 @@ def run_label(run):
     return re.sub(r'\W+', '_', run).strip('_')
 
 
-def run_bench(netlist, run, case_set, folder, seconds):
+def run_bench(netlist, run, case_set, sram_model, folder, seconds):
     """One run of the testbench on a netlist in the four-state simulator; True when it passes."""
     test, *plusargs = run.split()
     log = os.path.join(folder, 'run.%s.log' % run_label(run))
     command = ['tools/simulate.sh', 'run', 'top=mdet_tb', 'jobs=1', 'nospecify', 'cells=@tb/models/sky130_cells.f',
-               '--', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist, 'tb/mdet_tb.sv',
+               '--', sram_model, netlist, 'tb/mdet_tb.sv',
                '--', '+test=%s' % test, '+set=%s' % case_set] + plusargs
     started = time.time()
     with open(log, 'w') as handle:
@@ -262,7 +330,7 @@ def read_responses(lines, lengths, patterns):
     return responses, problems
 
 
-def run_scan(netlist, lengths, patterns, folder, seconds, reference=None):
+def run_scan(netlist, lengths, patterns, sram_model, folder, seconds, reference=None):
     """One scan capture run on a netlist; True when every known bit of the reference is repeated.
 
     Without a reference the run is that of the unchanged netlist, and it passes when its response is complete.
@@ -270,7 +338,7 @@ def run_scan(netlist, lengths, patterns, folder, seconds, reference=None):
     log = os.path.join(folder, 'run.%s.log' % run_label(SCAN_RUN))
     command = ['tools/simulate.sh', 'run', 'top=mdet_scan_capture_tb', 'jobs=1', 'nospecify',
                'cells=@tb/models/sky130_cells.f',
-               '--', 'tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv', netlist, 'tests/scan/mdet_scan_capture_tb.sv',
+               '--', sram_model, netlist, 'tests/scan/mdet_scan_capture_tb.sv',
                '--', '+patterns=%d' % patterns, '+seed=%d' % SCAN_SEED]
     command += ['+length%d=%d' % (chain, length) for chain, length in enumerate(lengths)]
     started = time.time()
@@ -335,8 +403,28 @@ def main():
     parser.add_argument('--seconds', type=int, default=900, help='limit of each run')
     parser.add_argument('--only', action='append', default=[], metavar='INSTANCE',
                         help='judge only this drawn instance (repeatable); the draw itself is unchanged')
+    parser.add_argument('--redundant', default=os.environ.get('REDUNDANT_CHANGES'),
+                        help='list of changes proved redundant (default: $REDUNDANT_CHANGES or %s)' % REDUNDANT)
+    parser.add_argument('--passes', default=None,
+                        help="folder of the proofs' pass files (default: %s of $BUILD)" % PASSES)
+    parser.add_argument('--proofs', action='store_true',
+                        help='print the proofs that the list cites for the level, one a line, and stop')
     args = parser.parse_args()
+    args.redundant = os.path.abspath(args.redundant) if args.redundant else REDUNDANT
+    args.passes = args.passes and os.path.abspath(args.passes)
     os.chdir(ROOT)
+
+    # Name the proofs that the level's listed changes need
+    if args.proofs:
+        redundant, problems = read_redundant(args.redundant)
+        if problems or not os.environ.get('LEVEL'):
+            for problem in problems or ['LEVEL is not set']:
+                print('gate_faults: ' + problem, file=sys.stderr)
+            return 1
+        for proof in sorted({proof for (level, _), entry in redundant.items() if level == os.environ['LEVEL']
+                             for proof in entry['proofs']}):
+            print(proof)
+        return 0
 
     # Take the level from the environment
     level = os.environ.get('LEVEL')
@@ -347,6 +435,11 @@ def main():
         stop('CASE_SET is not set, so the case set of level %s is unknown' % level)
     if not os.path.isdir(os.path.join('tests', 'cases', case_set)):
         stop('missing case set folder tests/cases/%s' % case_set)
+    sram_model = os.environ.get('SRAM_MODEL')
+    if not sram_model:
+        stop('SRAM_MODEL is not set, so the SRAM model of level %s is unknown' % level)
+    if not os.path.isfile(sram_model):
+        stop('missing SRAM model %s' % sram_model)
 
     # Find the netlist and the kit's models
     build = os.environ.get('BUILD') or os.path.join('build', level)
@@ -389,6 +482,17 @@ def main():
     os.makedirs(work, exist_ok=True)
     say('level %s, netlist %s, runs %s on case set %s, %d gates from seed %d, %d jobs, work folder %s' % (
         level, netlist, ', '.join(runs), case_set, args.count, args.seed, args.jobs, work))
+
+    # Read the changes proved redundant at this level
+    redundant, problems = read_redundant(args.redundant)
+    if problems:
+        for problem in problems[:8]:
+            say(problem)
+        stop('the list of redundant changes %s cannot be read' % args.redundant)
+    redundant = {instance: entry for (listed_level, instance), entry in redundant.items() if listed_level == level}
+    passes = args.passes or os.path.join(build, PASSES)
+    say('%d change%s of level %s listed as redundant in %s, pass files in %s' % (
+        len(redundant), '' if len(redundant) == 1 else 's', level, args.redundant, passes))
 
     # Collect the combinational cells of both scopes
     body = open(netlist).read()
@@ -441,8 +545,8 @@ def main():
 
     def run_any(path, run, folder):
         if run == SCAN_RUN:
-            return run_scan(path, lengths, args.patterns, folder, args.seconds, reference)
-        return run_bench(path, run, case_set, folder, args.seconds)
+            return run_scan(path, lengths, args.patterns, sram_model, folder, args.seconds, reference)
+        return run_bench(path, run, case_set, sram_model, folder, args.seconds)
 
     baseline = os.path.join(work, 'baseline')
     os.makedirs(baseline, exist_ok=True)
@@ -510,9 +614,51 @@ def main():
         alone = ['fault %d (%s)' % (fault['number'], fault['instance']) for fault, _, caught in rows
                  if caught == [SCAN_RUN]]
         say('caught only by the scan run: %s' % (', '.join(alone) if alone else 'none'))
-    if missed:
-        stop('%d of %d changes are caught by no run' % (missed, len(rows)))
-    say('every one of %d changes is caught' % len(rows))
+
+    # Check that each change only the scan run catches is listed and proved on this netlist
+    unproved = []
+    for fault, results, caught in rows:
+        entry = redundant.get(fault['instance'])
+        text = fault['change']['text']
+        name = 'fault %d (%s, %s)' % (fault['number'], fault['instance'], text)
+        if entry and set(caught) - {SCAN_RUN}:
+            unproved.append('%s is listed as redundant in %s line %d, yet run %s catches it' % (
+                name, args.redundant, entry['line'], ', '.join(sorted(set(caught) - {SCAN_RUN}))))
+            continue
+        if caught != [SCAN_RUN]:
+            continue
+        if entry is None:
+            unproved.append('%s is caught only by the scan run and is not listed as redundant for %s in %s' % (
+                name, level, args.redundant))
+            continue
+        if entry['change'] != text:
+            unproved.append('%s is caught only by the scan run, and %s line %d lists the change %s instead' % (
+                name, args.redundant, entry['line'], entry['change']))
+            continue
+        covered = []
+        reasons = []
+        for proof in entry['proofs']:
+            proved, reason = read_pass(os.path.join(passes, proof + '.pass'))
+            if reason:
+                reasons.append('proof %s: %s' % (proof, reason))
+            elif digest(netlist) in proved['netlists'] and (level, fault['instance'], text) in proved['changes']:
+                covered.append(proof)
+        if not reasons and not covered:
+            reasons.append('none of %s proved this change on %s (sha256 %s)' % (', '.join(entry['proofs']), netlist,
+                                                                               digest(netlist)[:16]))
+        if reasons:
+            unproved += ['%s is caught only by the scan run and not proved redundant: %s' % (name, reason)
+                         for reason in reasons]
+        else:
+            say('%s: proved redundant by %s, passed on this netlist by %s' % (name, ', '.join(entry['proofs']),
+                                                                              ', '.join(covered)))
+    for problem in unproved:
+        say(problem)
+    if missed or unproved:
+        stop(', '.join(([('%d of %d changes are caught by no run' % (missed, len(rows)))] if missed else []) +
+                       ([('%d problem%s with changes caught only by the scan run' % (
+                           len(unproved), '' if len(unproved) == 1 else 's'))] if unproved else [])))
+    say('every one of %d changes is caught, and each caught only by the scan run is proved redundant' % len(rows))
     say('PASS')
     return 0
 
