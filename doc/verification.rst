@@ -457,9 +457,12 @@ proves the same on the routed netlists: it cuts the cone of the four T1 register
 kit's Liberty functions, and also fails at three evaluators and with ``scan_en`` left free. The netlist trace shows
 that each ``a22o`` is a multiplexer with complementary selects whose data pins are the T1 registers' outputs, and an
 ``o22a`` on equal data gives the same output whatever the select. The two changes are therefore redundant in
-functional operation and no bench run can catch them. Not proved by a tool: the step from equal data inputs to
-equal outputs of the changed cell, which is the two-line algebra above, and the design's own immediate assertions,
-which the proof leaves out.
+functional operation and no bench run can catch them. The netlist proof also proves each listed change itself: with
+the changed cell in place of the original, its output equals the original's from 11 edges after any start with
+``scan_en`` at 0, and the same task run with ``scan_en`` free fails at step 11, as it must. Not proved by a tool: the
+first 11 edges after a start, which rest on the RTL proof (no sorted element is used before 14 edges after a reset)
+and on the netlist's equivalence with the RTL, and the design's own immediate assertions, which the proofs leave
+out.
 
 A structural test does see them. The last run of the script, ``scan_capture``, uses the scan capture bench
 ``tests/scan/mdet_scan_capture_tb.sv``. With ``scan_mode`` at 1, it shifts a random bit into each of the eight chains
@@ -509,6 +512,19 @@ unknown is not counted as caught.
      - 24
      - 24
      - pass
+
+A change that only the scan run catches passes the check only when ``tests/formal/redundant_changes.txt`` lists
+it for the level, with the same change, and names proofs (``formal_lanes``, ``formal_lanes_netlist``) that passed in
+the same build: each proof deletes its pass file when it starts and writes it again only when every task passed,
+with the sha256 of each file it read and each change it proved, and the netlist proof's pass must name the change on
+the same routed netlist. ``make gate_faults`` therefore first runs the proofs that the list names for the level, so
+``make signoff LEVEL=mdet_e4`` proves the two changes on its own routed netlist. Any other change seen by the scan
+run alone fails the check, with a message that names it. On the routed ``mdet_e4`` of ``b147e69``'s inputs
+(``final.def`` ``c19e581b``) the check passed 24 of 24, and it failed, each time naming the change, with the list
+emptied, with one line removed, with the change text altered, with the proofs cut to the RTL proof, with the netlist
+proof's pass file missing, with a pass proved on the placed instead of the routed netlist, and with a pass older than
+an edit of the proof's script. Given two changes that are not redundant (an input of each ``a22o`` inverted), the
+netlist proof failed at step 11 and wrote no pass file.
 
 The scan run catches every change but four on each level, among them the two sorting-network changes, which it sees
 in 15 and 20 of its 32 patterns. The four that it misses on ``mdet_e4`` (``_05979_``, ``_09384_``, ``_07188_`` and
