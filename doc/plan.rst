@@ -1592,7 +1592,7 @@ Pins
      - South edge, under the west region (x 10.12 to 949.44 um), on met2
    * - ``core_clk``, ``core_rst_n``
      - 2
-     - North edge at x = 555 um, above the west region, on met2
+     - North edge within 10 um of x = 555 um (placed at 563.73 and 564.65 um), above the west region, on met2
    * - Scan (``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``)
      - 19
@@ -1609,8 +1609,8 @@ core_clk enters on the north edge where the tree's root is nearest the
 centroid of the placed core_clk registers, above the west region and clear
 of the north macros, which start at x = 949.44 um. In a trial placement of
 this floorplan the 11,078 core_clk flip-flops and clock gates had their
-centroid at x = 554.7 um, y = 548.4 um, so the pins stand at x = 555 um
-and the trunk buffer at x = 555 um, y = 561.7 um. The clock mux stands
+centroid at x = 554.7 um, y = 548.4 um, so the pins stand within 10 um of
+x = 555 um and the trunk buffer at x = 555 um, y = 561.7 um. The clock mux stands
 at the pin, and the trunk buffer below it at the band's middle height. The
 limits of Clock distribution apply unchanged.
 
