@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a third level, the compact derivative ``mdet_m4``, and
+keeps the layouts of the released levels. Its build commit is
+``b147e69``. ``mdet`` and ``mdet_e4`` keep the synthesized netlists of
+release 1.2 and the ``final.def`` of release 1.3 byte for byte.
+
+- ``mdet_m4`` is ``mdet`` (three evaluators, 43 cycles a symbol) with its
+  codeword buffers in four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros,
+  two a buffer, word n in macro n[9] at row n[8:0]. The preprocessor macro
+  ``MDET_SRAM_WORDS=512`` chooses the depth and the new wrapper
+  ``mdet_sram_512x32``; without it the RTL elaborates as released. Its die
+  is 2,385.90 x 1,122.48 um (2.68 mm2, 16% under the released 3.18 mm2),
+  with the west region holding the equalizer and the detector but its bit
+  minimums, and the core clock entering on the north edge above it
+  (:doc:`plan`, Compact derivative mdet_m4). It is not a drop-in: the port
+  names, the edge of each interface and the pin order stay, the pin
+  positions change (:doc:`integration`).
+- Each level reads only its own SRAM wrapper, views and bench model. The
+  constraints derate the SRAM cells that the linked design holds, and each
+  stage's reports show the derated read arc. The kit set-up writes the views
+  of both macros.
+- A project bench model of the 512-word macro, with a unit test that fails
+  on a wrong row, and a buffer unit test that checks every filled macro row
+  against the mapping at both depths.
+- The single-gate change check fails on a change that only the scan capture
+  run catches unless ``tests/formal/redundant_changes.txt`` lists it with
+  proofs that passed on the same routed netlist, and ``make gate_faults``
+  runs those proofs first, so ``make signoff LEVEL=mdet_e4`` proves them.
+- ``make eco_metal`` writes the changed block's hand-off views beside its
+  sign-off, and the change's sign-off configuration names its SRAM.
+- ``make congestion_map`` maps the global route and counts the nets across
+  the band's mouth.
+
+All three levels pass sign-off on the build commit. The single-gate change
+check of ``mdet_m4`` fails: of the 24 changes drawn from its netlist, the
+bench runs catch 19, the scan capture run alone four, and no run one
+(:doc:`../runs/signoff_09_release14`). The other six own checks of the
+derivative and all seven of each released level pass.
+
 Release 1.3.1
 -------------
 

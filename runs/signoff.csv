@@ -29,3 +29,18 @@ mdet_e4,setup_slack_ns,0.577174
 mdet_e4,synth_cells,70506
 mdet_e4,timed_endpoints,51509
 mdet_e4,wire_length_um,3.23521e+06
+mdet_m4,bench_cycles_per_symbol,43
+mdet_m4,cell_area_um2,793117
+mdet_m4,core_area_um2,2.60614e+06
+mdet_m4,die_area_um2,2.67813e+06
+mdet_m4,die_aspect,2.12556
+mdet_m4,excepted_endpoints,4566
+mdet_m4,exceptions,10
+mdet_m4,hold_slack_ns,0.124871
+mdet_m4,max_delays_ns,13.333
+mdet_m4,period_ns,13.333
+mdet_m4,power_mw,104.59
+mdet_m4,setup_slack_ns,0.497467
+mdet_m4,synth_cells,64755
+mdet_m4,timed_endpoints,47817
+mdet_m4,wire_length_um,2.9282e+06
