@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a short record in this folder. Figures
 are at ss_100C_1v60 in functional mode unless the record says otherwise.
-Placement figures use ideal clocks and estimated wires. Sign-off figures are the worst over both modes and the three corners, with extracted parasitics. The RTL is frozen at commit ``5e16bbc`` (0.628 mm2 of synthesized cells, core 2,491 x 1,246 um, die 2,511 x 1,267 um). Rows marked ``mdet_e4`` are of the full-rate grade, the same RTL with four evaluators in the same outline.
+Placement figures use ideal clocks and estimated wires. Sign-off figures are the worst over both modes and the three corners, with extracted parasitics. The RTL is frozen at commit ``5e16bbc`` (0.628 mm2 of synthesized cells, core 2,491 x 1,246 um, die 2,511 x 1,267 um). Rows marked ``mdet_e4`` are of the full-rate grade, the same RTL with four evaluators in the same outline, and rows marked ``mdet_m4`` of the compact derivative, the same RTL with four 512-word macros in a smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +269,48 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 809,992 (no cell added)
+   * - :doc:`place_03_compact` A (``mdet_m4``)
+     - f1626aa working tree
+     - global route failed, 36,492 tracks over
+     - n/a
+     - n/a
+     - n/a
+     - 14,965 gcell edges
+     - n/a
+     - n/a
+   * - :doc:`place_03_compact` D (``mdet_m4``)
+     - 5c58954
+     - routed, 0 router violations
+     - +0.400
+     - 0
+     - +0.092
+     - 6 edges within the reserved room
+     - 0
+     - 793,117
+   * - :doc:`signoff_09_release14` closing (``mdet``)
+     - b147e69
+     - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992
+   * - :doc:`signoff_09_release14` closing (``mdet_e4``)
+     - b147e69
+     - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.577
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 857,587
+   * - :doc:`signoff_09_release14` closing (``mdet_m4``)
+     - b147e69
+     - sign-off, SIGNOFF PASS (29 checks), own checks 6 of 7 (gate changes failed)
+     - +0.497
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 793,117
