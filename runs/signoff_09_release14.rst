@@ -113,5 +113,7 @@ stands failed: the bench does not reach these cells at three evaluators on
 this netlist, and whether any of them is redundant is not known. The
 cases are locked, so a new directed case was not written.
 
-The release run on the derivative's build gave the line below, and ``make
-views LEVEL=mdet_m4`` wrote the 19 hand-off views.
+The release run on the derivative's build passed, and ``make views
+LEVEL=mdet_m4`` wrote the 19 hand-off views::
+
+    SIGNOFF PASS mdet_m4: 30 passed; not applicable: frozen, rebuilt, levels, faults
