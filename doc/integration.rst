@@ -240,7 +240,7 @@ chip places, which is about 0.03 ns earlier at ss in the grade.
 
 The compact derivative has its own tree, which starts at the core_clk pin
 on the north edge above the west region. Its figures come from the views
-sessions of the first routed build of ``mdet_m4`` (commit 9a4b206 tree),
+sessions of the first routed build of ``mdet_m4`` (commit 9a4b206, whose layout is byte-identical with that of the closing build of release 1.4, commit b147e69),
 with the mean from sign-off on the same build.
 
 .. list-table::
@@ -452,7 +452,7 @@ In ``mdet_m4`` the same 3% counts each of its four 512-word macros at 9 mW.
 Its supply pins are 40 straps of ``vccd1`` and 41 of ``vssd1`` on met5, from
 x = 10.12 to 2,375.90 um. The figures below come from the power and IR
 drop reports of the sign-off run of the first routed build of ``mdet_m4``
-(commit 9a4b206 tree), on the same workload at tt_025C_1v80.
+(commit 9a4b206, whose layout is byte-identical with that of the closing build of release 1.4, commit b147e69), on the same workload at tt_025C_1v80.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +514,7 @@ The lengths are those of the routed ``mdet``. The chains of ``mdet_e4``
 hold 1,700 or 1,701 core_clk flip-flops. In ``mdet_m4``, which has 130
 registers fewer, chain 0 holds the same 228 hclk flip-flops, chain 1 holds
 1,581 core_clk flip-flops and chains 2 to 7 hold 1,582 each (the first
-routed build, commit 9a4b206 tree). The flow stitches the chains by
+routed build, commit 9a4b206, the layout of release 1.4). The flow stitches the chains by
 location, so they can change by a few flip-flops with the layout and are
 read from the build's ``scan_chains.txt``, which lists every flip-flop from
 scan input to scan output.
@@ -686,7 +686,7 @@ is no founded figure for another.
 
 The 512-word macro of ``mdet_m4`` must meet the figures below. They come
 from ``make sram_budget LEVEL=mdet_m4`` on the first routed build of
-``mdet_m4`` (commit 9a4b206 tree), with sign-off's parasitics of that build
+``mdet_m4`` (commit 9a4b206, whose layout is byte-identical with that of the closing build of release 1.4, commit b147e69), with sign-off's parasitics of that build
 and one corner a session. In shift mode the hold figures are those of
 functional mode and the others are looser, so shift binds nothing here
 either.
