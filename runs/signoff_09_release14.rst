@@ -117,3 +117,20 @@ The release run on the derivative's build passed, and ``make views
 LEVEL=mdet_m4`` wrote the 19 hand-off views::
 
     SIGNOFF PASS mdet_m4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Metal-only change
+-----------------
+
+``make eco_metal LEVEL=mdet`` in the clean checkout of ``b147e69``, on the
+closing build of ``mdet``, drew the change again (27 spares, no cell added,
+removed or moved), passed its mask check (``PASS cells: 221008 instances in
+the start, 0 removed, 0 added or moved``, li1, licon, via4 and met5 with 0
+polygons differing) and its directed test, and wrote the changed block's
+views (``eco_metal: 20 views written to build/eco/mdet/views``). Of its
+sign-off, antenna, electrical, slack, equiv, clocks, routing and gatesim
+had passed and frozen stood open on the li1 tool item when these notes were
+written; DRC, LVS and the bench were still running and are not recorded
+here. The same change with the same view step and sign-off configuration,
+built on the tree of ``f1626aa`` (whose ``mdet`` inputs are the same), gave
+``SIGNOFF PARTIAL mdet_eco (not signed off): 10 passed; open: frozen``,
+with DRC, LVS, bench and the rest of its named checks passed.
