@@ -36,8 +36,14 @@ D1 in :doc:`../doc/design_review`):
 
 ``mdet`` gave ``SIGNOFF PASS mdet: 29 passed`` (the record check stands
 aside when ``--record`` writes the row) and the seven own checks passed
-(``checks: level mdet, 7 passed, 0 failed``, gate changes 24 of 24). Its
-recorded figures did not change, so ``runs/signoff.csv`` kept its rows.
+(``checks: level mdet, 7 passed, 0 failed``, gate changes 24 of 24). ``mdet_e4``
+gave ``SIGNOFF PASS mdet_e4: 29 passed`` and ``checks: level mdet_e4, 7
+passed, 0 failed``: its single-gate change step ran the RTL proof and the
+netlist proof on its own routed netlist first (``PASS bit_min_lanes``,
+``PASS bit_min_lanes netlist``), then caught 22 of 24 changes by the bench
+runs and 20 by the scan run, and passed with ``_09588_`` and ``_09192_``
+proved redundant on that netlist. The recorded figures of both levels did
+not change, so ``runs/signoff.csv`` kept their rows.
 
 Derivative
 ----------
