@@ -6,7 +6,8 @@ Release 1.4
 
 Release 1.4 adds a third level, the compact derivative ``mdet_m4``, and
 keeps the layouts of the released levels. Its build commit is
-``b147e69``. ``mdet`` and ``mdet_e4`` keep the synthesized netlists of
+``b147e69``, tagged ``v1.4`` on the commit that recorded its closing runs;
+the repository has no remote, so the tag was not pushed. ``mdet`` and ``mdet_e4`` keep the synthesized netlists of
 release 1.2 and the ``final.def`` of release 1.3 byte for byte.
 
 - ``mdet_m4`` is ``mdet`` (three evaluators, 43 cycles a symbol) with its
