@@ -80,6 +80,29 @@ CASES = {
     )),
 }
 
+# The receive level is about a tenth of the first channel's, so that the least metrics of a bit value in
+# successive cycles often agree above bit 6, and an LLR shift of 5 lets the running minimums' comparisons
+# of such metrics show. The second codeword is QPSK in both streams, at the nominal rate for 64 pairs and
+# then fill. Its first pair follows a 16-QAM pair in the next slot, and its minimums are done one cycle
+# after the detector stops holding the 16-QAM pair's LLRs, the least margin that two pairs can leave.
+# The case changes its configuration, so it plays in the modchange run.
+CHANNEL_WEAK = tuple(tuple(0.09 * gain for gain in row) for row in CHANNEL)
+
+CASES['detector_weak'] = dict(seed=5, channel=CHANNEL_WEAK, sets=('s43',), segments=(
+    dict(mods=(QAM16, QAM16), llr_shift=5, training=768, directed=0),
+    dict(mods=(QPSK, QPSK), llr_shift=5, training=64, directed=0),
+))
+
+# Slicer edges, a stream case of one configuration at the nominal rate. After a warm-up of 128 symbols every
+# fourth symbol puts the sliced estimate of one lane's candidate on a slicer threshold, in turn for each lane,
+# kind of edge and part. The channel is close enough to the identity for 64-QAM decisions from the start. Its
+# columns give r11 near 4,100 and a reciprocal near 255 in both orderings, whose low byte is all ones, and
+# 255 has products 1 to 3 under three thresholds (255 x 257 = 65,535).
+CHANNEL_EDGES = ((complex(1.0, 0.03), complex(0.03, -0.02)), (complex(-0.05, 0.02), complex(1.0, 0.04)))
+CASES['detector_edges'] = dict(seed=43, channel=CHANNEL_EDGES, sets=('s43',), segments=(
+    dict(mods=(QAM64, QAM64), llr_shift=6, codewords=4, training=2048, directed=0, edges=4, warmup=128),
+))
+
 
 def config_word(mods, llr_shift, det_mu=FIELDS['det_mu']):
     fields = dict(FIELDS, llr_shift=llr_shift, det_mu=det_mu)
@@ -256,6 +279,196 @@ class FadedColumn:
         return complex(*outputs[0]), complex(*outputs[1])
 
 
+# Slicer products at a threshold
+# An evaluator slices v / r11 as (v >> 3) times the reciprocal of r11 and keeps bits 26:16 of the product, so
+# a product exactly on a threshold or just under one is decided by the lowest partial products and their
+# carries. A zero estimate gives a zero product for every reciprocal. An edge counts only where the
+# neighbouring level, with the metric that it gives, would change an LLR or the hard decision.
+EDGE_BELOW = 16
+GRID_SHIFT_OF = {mod: unit.bit_length() - 1 for mod, unit in GRID_UNIT.items()}
+EDGE_KINDS = ('zero', 'below')
+PARTS = ('re', 'im')
+
+
+def slice_thresholds(mod):
+    shift = 9 + GRID_SHIFT_OF[mod]
+    half = AXIS_LEVELS[mod] // 2
+    return [k << shift for k in range(1 - half, half)]
+
+
+def edge_kind(coarse, inv, mod):
+    if coarse == 0:
+        return 'zero'
+    product = coarse * inv
+    if any(0 < threshold - product <= EDGE_BELOW for threshold in slice_thresholds(mod)):
+        return 'below'
+    return None
+
+
+def sliced_estimate(candidate, part):
+    levels = AXIS_LEVELS[candidate['slice_mod']]
+    scaled = candidate['r11'] * level_of(candidate['slice'][part], levels)
+    return candidate['errors'][part] + (scaled >> (9 - GRID_SHIFT_OF[candidate['slice_mod']]))
+
+
+def edge_shows(candidates, number, metric, other, part, shift):
+    """True where candidate number with this metric and sliced index changes an LLR or the hard decision."""
+    order = candidates[number]['order']
+    group = [n for n, c in enumerate(candidates) if c['order'] == order]
+    for slot in range(len(candidates[number]['bits'])):
+        before = []
+        after = []
+        for value in range(2):
+            members = [n for n in group if candidates[n]['bits'][slot] == value]
+            before.append(min(candidates[n]['metric'] for n in members))
+            after.append(min(metric if n == number else candidates[n]['metric'] for n in members))
+        if llr_value(before[1], before[0], shift) != llr_value(after[1], after[0], shift):
+            return True
+
+    # the hard decision is the first candidate with the least metric
+    decisions = []
+    for changed in (False, True):
+        metrics = [metric if changed and n == number else c['metric'] for n, c in enumerate(candidates)]
+        best = metrics.index(min(metrics))
+        sliced = list(candidates[best]['slice'])
+        if changed and best == number:
+            sliced[part] = other
+        decisions.append((candidates[best]['order'], candidates[best]['bits'], sliced))
+    return decisions[0] != decisions[1]
+
+
+def slice_edges(entry, candidates, num_eval):
+    """Edges of the slicer that an LLR or the hard decision shows: {('slice_edge', lane, kind, part)}."""
+    shift = entry['ctx']['llr_shift'] & 15
+    found = set()
+    for number, candidate in enumerate(candidates):
+        mod = candidate['slice_mod']
+        levels = AXIS_LEVELS[mod]
+        inv = entry['banks'][candidate['order']]['inv']
+        for part in range(2):
+            estimate = sliced_estimate(candidate, part)
+            kind = edge_kind(estimate >> 3, inv, mod)
+            if kind is None:
+                continue
+            index = candidate['slice'][part]
+            other = index - 1 if kind == 'zero' else index + 1
+            if not 0 <= other < levels:
+                continue
+            errors = list(candidate['errors'][:2])
+            errors[part] = estimate - ((candidate['r11'] * level_of(other, levels)) >> (9 - GRID_SHIFT_OF[mod]))
+            metric = min(65535, sum(clamp(error >> 5, -256, 255) ** 2 for error in errors) + candidate['enumerated'])
+            if edge_shows(candidates, number, metric, other, part, shift):
+                found.add(('slice_edge', number % num_eval, kind, PARTS[part]))
+    return found
+
+
+class SliceEdges(FadedColumn):
+    """Equalizer outputs with one lane's sliced estimate at a slicer threshold on every edge symbol.
+
+    Like the steering of the faded column, it replays the phase trackers and the detector on each symbol."""
+
+    def __init__(self, mods, fields, num_eval, channel, every, warmup):
+        super().__init__(mods, fields, num_eval)
+        self.num_eval = num_eval
+        self.channel = channel
+        self.every = every
+        self.warmup = warmup
+        self.targets = [(lane, kind, part) for part in range(2) for kind in EDGE_KINDS for lane in range(num_eval)]
+        self.turn = 0
+
+    def entry(self, values):
+        banks = self.detector.banks[self.detector.bank_of(self.index & 0xFFFF)]
+        return dict(z=values, ctx=self.context(), banks=banks)
+
+    def commit(self, wanted):
+        outputs, values, self.trackers = self.through_trackers(wanted)
+        self.detector.symbol(values, self.context())
+        self.index += 1
+        return complex(*outputs[0]), complex(*outputs[1])
+
+    def next(self, rng, d0, d1):
+        nominal = through_channel(d0, d1, self.channel)
+        wanted = tuple((round(z.real), round(z.imag)) for z in nominal)
+        if self.index >= self.warmup and self.index % self.every == 0:
+            target = self.targets[self.turn % len(self.targets)]
+            self.turn += 1
+            wanted = self.place(rng, target) or wanted
+        return self.commit(wanted)
+
+    def place(self, rng, target):
+        """Values that give the target edge, or None."""
+        lane, kind, part = target
+        order = rng.randrange(2)
+        sliced = order
+        enum_mod = self.mods[1 - order]
+        slice_mod = self.mods[order]
+        levels = AXIS_LEVELS[enum_mod]
+        first = AXIS_LEVELS[self.mods[1]] ** 2 if order else 0
+        inv = self.entry(None)['banks'][order]['inv']
+
+        # pick the threshold and the product to aim at
+        unit = GRID_UNIT[slice_mod]
+        if kind == 'zero':
+            step, aim = 0, 0
+        else:
+            choices = []
+            for threshold in slice_thresholds(slice_mod):
+                coarse = (threshold - 1) // inv
+                if threshold - coarse * inv <= EDGE_BELOW:
+                    choices.append((threshold >> (9 + GRID_SHIFT_OF[slice_mod]), coarse))
+            if not choices:
+                return None
+            step, aim = rng.choice(choices)
+
+        # Put the sliced part on the threshold, and the enumerated point of the target lane on a point or halfway
+        # to its neighbour, where the LLR of the bit between them is small and shows the metric
+        points = [point for point in range(levels * levels) if (first + point) % self.num_eval == lane
+                  and point % levels < levels - 1]
+        point = rng.choice(points)
+        halfway = rng.randrange(2)
+        enumerated = complex(level_of(point // levels, levels), level_of(point % levels, levels) + halfway)
+        enumerated *= GRID_UNIT[enum_mod]
+        other = random_point(rng, slice_mod)
+        edge = 2 * step * unit
+        estimate = complex(edge, other.imag) if part == 0 else complex(other.real, edge)
+        symbols = (estimate, enumerated) if sliced == 0 else (enumerated, estimate)
+        base = through_channel(symbols[0], symbols[1], self.channel)
+        if not in_range(*base):
+            return None
+        number = first + point
+
+        def trial(offset, fine):
+            values = [[round(z.real), round(z.imag)] for z in base]
+            values[sliced][part] += offset
+            values[1 - sliced][part] += fine
+            values = tuple(tuple(value) for value in values)
+            if not in_range(*(complex(*value) for value in values)):
+                return values, None
+            _, derotated, _ = self.through_trackers(values)
+            entry = self.entry(derotated)
+            candidates = candidate_list(entry)
+            return values, (entry, candidates)
+
+        def coarse_of(result):
+            return sliced_estimate(result[1][number], part) >> 3
+
+        # aim along the sliced part, then try the offsets around the aim
+        _, start = trial(0, 0)
+        _, probe = trial(16, 0)
+        if start is None or probe is None:
+            return None
+        slope = (coarse_of(probe) - coarse_of(start)) / 16
+        if slope == 0:
+            return None
+        centre = round((aim - coarse_of(start)) / slope)
+        for fine in (0, 1, -1, 2, -2):
+            for delta in sorted(range(-4, 5), key=abs):
+                values, result = trial(centre + delta, fine)
+                if result and ('slice_edge', lane, kind, PARTS[part]) in slice_edges(*result, self.num_eval):
+                    return values
+        return None
+
+
 class DirectedCase:
     """Constructed symbols in three codewords, written like the channel cases."""
 
@@ -296,6 +509,9 @@ class DirectedCase:
                                 (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
             nominal = segment['training'] + segment['directed']
             gain = math.hypot(abs(channel[0][0]), abs(channel[1][0]))
+            if segment.get('edges'):
+                edges = SliceEdges(mods, config_fields(config_word(mods, segment['llr_shift'], det_mu)), self.num_eval,
+                                   channel, segment['edges'], segment['warmup'])
             if segment.get('steer'):
                 steering = FadedColumn(mods, config_fields(config_word(mods, segment['llr_shift'], det_mu)),
                                        self.num_eval)
@@ -304,6 +520,8 @@ class DirectedCase:
                 d1 = random_point(rng, mods[1])
                 if segment.get('steer'):
                     z0, z1 = steering.next(*through_channel(d0, d1, channel))
+                elif segment.get('edges'):
+                    z0, z1 = edges.next(rng, d0, d1)
                 elif 'ramp' in segment:
                     share = (gain ** min(1.0, n / segment['ramp']) - 1) / (gain - 1)
                     now = tuple(tuple((1 - share) * (i == j) + share * channel[i][j] for j in range(2))
@@ -422,8 +640,11 @@ def candidate_list(entry):
 # that only the three low bits decide are shown by the LLR where the shift is 0 and the LLR is not clamped.
 CLOSE_BITS = 3
 
+# Larger least metrics that agree with the running minimum above bit 6 are counted at every shift
+NEAR_BITS = 7
 
-def close_minimums(candidates, num_eval, order, slot, shift):
+
+def close_minimums(candidates, num_eval, order, slot, shift, bits=CLOSE_BITS):
     """Comparisons decided in the low bits whose outcome the LLR shows: {(value, side)}."""
     found = set()
     cycles = []
@@ -437,7 +658,7 @@ def close_minimums(candidates, num_eval, order, slot, shift):
         running = cycles[0][value]
         for number in range(1, len(cycles)):
             least = cycles[number][value]
-            if least != running and least >> CLOSE_BITS == running >> CLOSE_BITS:
+            if least != running and least >> bits == running >> bits:
                 # the other outcome of this comparison, then the later cycles as they are
                 other = running if least < running else least
                 for later in cycles[number + 1:]:
@@ -459,8 +680,16 @@ def reached_items(seen, num_eval):
         if large[0] != large[1]:
             reached.add(('ring_change', number % 4))
 
+    # Changes of constellation from one pair to the next, with no skipped symbol between them
+    for number in range(1, len(seen)):
+        before, after = seen[number - 1]['ctx'], seen[number]['ctx']
+        pairs = tuple((ctx['mod0'] & 3, ctx['mod1'] & 3) for ctx in (before, after))
+        if (after['index'] - before['index']) & 0xFFFF == 1 and pairs[0] != pairs[1]:
+            reached.add(('pair_change',) + pairs)
+
     for entry in seen:
         candidates = candidate_list(entry)
+        reached |= slice_edges(entry, candidates, num_eval)
         shift = entry['ctx']['llr_shift'] & 15
         if shift == 0:
             for order in range(2):
@@ -468,6 +697,12 @@ def reached_items(seen, num_eval):
                 for slot in range(2 * AXIS_BITS[enum_mod]):
                     for value, side in close_minimums(candidates, num_eval, order, slot, shift):
                         reached.add(('minimum_close', enum_mod, order, slot, value, side))
+        for order in range(2):
+            enum_mod = candidates[0 if order == 0 else -1]['enum_mod']
+            for slot in range(2 * AXIS_BITS[enum_mod]):
+                for value, side in close_minimums(candidates, num_eval, order, slot, shift, NEAR_BITS):
+                    if side == 'larger':
+                        reached.add(('minimum_near', enum_mod, order, slot, value))
 
         for number, candidate in enumerate(candidates):
             lane = number % num_eval
@@ -547,12 +782,19 @@ def reached_items(seen, num_eval):
 
 def wanted_items(num_eval, name):
     """Items that the case must reach: all of them in the first case, the wide level sums of the negative
-    channel and the ring change in the second, the wide scaled levels of every lane in the strong case, and
-    the negative sliced errors against r11 = 0 of every lane in the faded case."""
+    channel and the ring change in the second, the wide scaled levels of every lane in the strong case, the
+    negative sliced errors against r11 = 0 of every lane in the faded case, every lane, kind and part of
+    the slicer edges in the edge case, and in the weak case a near larger least metric of every 16-QAM bit
+    slot and value that the LLR shows, and a QPSK pair right after a 16-QAM pair."""
     if name == 'detector_strong':
         return {('wide_scaled', lane, QAM16, part) for lane in range(num_eval) for part in ('re', 'im')}
+    if name == 'detector_edges':
+        return {('slice_edge', lane, kind, part) for lane in range(num_eval) for kind in EDGE_KINDS for part in PARTS}
     if name == 'detector_faded':
         return {('faded_slice', lane, part) for lane in range(num_eval) for part in ('re', 'im')}
+    if name == 'detector_weak':
+        return ({('minimum_near', QAM16, order, slot, value) for order in range(2) for slot in range(4)
+                 for value in range(2)} | {('pair_change', (QAM16, QAM16), (QPSK, QPSK))})
     sign = 'negative' if CASES[name]['channel'][0][1].real < 0 else 'positive'
     wanted = {('ring_change', 1)}
     for segment in CASES[name]['segments']:

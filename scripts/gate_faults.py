@@ -22,7 +22,8 @@ SCOPES = {
 SCAN_RUN = 'scan_capture'
 RUNS = {
     's32': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_faded', SCAN_RUN],
-    's43': ['workload', 'detector', SCAN_RUN],
+    's43': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_edges',
+            'modchange +case=detector_weak', SCAN_RUN],
 }
 
 # Scan capture patterns
