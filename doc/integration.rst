@@ -553,16 +553,20 @@ To make a change:
    ECO_NAME=NAME``. It builds the level if its routed database is missing,
    then patches a copy of the RTL, synthesizes it, finds the changed and the
    new registers, maps the patch onto the spare masters, takes the nearest
-   free spares, reconnects them and routes the changed nets, writes the GDS,
+   free spares, reconnects them, keeps the part of each changed net's wire
+   that still joins the pins that stay (with the via into a pin that moves
+   to another net handed to that net), routes the rest, writes the GDS,
    compares its cells and masks up to li1 with the release's, runs the
    directed test, writes the hand-off views of the changed layout and signs
    the result off with ``signoff/mdet_eco.toml``. Everything goes to
    ``build/eco/mdet``, and sign-off to ``build/signoff/eco_mdet``.
 #. Read ``build/eco/mdet/eco_metal.rpt``. Every sign-off check must pass
    except the frozen check's li1 item, which stands open in
-   ``signoff/pending``: sign-off counts the li1 pad of each new mcon via
-   as a li1 change, though the pads lie inside the cells' li1 pins, and the
-   mask check, which must pass, compares the merged li1 mask instead. The
+   ``signoff/pending``: sign-off counts the li1 pad of each mcon via at a
+   place where the release had none as a li1 change, though the pads lie
+   inside the cells' li1 pins, and the mask check, which must pass, compares
+   the merged li1 mask instead. A spare's output never had a via, so each
+   spare output that a change uses brings one such pad. The
    report lists the changed registers,
    the patch, the spare cells used, the cells added, removed, resized and
    moved (all must be 0), the nets reconnected and rerouted, the slack of

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 completes the derivative's own checks and keeps every layout
+of release 1.4: the RTL, constraints, flow and settings of the three levels
+are those of ``b147e69``, and the closing builds of ``f1788be`` give the
+same synthesized netlists and ``final.def`` files. Its tag is ``v1.4.1`` on
+the commit that recorded its closing runs; the repository has no remote, so
+the tag was not pushed.
+
+- Two directed S = 43 cases, ``detector_weak`` and ``detector_edges``,
+  and the stream run of ``detector_strong`` join the single-gate change
+  check's runs at 43 cycles a symbol. The derivative's draw then passes
+  with 24 of 24 caught by the bench runs, and ``mdet``'s still does. The
+  first case plays in the modchange run, because one of its changes shows
+  only where the constellation changes between two pairs in adjacent slots.
+- The metal-only change keeps the part of each reconnected net's wire that
+  joins the pins that stay, and hands the via into a pin that changes net
+  to the new net. The drawn change reroutes fewer nets, and sign-off's
+  frozen check counts 43 li1 pads instead of 52. The item stays open as a
+  fault of the command.
+
 Release 1.4
 -----------
 

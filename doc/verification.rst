@@ -533,6 +533,92 @@ On ``mdet`` the workload catches 22, the detector run 24 and the scan run 20 of 
 detector is the bench runs' count, which the script prints apart from the scan run's: 22 of 24 on ``mdet_e4``, with
 the two left proved redundant, and 24 of 24 on ``mdet``.
 
+The compact derivative's draw, from its own routed netlist (``final.def`` ``a2339c7b``, seed 1), left five changes
+to the scan run or to no run with the workload and detector runs. None of them is redundant. Each was traced through
+its cone in the netlist, and the two slicer cells were evaluated against their originals over every pair of the
+multiplier's inputs (2**14 estimates by 2**12 reciprocals), which also showed the unchanged cone equal to the RTL's
+product for every pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Change
+     - Condition that shows it
+     - Stimulus that reaches it
+   * - bit minimum ``_06461_``, ``o21ai_0`` input A1 inverted
+     - Bit 2 of the output hold count. The change adds 4 cycles of hold to a pair with both streams in 16-QAM or
+       64-QAM, and takes 4 off where stream 0 is QPSK and stream 1 is not. A QPSK pair in the slot right after any
+       other pair has its minimums done one cycle after the earlier pair's hold ends, so 4 more cycles drop the
+       earlier pair's LLRs. With one configuration the longer hold always fits.
+     - detector_weak, second codeword: QPSK on both streams from the first pair after a 16-QAM codeword, at the
+       nominal rate
+   * - bit minimum ``_08476_``, ``o221ai_1`` to ``a221oi_1``
+     - The comparator of the running minimum of ordering 1, slot 2, bit value 0 takes a later, larger metric where
+       the two agree in bits 15 to 7 and bits 6 and 5 step from 01 to 10, or rise while bits 4 to 0 fall. The LLR
+       shows it only at a shift that keeps a few units of such a difference.
+     - detector_weak, first codeword: 16-QAM through the first detector channel at 0.09 of its gain, LLR shift 5
+   * - evaluator 2 ``u_slice_re._0709_``, ``o221ai_1`` to ``a221oi_1``
+     - A cell of the low partial product, which recodes reciprocal bits 1 and 2 against estimate bits 4 and 5. The
+       slice index falls by one level where the coarse estimate is 0 and reciprocal bit 2 is 1 (2,048 pairs in
+       each modulation), and at a few products 22 to 62 above a threshold.
+     - detector_edges: r11 near 4,100 (reciprocal near 255), sliced estimates placed on the zero threshold
+   * - evaluator 0 ``u_slice_re._0805_``, ``maj3_1`` input C inverted
+     - A carry of the low partial products' adder tree. The slice index changes only for products 1 to 16 under a
+       threshold (255 x 257 = 65,535, for example), so only in 16-QAM and 64-QAM slicing, and only at
+       reciprocals for which such a product exists.
+     - detector_edges: products placed 1 to 16 under a threshold
+   * - evaluator 0 ``_5159_``, ``o22ai_1`` to ``a22oi_1``
+     - Not traced further
+     - The stream run of detector_strong, which the S = 43 runs did not include
+
+The cases are stream cases of one configuration, except ``detector_weak``, whose second codeword changes the
+constellation and so plays in the modchange run (``+test=modchange +case=detector_weak``). The generator refuses
+``detector_weak`` unless a near, larger least metric changes an LLR in every 16-QAM bit slot and value (16 items)
+and a QPSK pair follows a 16-QAM pair in the next slot, and refuses ``detector_edges`` unless every lane and part has
+a sliced estimate on the zero threshold and a product 1 to 16 under a threshold where the other level changes an LLR
+(12 items). With a unit-gain channel ``detector_weak`` misses 16 of its 17 items, and with 16-QAM and QPSK as the
+second pair it misses the pair item. The S = 43 runs of the script are now workload, detector, the stream runs of
+``detector_strong`` and ``detector_edges``, the modchange run of ``detector_weak`` and the scan run, each of
+which passes on the unchanged netlists of ``mdet`` and ``mdet_m4``. The derivative's draw then passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs, routed netlist of ``mdet_m4`` (``f1788be``)
+     - Caught
+     - Of 24
+     - Result
+   * - workload
+     - 17
+     - 24
+     - n/a
+   * - detector
+     - 19
+     - 24
+     - n/a
+   * - qpsk with case detector_strong
+     - 16
+     - 24
+     - n/a
+   * - qpsk with case detector_edges
+     - 19
+     - 24
+     - n/a
+   * - modchange with case detector_weak
+     - 19
+     - 24
+     - n/a
+   * - the five bench runs
+     - 24
+     - 24
+     - pass
+   * - scan_capture
+     - 19
+     - 24
+     - n/a
+
 Results
 -------
 

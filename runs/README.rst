@@ -314,3 +314,39 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 793,117
+   * - :doc:`eco_02_li1_pads` (``mdet``, metal-only change, wire kept)
+     - 5fb77b7 on the closing build of ``mdet``
+     - sign-off of the change, frozen open on li1 (43 pads, tool item)
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992 (no cell added)
+   * - :doc:`signoff_10_release141` closing (``mdet``)
+     - f1788be
+     - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.527
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 809,992
+   * - :doc:`signoff_10_release141` closing (``mdet_e4``)
+     - f1788be
+     - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.577
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 857,587
+   * - :doc:`signoff_10_release141` closing (``mdet_m4``)
+     - f1788be
+     - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7 (gate changes 24 of 24 by the bench runs)
+     - +0.497
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 793,117

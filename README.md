@@ -19,7 +19,8 @@ same ports and interface edges but its own pin positions.
 ![Routed layout of mdet_m4](doc/images/mdet_m4_routed.png)
 
 The picture (`make picture_routed LEVEL=mdet_m4`) shows the routed
-`mdet_m4` of the closing build of release 1.4, commit `b147e69`: the four
+`mdet_m4` of the closing build of release 1.4, commit `b147e69`, whose
+layout release 1.4.1 keeps: the four
 macros flush with the north and south edges, aligned east with one channel
 in each row, the west region with the equalizer and the detector, the band
 with the bit minimums and the buffer, and the core_clk pin on the north
@@ -33,18 +34,16 @@ congestion map of the derivative's first global route in
 
 All three levels are **signed off**. `make signoff SIGNOFF_FLAGS=--record`
 with `LEVEL=mdet`, `mdet_e4` and `mdet_m4` on clean checkouts of commit
-`b147e69`, the build commit of release 1.4, gave `SIGNOFF PASS` (29 checks
-each, the record standing aside while it is written). All seven of the
-project's own checks beside sign-off passed for `mdet` and `mdet_e4`. On
-`mdet_m4` six passed and the single-gate change check **failed**: the
-bench runs catch 19 of the 24 changes drawn from its netlist, the scan run
-catches four more without a proof that they are redundant, and one is
-caught by no run (see Open). The
-released levels keep the layouts of release 1.3: both synthesized netlists
-and `mdet`'s `final.def` have their recorded checksums. The figures below
-come from those runs (record "Closing runs of release 1.4" in `runs/`).
-Later commits change documents only. `doc/release_notes.rst` describes
-each release.
+`f1788be`, the build commit of release 1.4.1, gave `SIGNOFF PASS` (29 checks
+each, the record standing aside while it is written), and all seven of the
+project's own checks beside sign-off passed on every level. Release 1.4.1
+keeps every layout of release 1.4: both synthesized netlists of the released
+levels and the `final.def` of all three levels have their recorded
+checksums, and the sign-off figures equal those of release 1.4. The figures
+below come from those runs (record "Closing runs of release 1.4.1" in
+`runs/`). Commit `5fb77b7` changes only the metal-only change's stage,
+which no level's build reads, and later commits change documents only.
+`doc/release_notes.rst` describes each release.
 
 | Target | Specification | `mdet` | `mdet_e4` | `mdet_m4` | Status |
 |---|---|---|---|---|---|
@@ -66,9 +65,9 @@ each release.
 | Power on the workload | | 121.6 mW (estimate: typical SRAM view) | 129.3 mW (estimate) | 104.6 mW (estimate), 44.4 mW in the macros, 17.1 mW clock | |
 | LLR stream against `mdet`'s IHP reference (`mdet_e4`: its own) | bit-identical on the workload | 2,048 of 2,048 words, four and two states | 2,048 of 2,048 words | 2,048 of 2,048 words | met |
 | Bench, coverage, mutants | sign-off's bars | 99.3% lines, 98.2% branches, 100% and 90% of mutants | 99.3%, 98.7%, 96.7% and 90% | 99.3%, 98.2%, 100% and 90% | met |
-| Single-gate changes in the detector (own check) | every drawn change caught; one caught only by scan capture must be proved redundant | 24 of 24 (bench runs 24) | 24 of 24 (bench runs 22, the two others proved redundant on the routed netlist) | 19 of 24 by the bench runs, 4 more by scan capture alone, 1 by none | **not met** on `mdet_m4` |
+| Single-gate changes in the detector (own check) | every drawn change caught; one caught only by scan capture must be proved redundant | 24 of 24 (bench runs 24) | 24 of 24 (bench runs 22, the two others proved redundant on the routed netlist) | 24 of 24 (bench runs 24) | met |
 | Spare cells | about 1 to 2% of the synthesized area | 82 groups, 9,337 um2, 1.49% | the same groups, 1.38% | 82 groups on the level's own grid | met |
-| Metal-only change (drawn) | frozen, equiv, routing, antenna, DRC, LVS, slack, electrical, clocks, views | all pass but frozen li1 (open, tool), 0 cells added, removed or moved, views written | not tried | not tried | met on `mdet`, li1 by the own mask check |
+| Metal-only change (drawn) | frozen, equiv, routing, antenna, DRC, LVS, slack, electrical, clocks, views | all pass but frozen li1 (open, tool: 43 pads inside the pins), 0 cells added, removed or moved, views written | not tried | not tried | met on `mdet`, li1 by the own mask check |
 
 The grade starts at 48.3% utilization instead of the statement of work's
 45%, because it keeps the released outline so that it can take the
@@ -105,10 +104,13 @@ The drawn change is not part of the released function. Each level is flat,
 so flat timing across a hierarchy does not apply.
 
 Open: sign-off's frozen check of the metal-only change counts the li1 pad
-of each new mcon via as a li1 change (52 on the drawn change), because it
-compares routed shapes and not the merged mask; the pads lie inside the
-cells' li1 pins. This stands in `signoff/pending` as a fault of the
-command, and the change's own mask check, which compares the merged li1 and
+of each mcon via at a place where the release had none as a li1 change (43
+on the drawn change), because it compares routed shapes and not the merged
+mask; every pad lies inside its cell pin's li1. 27 of them are on spare
+outputs, which had no via, and the rest are vias that the router moves to
+make way. This stands in `signoff/pending` as a fault of the command, after
+three attempts to meet it (record "Metal-only change: li1 pads of the frozen
+check"), and the change's own mask check, which compares the merged li1 and
 licon masks and every cell instance with the release's, stands in for it.
 Power and every path through an SRAM rest on the macros' typical views and
 are estimates; the integration notes give what characterized macros must
@@ -119,16 +121,16 @@ catches instead. The IHP reference misses recovery by 4.14 ns on its
 unbuffered core reset net, since it is not laid out. Metal-only changes of
 `mdet_e4` and `mdet_m4` have no sign-off configuration yet.
 
-The single-gate change check fails on `mdet_m4`. Its draw from the
-derivative's own netlist holds five changes that the S = 43 bench runs
-(workload and detector) do not show: `u_detector.u_bit_min._08476_` is
-caught by no run, and `u_detector.u_bit_min._06461_`,
-`u_detector.g_eval[2].u_eval.u_slice_re._0709_`,
-`u_detector.g_eval[0].u_eval.u_slice_re._0805_` and
-`u_detector.g_eval[0].u_eval._5159_` by the scan capture run alone, with no
-proof that they are redundant. The stream run of the `detector_strong`
-case catches the last of them only. A directed case or a proof for each is
-still to be made (record "Closing runs of release 1.4").
+The single-gate change check of `mdet_m4` draws five changes from the
+derivative's netlist that the workload and detector runs do not show. Two
+directed S = 43 cases show them: `detector_weak` (a weak channel, then a
+QPSK pair right after a 16-QAM pair, played in the modchange run) and
+`detector_edges` (sliced estimates placed on the slicer thresholds), with
+the stream run of `detector_strong` for the fifth (record "Closing runs of
+release 1.4.1"). One of them showed that a QPSK pair right after any other
+pair finishes its minimums one cycle after the earlier pair's LLR hold
+ends, so the output hold count has no cycle to spare there. The design
+meets it, and a hold count two cycles too long would drop LLRs.
 
 ## Using the repository
 
@@ -175,4 +177,7 @@ change's directed test on the patched RTL, and the RTL proof of `make
 formal_lanes` for `mdet_e4`. For `mdet_m4` that is the S = 43 case set
 with the 512-word bench model and its floorplan. The layout of the change
 is built only by `make eco_metal`, and routing and sign-off only by `make
-signoff`.
+signoff`. A clean run of `.ci/run` on `5fb77b7` passed 10, 11 and 10 steps
+on the three levels in 72 minutes, beside the closing runs; the model tests
+take about 7 minutes of it on each level, most of that in regenerating
+every case.
