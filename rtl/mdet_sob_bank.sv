@@ -16,17 +16,28 @@ module mdet_sob_bank (
 );
 
   logic [31:0] rdata;
+  logic        macro_clk;
   logic        capture_enable;
   logic        select;
   logic        capture_clk;
   logic [29:0] captured;
+
+  // Clock the macro only in cycles that access it
+  // The macro's clock power is the same for every edge, selected or not, and
+  // a bank is selected in about one cycle of a hundred on the workload.
+  mdet_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (cs),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
 
 `ifdef MDET_SRAM_WORDS
   mdet_sram_512x32 u_sram (
 `else
   mdet_sram_256x32 u_sram (
 `endif
-    .clk   (clk),
+    .clk   (macro_clk),
     .cs    (cs),
     .we    (we),
     .addr  (addr),
