@@ -160,6 +160,11 @@ foreach inst $gate_insts {
     foreach iterm [$gclk getITerms] {
         if {![$iterm isOutputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
+            # Place a macro's gate at its clock pin, since the macro's origin lies
+            # hundreds of um from the pin.
+            if {[[$iterm getInst] isBlock]} {
+                lassign [$iterm getAvgXY] found x y
+            }
             lappend sinks [list $iterm $x $y]
         }
     }
@@ -468,7 +473,9 @@ for {set round 1} {$round <= $CLOCK_MEND_ROUNDS} {incr round} {
     dict for {name master} $leaves {
         set inst [[block] findInst $name]
         if {[string match $kit_clock_gate $master] && $master ne $CLOCK_GATE_CELL} {
+            unset_dont_touch [list $name]
             $inst swapMaster $gate_master
+            set_dont_touch [list $name]
             incr sized
         } elseif {[string match $kit_clock_gate $master]} {
             unset_dont_touch [list $name]
