@@ -163,6 +163,14 @@ SIGNOFF_CI_OUT ?= build/signoff/ci_$(LEVEL)
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_CHECKS) --out $(SIGNOFF_CI_OUT)
 
+# Hold share of the gated register banks on the workload
+# RELEASED names the sign-off folder whose power and activity price the clock pins.
+RELEASED ?= $(SIGNOFF_OUT)
+
+.PHONY: hold_share
+hold_share: $(BUILD)/synth.v
+	BUILD=$(BUILD) scripts/hold_share.py --released $(RELEASED)
+
 # Unit harnesses against the model
 .PHONY: unit
 unit:

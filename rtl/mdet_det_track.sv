@@ -3,6 +3,7 @@
 module mdet_det_track (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         dp_start,
 
   // symbols from the equalizer
@@ -107,18 +108,41 @@ module mdet_det_track (
 
   assign bank_index = ctx_index - 16'd32;
 
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      ring_z[write_seq][0] <= z0_re;
-      ring_z[write_seq][1] <= z0_im;
-      ring_z[write_seq][2] <= z1_re;
-      ring_z[write_seq][3] <= z1_im;
-      ring_mods[write_seq] <= {ctx_mod1, ctx_mod0};
-      ring_llr_shift[write_seq] <= ctx_llr_shift;
-      ring_det_mu[write_seq] <= ctx_det_mu;
-      ring_bank[write_seq] <= bank_index[6];
-      ring_block[write_seq] <= ctx_index[15:6];
+  // ring entries, one clock gate each
+  for (genvar entry = 0; entry < 4; entry++) begin : g_ring
+    logic        entry_clk;
+    logic [11:0] z_value [4];
+    logic [3:0]  mods_value;
+    logic [3:0]  llr_shift_value;
+    logic [4:0]  det_mu_value;
+    logic        bank_value;
+    logic [9:0]  block_value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (z_valid && write_seq == 2'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      z_value[0] <= z0_re;
+      z_value[1] <= z0_im;
+      z_value[2] <= z1_re;
+      z_value[3] <= z1_im;
+      mods_value <= {ctx_mod1, ctx_mod0};
+      llr_shift_value <= ctx_llr_shift;
+      det_mu_value <= ctx_det_mu;
+      bank_value <= bank_index[6];
+      block_value <= ctx_index[15:6];
     end
+
+    assign ring_z[entry] = z_value;
+    assign ring_mods[entry] = mods_value;
+    assign ring_llr_shift[entry] = llr_shift_value;
+    assign ring_det_mu[entry] = det_mu_value;
+    assign ring_bank[entry] = bank_value;
+    assign ring_block[entry] = block_value;
   end
 
   // rotation sequencer, one product a cycle
@@ -216,18 +240,33 @@ module mdet_det_track (
   assign rotate_sum = product_negate[1] ? rotate_base - 30'(rotate_product) : rotate_base + 30'(rotate_product);
   assign rotate_scaled = 19'(rotate_sum >>> 11);
 
+  logic [15:0] rotate_word;
+
+  assign rotate_word = (rotate_scaled > 19'sd32767) ? 16'h7fff
+                     : (rotate_scaled < -19'sd32768) ? 16'h8000
+                     : rotate_scaled[15:0];
+
   always_ff @(posedge clk) begin
-    if (product_valid[1]) begin
+    if (product_valid[1])
       rotate_acc <= rotate_sum;
-      if (done_step[1:0] == 2'd3) begin
-        if (rotate_scaled > 19'sd32767)
-          rotated[product_seq[1][0]][done_step[4]][done_step[3:2]] <= 16'h7fff;
-        else if (rotate_scaled < -19'sd32768)
-          rotated[product_seq[1][0]][done_step[4]][done_step[3:2]] <= 16'h8000;
-        else
-          rotated[product_seq[1][0]][done_step[4]][done_step[3:2]] <= rotate_scaled[15:0];
-      end
-    end
+  end
+
+  // rotated words, one clock gate each
+  for (genvar word = 0; word < 16; word++) begin : g_rotated
+    logic        word_clk;
+    logic [15:0] value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_valid[1] && done_step[1:0] == 2'd3 && {product_seq[1][0], done_step[4:2]} == 4'(word)),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      value <= rotate_word;
+
+    assign rotated[word / 8][(word / 4) % 2][word % 4] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,18 +330,35 @@ module mdet_det_track (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      held_seq <= decision_seq;
-      held_level <= decision_level;
-    end
-    if (lms_start) begin
-      lms_seq <= held_valid ? held_seq : decision_seq;
-      lms_level_re[0] <= start_level[0][0];
-      lms_level_im[0] <= start_level[0][1];
-      lms_level_re[1] <= start_level[1][0];
-      lms_level_im[1] <= start_level[1][1];
-    end
+  // held decision and LMS operands, each behind a clock gate
+  logic held_clk;
+  logic start_clk;
+
+  mdet_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (decision_valid),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  mdet_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (lms_start),
+    .test_enable (scan_en),
+    .gclk        (start_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_seq <= decision_seq;
+    held_level <= decision_level;
+  end
+
+  always_ff @(posedge start_clk) begin
+    lms_seq <= held_valid ? held_seq : decision_seq;
+    lms_level_re[0] <= start_level[0][0];
+    lms_level_im[0] <= start_level[0][1];
+    lms_level_re[1] <= start_level[1][0];
+    lms_level_im[1] <= start_level[1][1];
   end
 
   // refresh on the first symbol of a new block, before its update
@@ -347,16 +403,37 @@ module mdet_det_track (
   assign term_im = level_sum(h_re[term_row][term_col], lms_level_im[term_col],
                              h_im[term_row][term_col], lms_level_re[term_col], 1'b0);
 
-  always_ff @(posedge clk) begin
-    if (lms_step >= 4'd1 && lms_step <= 4'd4) begin
-      h_term_re <= 26'(term_re) <<< term_shift;
-      h_term_im <= 26'(term_im) <<< term_shift;
-    end
+  // LMS working registers, clocked only in their own steps
+  logic term_clk;
+  logic acc_clk;
+  logic [1:0] error_clk;
+  logic weight_clk;
+  logic delta_clk;
+
+  mdet_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (lms_step >= 4'd1 && lms_step <= 4'd4),
+    .test_enable (scan_en),
+    .gclk        (term_clk)
+  );
+
+  mdet_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (lms_step >= 4'd2 && lms_step <= 4'd5),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    h_term_re <= 26'(term_re) <<< term_shift;
+    h_term_im <= 26'(term_im) <<< term_shift;
+  end
+
+  always_ff @(posedge acc_clk) begin
     if (lms_step == 4'd2 || lms_step == 4'd4) begin
       h_acc_re <= 27'(h_term_re) + 27'sd512;
       h_acc_im <= 27'(h_term_im) + 27'sd512;
-    end
-    if (lms_step == 4'd3 || lms_step == 4'd5) begin
+    end else begin
       h_acc_re <= h_acc_re + 27'(h_term_re);
       h_acc_im <= h_acc_im + 27'(h_term_im);
     end
@@ -375,11 +452,24 @@ module mdet_det_track (
   assign error_wide_re = 18'($signed(ring_z[lms_seq][2 * error_row])) - 18'(h_acc_re >>> 10);
   assign error_wide_im = 18'($signed(ring_z[lms_seq][2 * error_row + 1])) - 18'(h_acc_im >>> 10);
 
-  always_ff @(posedge clk) begin
-    if (lms_step == 4'd4 || lms_step == 4'd6) begin
-      error_re[error_row] <= saturate12(error_wide_re);
-      error_im[error_row] <= saturate12(error_wide_im);
+  for (genvar row = 0; row < 2; row++) begin : g_error
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lms_step == 4'(4 + 2 * row)),
+      .test_enable (scan_en),
+      .gclk        (error_clk[row])
+    );
+
+    logic signed [11:0] re_value;
+    logic signed [11:0] im_value;
+
+    always_ff @(posedge error_clk[row]) begin
+      re_value <= saturate12(error_wide_re);
+      im_value <= saturate12(error_wide_im);
     end
+
+    assign error_re[row] = re_value;
+    assign error_im[row] = im_value;
   end
 
   // update terms e conj(d), then rounded step
@@ -406,12 +496,17 @@ module mdet_det_track (
   assign update_im = 16'(level_sum(20'(error_im[update_row]), lms_level_re[update_col],
                                    20'(error_re[update_row]), lms_level_im[update_col], 1'b1));
 
-  always_ff @(posedge clk) begin
-    if (lms_step >= 4'd7 && lms_step <= 4'd10) begin
-      weight_re <= update_re;
-      weight_im <= update_im;
-      weight_col <= update_col;
-    end
+  mdet_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (lms_step >= 4'd7 && lms_step <= 4'd10),
+    .test_enable (scan_en),
+    .gclk        (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight_re <= update_re;
+    weight_im <= update_im;
+    weight_col <= update_col;
   end
 
   // v = w << k, delta = ((v >>> (mu + 1)) + 1) >>> 1
@@ -420,11 +515,16 @@ module mdet_det_track (
   assign scaled_re = (25'(weight_re) <<< (4'd9 - 4'(unit_shift(weight_col_mod)))) >>> round_shift;
   assign scaled_im = (25'(weight_im) <<< (4'd9 - 4'(unit_shift(weight_col_mod)))) >>> round_shift;
 
-  always_ff @(posedge clk) begin
-    if (lms_step >= 4'd8 && lms_step <= 4'd11) begin
-      delta_re <= (scaled_re + 25'sd1) >>> 1;
-      delta_im <= (scaled_im + 25'sd1) >>> 1;
-    end
+  mdet_clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (lms_step >= 4'd8 && lms_step <= 4'd11),
+    .test_enable (scan_en),
+    .gclk        (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta_re <= (scaled_re + 25'sd1) >>> 1;
+    delta_im <= (scaled_im + 25'sd1) >>> 1;
   end
 
   // saturating update of H
@@ -437,23 +537,36 @@ module mdet_det_track (
   endfunction
 
   logic [1:0] write_pair;
+  logic       write_h;
 
   assign write_pair = 2'(lms_step - 4'd9);
+  assign write_h = lms_step >= 4'd9 && lms_det_mu != 5'd0;
 
-  always_ff @(posedge clk) begin
-    if (dp_start) begin
-      h_re[0][0] <= H_ONE;
-      h_im[0][0] <= 20'sd0;
-      h_re[0][1] <= 20'sd0;
-      h_im[0][1] <= 20'sd0;
-      h_re[1][0] <= 20'sd0;
-      h_im[1][0] <= 20'sd0;
-      h_re[1][1] <= H_ONE;
-      h_im[1][1] <= 20'sd0;
-    end else if (lms_step >= 4'd9 && lms_det_mu != 5'd0) begin
-      h_re[write_pair[1]][write_pair[0]] <= saturate20(26'(h_re[write_pair[1]][write_pair[0]]) + 26'(delta_re));
-      h_im[write_pair[1]][write_pair[0]] <= saturate20(26'(h_im[write_pair[1]][write_pair[0]]) + 26'(delta_im));
+  // channel entries, one clock gate each
+  for (genvar pair = 0; pair < 4; pair++) begin : g_h
+    logic               pair_clk;
+    logic signed [19:0] re_value;
+    logic signed [19:0] im_value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dp_start || (write_h && write_pair == 2'(pair))),
+      .test_enable (scan_en),
+      .gclk        (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (dp_start) begin
+        re_value <= (pair == 0 || pair == 3) ? H_ONE : 20'sd0;
+        im_value <= 20'sd0;
+      end else begin
+        re_value <= saturate20(26'(re_value) + 26'(delta_re));
+        im_value <= saturate20(26'(im_value) + 26'(delta_im));
+      end
     end
+
+    assign h_re[pair / 2][pair % 2] = re_value;
+    assign h_im[pair / 2][pair % 2] = im_value;
   end
 
   // the scheduler never sends faster than the rotation takes

@@ -48,6 +48,7 @@ module mdet_detector #(
   mdet_det_track u_track (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .dp_start       (dp_start),
     .z_valid        (z_valid),
     .z0_re          (z0_re),

@@ -210,6 +210,7 @@ module mdet_equalizer #(
     mdet_pn_track u_pn_track (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .restart    (dp_start),
       .y_valid    (y_valid[s]),
       .y_re       (y_re[s]),

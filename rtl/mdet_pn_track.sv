@@ -3,6 +3,7 @@
 module mdet_pn_track (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        y_valid,
   input  logic [11:0] y_re,
@@ -150,12 +151,72 @@ module mdet_pn_track (
 
   assign z_valid = step[3];
 
-  always_ff @(posedge clk) begin
-    if (y_valid) begin
-      sym_mod <= mod;
-      sym_kp <= kp;
-      sym_ki <= ki;
-    end
+  // Clock each register only in the step that loads it
+  // The rotator's products and sums load only for the derotation and the error
+  // rotation, the only steps whose result is taken, and hold in every other cycle.
+  logic        symbol_clk;
+  logic        product_clk;
+  logic        sum_clk;
+  logic [10:2] step_clk;
+  logic        integ_clk;
+  logic        theta_clk;
+  logic        phase_clk;
+
+  mdet_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (scan_en),
+    .gclk        (symbol_clk)
+  );
+
+  mdet_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (y_valid || step[4]),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  mdet_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step[1] || step[5]),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  for (genvar index = 2; index <= 10; index++) begin : g_step
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (step[index]),
+      .test_enable (scan_en),
+      .gclk        (step_clk[index])
+    );
+  end
+
+  mdet_clock_gate u_integ_gate (
+    .clk         (clk),
+    .enable      (restart || step[6]),
+    .test_enable (scan_en),
+    .gclk        (integ_clk)
+  );
+
+  mdet_clock_gate u_theta_gate (
+    .clk         (clk),
+    .enable      (restart || step[7]),
+    .test_enable (scan_en),
+    .gclk        (theta_clk)
+  );
+
+  mdet_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (restart || step[11]),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    sym_mod <= mod;
+    sym_kp <= kp;
+    sym_ki <= ki;
   end
 
   // Share one rotator between the derotation (step 0) and the error rotation (step 4).
@@ -163,7 +224,7 @@ module mdet_pn_track (
   assign op_im = step[4] ? error_im : $signed(y_im);
   assign op_sin = step[4] ? nsin_q : sin_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     part_rc_hi <= 22'(cos_q * $signed(op_re[11:6]));
     part_rc_lo <= 22'(cos_q * $signed({1'b0, op_re[5:0]}));
     part_is_hi <= 22'(op_sin * $signed(op_im[11:6]));
@@ -174,7 +235,7 @@ module mdet_pn_track (
     part_rs_lo <= 22'(op_sin * $signed({1'b0, op_re[5:0]}));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     sum_re <= (28'(part_rc_hi) <<< 6) + 28'(part_rc_lo) + (28'(part_is_hi) <<< 6) + 28'(part_is_lo) + 28'sd8192;
     sum_im <= (28'(part_ic_hi) <<< 6) + 28'(part_ic_lo) - (28'(part_rs_hi) <<< 6) - 28'(part_rs_lo) + 28'sd8192;
   end
@@ -183,11 +244,9 @@ module mdet_pn_track (
   assign rot_im = saturate12(sum_im[27:14]);
 
   // derotated output
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      z_re <= rot_re;
-      z_im <= rot_im;
-    end
+  always_ff @(posedge step_clk[2]) begin
+    z_re <= rot_re;
+    z_im <= rot_im;
   end
 
   // slicer and error
@@ -195,84 +254,72 @@ module mdet_pn_track (
   assign slice_re = slice($signed(z_re), sym_mod);
   assign slice_im = slice($signed(z_im), sym_mod);
 
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      level_re <= slice_re;
-      level_im <= slice_im;
-      error_re <= saturate12(14'(decision(slice_re, sym_mod)) - 14'($signed(z_re)));
-      error_im <= saturate12(14'(decision(slice_im, sym_mod)) - 14'($signed(z_im)));
-    end
+  always_ff @(posedge step_clk[3]) begin
+    level_re <= slice_re;
+    level_im <= slice_im;
+    error_re <= saturate12(14'(decision(slice_re, sym_mod)) - 14'($signed(z_re)));
+    error_im <= saturate12(14'(decision(slice_im, sym_mod)) - 14'($signed(z_im)));
   end
 
   // phase detector
-  always_ff @(posedge clk) begin
-    if (step[4]) begin
-      detect_a <= 16'($signed(z_im) * level_re);
-      detect_b <= 16'($signed(z_re) * level_im);
-    end
-    if (step[5]) begin
-      phase_error <= detect_a - detect_b;
-    end
+  always_ff @(posedge step_clk[4]) begin
+    detect_a <= 16'($signed(z_im) * level_re);
+    detect_b <= 16'($signed(z_re) * level_im);
   end
 
+  always_ff @(posedge step_clk[5])
+    phase_error <= detect_a - detect_b;
+
   // error rotated back
-  always_ff @(posedge clk) begin
-    if (step[6]) begin
-      back_re <= rot_re;
-      back_im <= rot_im;
-    end
+  always_ff @(posedge step_clk[6]) begin
+    back_re <= rot_re;
+    back_im <= rot_im;
   end
 
   // loop filter and NCO
   assign integ_step = (25'(phase_error) <<< 8) >>> sym_ki;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge integ_clk or negedge rst_n) begin
+    if (!rst_n)
       integ <= 24'sd0;
-      theta <= 16'd0;
-    end else if (restart) begin
+    else if (restart)
       integ <= 24'sd0;
-      theta <= 16'd0;
-    end else begin
-      if (step[6]) begin
-        integ <= saturate24(25'(integ) + integ_step);
-      end
-      if (step[7]) begin
-        theta <= theta + prop + integ[23:8];
-      end
-    end
+    else
+      integ <= saturate24(25'(integ) + integ_step);
   end
 
-  always_ff @(posedge clk) begin
-    if (step[6]) begin
-      prop <= phase_error >>> sym_kp;
-    end
+  always_ff @(posedge theta_clk or negedge rst_n) begin
+    if (!rst_n)
+      theta <= 16'd0;
+    else if (restart)
+      theta <= 16'd0;
+    else
+      theta <= theta + prop + integ[23:8];
   end
+
+  always_ff @(posedge step_clk[6])
+    prop <= phase_error >>> sym_kp;
 
   // quantized error
   assign magnitude_re = back_re[11] ? 12'(-back_re) : back_re;
   assign magnitude_im = back_im[11] ? 12'(-back_im) : back_im;
 
-  always_ff @(posedge clk) begin
-    if (step[7]) begin
-      q_re_zero <= back_re == 12'sd0;
-      q_re_neg <= back_re[11];
-      q_re_shift <= log2_floor(magnitude_re);
-      q_im_zero <= back_im == 12'sd0;
-      q_im_neg <= back_im[11];
-      q_im_shift <= log2_floor(magnitude_im);
-    end
+  always_ff @(posedge step_clk[7]) begin
+    q_re_zero <= back_re == 12'sd0;
+    q_re_neg <= back_re[11];
+    q_re_shift <= log2_floor(magnitude_re);
+    q_im_zero <= back_im == 12'sd0;
+    q_im_neg <= back_im[11];
+    q_im_shift <= log2_floor(magnitude_im);
   end
 
   // sine table lookups
   assign theta_round = theta + 16'd32;
 
-  always_ff @(posedge clk) begin
-    if (step[8]) begin
-      quadrant <= theta_round[15:14];
-      index_low <= theta_round[13:6];
-      index_high <= 9'd256 - {1'b0, theta_round[13:6]};
-    end
+  always_ff @(posedge step_clk[8]) begin
+    quadrant <= theta_round[15:14];
+    index_low <= theta_round[13:6];
+    index_high <= 9'd256 - {1'b0, theta_round[13:6]};
   end
 
   assign rom_index = step[9] ? {1'b0, index_low} : index_high;
@@ -282,20 +329,17 @@ module mdet_pn_track (
     .value (rom_value)
   );
 
-  always_ff @(posedge clk) begin
-    if (step[9]) begin
-      table_low <= rom_value;
-    end
-    if (step[10]) begin
-      table_high <= rom_value;
-    end
-  end
+  always_ff @(posedge step_clk[9])
+    table_low <= rom_value;
+
+  always_ff @(posedge step_clk[10])
+    table_high <= rom_value;
 
   // cos and sin by quadrant
   assign low = $signed({1'b0, table_low});
   assign high = $signed({1'b0, table_high});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_q <= ONE;
       sin_q <= 16'sd0;
@@ -304,7 +348,7 @@ module mdet_pn_track (
       cos_q <= ONE;
       sin_q <= 16'sd0;
       nsin_q <= 16'sd0;
-    end else if (step[11]) begin
+    end else begin
       case (quadrant)
         2'd0: begin
           cos_q <= high;

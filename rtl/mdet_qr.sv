@@ -92,11 +92,20 @@ module mdet_qr (
     end
   end
 
-  always_ff @(posedge clk)
-    if (snapshot_valid) begin
-      h <= snapshot_h;
-      write_bank <= snapshot_bank;
-    end
+  // snapshot, clocked only when a refresh starts
+  logic snapshot_clk;
+
+  mdet_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_valid),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    h <= snapshot_h;
+    write_bank <= snapshot_bank;
+  end
 
   // program: products of the norms, cross term and determinant, then each ordering
   logic       issue;
@@ -279,9 +288,17 @@ module mdet_qr (
 
   assign acc_base = pipe_first[1] ? 40'sd0 : acc;
 
-  always_ff @(posedge clk)
-    if (pipe_valid[1])
-      acc <= pipe_negate[1] ? acc_base - 40'(product) : acc_base + 40'(product);
+  logic acc_clk;
+
+  mdet_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[1]),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk)
+    acc <= pipe_negate[1] ? acc_base - 40'(product) : acc_base + 40'(product);
 
   // write back with scaling and saturation
   logic [4:0]         write_destination;
@@ -318,22 +335,84 @@ module mdet_qr (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_valid[2]) begin
-      case (write_destination)
-        D_NORM, D_NORM + 5'd1:    norm[write_destination[1]] <= acc[32:0];
-        D_CROSS, D_CROSS + 5'd1, D_CROSS + 5'd2, D_CROSS + 5'd3:
-          mixed_term[2'(write_destination - D_CROSS)] <= (acc > 40'sd4294967295) ? 20'sh7ffff
-                                                  : (acc < -40'sd4294967296) ? 20'sh80000
-                                                  : 20'(acc >>> 13);
-        D_SQUARE:                 square <= acc[32:14];
-        D_STEP:                   newton_step <= 18'sd49152 - 18'(acc >>> 16);
-        D_ROOT:                   root <= acc[30:15];
-        default: ;
-      endcase
-    end
+  // working registers, each clocked only when the program writes it
+  logic [19:0] mixed_value;
+
+  assign mixed_value = (acc > 40'sd4294967295) ? 20'sh7ffff
+                     : (acc < -40'sd4294967296) ? 20'sh80000
+                     : 20'(acc >>> 13);
+
+  for (genvar index = 0; index < 2; index++) begin : g_norm
+    logic        norm_clk;
+    logic [32:0] value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pipe_valid[2] && write_destination == D_NORM + 5'(index)),
+      .test_enable (scan_en),
+      .gclk        (norm_clk)
+    );
+
+    always_ff @(posedge norm_clk)
+      value <= acc[32:0];
+
+    assign norm[index] = value;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_mixed
+    logic               mixed_clk;
+    logic signed [19:0] value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pipe_valid[2] && write_destination == D_CROSS + 5'(index)),
+      .test_enable (scan_en),
+      .gclk        (mixed_clk)
+    );
+
+    always_ff @(posedge mixed_clk)
+      value <= mixed_value;
+
+    assign mixed_term[index] = value;
+  end
+
+  logic square_clk;
+  logic step_clk;
+  logic root_clk;
+
+  mdet_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[2] && write_destination == D_SQUARE),
+    .test_enable (scan_en),
+    .gclk        (square_clk)
+  );
+
+  mdet_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (pipe_valid[2] && write_destination == D_STEP),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  mdet_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (load_seed || (pipe_valid[2] && write_destination == D_ROOT)),
+    .test_enable (scan_en),
+    .gclk        (root_clk)
+  );
+
+  always_ff @(posedge square_clk)
+    square <= acc[32:14];
+
+  always_ff @(posedge step_clk)
+    newton_step <= 18'sd49152 - 18'(acc >>> 16);
+
+  // the seed wins over a write in the same cycle
+  always_ff @(posedge root_clk) begin
     if (load_seed)
       root <= seed(mantissa[15:12]);
+    else
+      root <= acc[30:15];
   end
 
   // normalize the norm to a mantissa in [1/4, 1) and an exponent
@@ -352,13 +431,35 @@ module mdet_qr (
 
   assign mantissa_shift = 6'sd10 + 2 * exponent[order];
 
-  always_ff @(posedge clk) begin
-    if (normalize_exponent)
-      exponent[order] <= 6'(($signed({1'b0, leading}) - 7'sd24) >>> 1);
-    if (normalize_mantissa)
-      mantissa <= (mantissa_shift < 0) ? 16'(norm_selected << 6'(-mantissa_shift))
-                                       : 16'(norm_selected >> mantissa_shift);
+  logic mantissa_clk;
+
+  for (genvar index = 0; index < 2; index++) begin : g_exponent
+    logic              exponent_clk;
+    logic signed [5:0] value;
+
+    mdet_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (normalize_exponent && order == 1'(index)),
+      .test_enable (scan_en),
+      .gclk        (exponent_clk)
+    );
+
+    always_ff @(posedge exponent_clk)
+      value <= 6'(($signed({1'b0, leading}) - 7'sd24) >>> 1);
+
+    assign exponent[index] = value;
   end
+
+  mdet_clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (normalize_mantissa),
+    .test_enable (scan_en),
+    .gclk        (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk)
+    mantissa <= (mantissa_shift < 0) ? 16'(norm_selected << 6'(-mantissa_shift))
+                                     : 16'(norm_selected >> mantissa_shift);
 
   // banks, each behind its own clock gate
   logic [1:0] bank_clock;

@@ -159,6 +159,7 @@ runs.
 | `make eco_metal` | the drawn metal-only change in `eco/` on the routed `mdet`, its sign-off and its hand-off views |
 | `make congestion_map` | the congestion map of the global route and the nets across the band's mouth |
 | `make sram_budget` | what a characterized SRAM view must meet on the routed layout |
+| `make hold_share` | the load share of every clock-gated register bank on the workload, and the clock power its gate saves, priced from the sign-off folder `RELEASED` |
 | `make spares_picture` | the placement picture with the spare cells marked |
 
 Every command takes `LEVEL=mdet` (the default), `LEVEL=mdet_e4` or
