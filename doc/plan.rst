@@ -1722,3 +1722,409 @@ band 8 by 2, about 178 by 124 um apart, with the same groups around the
 control units as in ``mdet``, 82 groups in all. Points are kept 30 um clear
 of the clock trunk, which here runs down from the pin at x = 555 um in the
 west part.
+
+Power
+-----
+
+The block has a power target from release 1.5 on. Sign-off's ``power_mw`` on
+the locked workload (typical corner, the workload's activity, routed
+parasitics) must be at most 109.2 mW for ``mdet``, 115.4 mW for ``mdet_e4``
+and 92.5 mW for ``mdet_m4``. That is a fifth less standard-cell power than
+release 1.4.1, with the power that the limits count for the macros (48, 48
+and 36 mW) unchanged. Every other target of the level stays met, and each
+level keeps its die, pins, macro positions and regions, so release 1.5 is a
+drop-in for 1.4.1.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives release 1.4.1 from sign-off's per-instance power of the
+closing builds. The clock network and the register clock pins are about
+three quarters of the standard-cell power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - ``mdet``
+     - ``mdet_e4``
+     - ``mdet_m4``
+   * - Sign-off ``power_mw``
+     - 121.61
+     - 129.35
+     - 104.59
+   * - Counted for the macros by the limits
+     - 48.00
+     - 48.00
+     - 36.00
+   * - Macros, typical view
+     - 11.58
+     - 11.58
+     - 8.36
+   * - Standard cells
+     - 62.03
+     - 69.76
+     - 60.23
+   * - Flip-flops
+     - 28.74
+     - 31.78
+     - 28.68
+   * - Clock buffers and inverters
+     - 17.45
+     - 18.09
+     - 16.90
+   * - Clock gates
+     - 1.70
+     - 1.69
+     - 1.67
+   * - Other logic
+     - 14.14
+     - 18.20
+     - 12.99
+
+Three causes stand out.
+
+- The macros take the same clock energy on every edge of ``clk0``, selected
+  or not, and the typical view has no other power. A bank is selected in
+  about one cycle of a hundred on the workload (``csb0`` is high 98.9% of
+  the time), so nearly all of the 11.58 mW is spent on edges that do
+  nothing.
+- Every leaf of the core_clk tree was a ``clkbuf_16``: 498 of them in
+  ``mdet`` took 15.5 mW, 6.4 mW of it their own internal power, each
+  driving 19 to 24 clock pins on about 70 fF.
+- 8,219 of ``mdet``'s 11,611 flip-flops see every core_clk edge, at about
+  2 uW each of clock-pin power, and many of them hold for most cycles of a
+  slot behind a load-enable multiplexer.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each bank's macro is clocked through a gate of its own
+(``u_macro_gate``, the kit wrapper ``mdet_clock_gate``), whose enable is the
+bank's select and whose test enable is ``scan_en``. A macro then sees an
+edge only in a cycle that reads or writes it. The macro samples its select,
+address and data at the rising edge and drives read data after the falling
+edge, and a gated cycle leaves its read data as it was, as an unselected
+edge does. The capture register beside the macro keeps its own gate, which
+opens in the cycle after a read.
+
+The saving is about 11.4 mW in ``mdet`` and ``mdet_e4`` and 8.2 mW in
+``mdet_m4`` by estimate (the macro power times the unselected share).
+The gate costs the macro clock pin the gate's own delay, which replaces the
+small buffers that the clock tree step used to add in front of each macro,
+so the half-cycle read keeps its skew budget. The select now also meets
+the gate's enable setup at the gate's clock pin, which the tree reaches
+about 0.4 ns before the registers, instead of the macro's setup at its own
+pin. That path starts at a select register in the buffer's control and
+needs no multicycle or exception. In shift mode the test enable opens every
+gate, so the macros are clocked as before and the scan capture of the
+select registers is unchanged.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is sized to its load. The builder clusters the free registers, the
+leaf gates and the macro gates into leaves of up to 40 clock pins within
+300 um, and sizes each leaf from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
+and the inverters of the same drives, taking the smallest cell that meets
+the slew aim of 0.19 ns at ss on the cluster's pins and wire. The levels
+above the leaves keep the inverters ``clkinv_4`` to ``clkinv_16`` and are
+sized by the builder for their own fanout, and the trunk stays a
+``clkbuf_16`` below the channel. A leaf's internal power scales with its
+size, and a smaller leaf also loads the level above it less. By estimate a
+``clkbuf_4`` or ``clkbuf_8`` leaf drives the same 20 to 40 pins for a third
+to a half of a ``clkbuf_16``'s internal power, which is 6.4 mW of the
+15.5 mW that the leaves of ``mdet`` took.
+
+The slow-leaf mend after repair takes a leaf whose registers see more than
+0.20 ns at ss to the next size up before it splits a leaf of the largest
+size, and the step still fails on any pin left over. Smaller leaves are
+slower, so the latest sink moves by the difference of the leaf delays. The
+aim of 3.30 ns at the tree step keeps 0.2 ns for routing against the limit of
+3.5 ns, and the clock report of each routed level gives the figure.
+
+The leaf-gate split and merge, the clock mux at the pin, the scan clock
+balance and the spare cells' clock ties are unchanged. The gated registers
+of the next section leave the tree, because each gate becomes leaf gates
+beside its registers, so the tree has fewer free registers to reach.
+
+Registers that hold
+~~~~~~~~~~~~~~~~~~~
+
+Most core_clk flip-flops of release 1.4.1 took every clock edge and held
+their value through a multiplexer in front of the D pin. A flip-flop that
+holds still draws its clock-pin power, about 2.98 uW for
+``sky130_fd_sc_hd__sdfxtp_1`` and 3.54 uW for ``sdfrtp_1`` at tt on the
+workload, so a bank that holds for most of a symbol slot is clocked through
+``mdet_clock_gate`` instead, as the taps, the ring entries, the QR banks and
+the capture registers already were. The gate takes the bank's load
+condition as its enable and ``scan_en`` as its test enable, and the
+multiplexer is removed, so the flip-flops load at every gated edge.
+
+The load share of a bank is the share of core_clk cycles in which its
+enable is high. You measure it with ``make hold_share LEVEL=... RELEASED=...``,
+which runs the workload of the level's case set on the RTL with a counter
+bound into every clock gate, counts the flip-flops behind each gate in the
+synthesized netlist and prices them from the per-instance power and
+activity of the sign-off folder named by ``RELEASED``. The saving of a gate
+is its flip-flops times their clock-pin power times the hold share, less
+2.20 uW for each leaf gate that layout makes of it (one for every 4.4
+flip-flops, as in the released layouts). The estimate leaves out the leaf
+clock buffers and wires that the gated flip-flops no longer load, which is a
+further saving.
+
+Gated banks
+^^^^^^^^^^^
+
+Load shares and savings are from the workload of ``mdet`` (S = 43) and of
+``mdet_e4`` (S = 32), priced from the sign-off power of release 1.4.1 of
+each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 8 14 12
+
+   * - Unit
+     - Bank and enable
+     - Gates
+     - Flip-flops
+     - Load share, ``mdet`` / ``mdet_e4``
+     - Saving, mW
+   * - Channel tracker
+     - Symbol ring entry, at ``z_valid`` with its write sequence number
+     - 4
+     - 288
+     - 0.005 / 0.007
+     - 0.71 / 0.71
+   * - Channel tracker
+     - Word of Q^H z, at the last product of its sum
+     - 16
+     - 256
+     - 0.010 / 0.013
+     - 0.61 / 0.61
+   * - Channel tracker
+     - Entry of the channel estimate, at ``dp_start`` or at its update step
+       when the step size is not 0
+     - 4
+     - 160
+     - 0.021 / 0.027
+     - 0.39 / 0.38
+   * - Channel tracker
+     - LMS terms and sums (steps 1 to 4 and 2 to 5), weights and
+       rounded steps (7 to 10 and 8 to 11)
+     - 4
+     - 189
+     - 0.083 / 0.107
+     - 0.43 / 0.41
+   * - Channel tracker
+     - Error of each antenna (steps 4 and 6), held decision
+       (``decision_valid``) and LMS operands (LMS start)
+     - 4
+     - 84
+     - 0.021 / 0.027
+     - 0.21 / 0.20
+   * - QR unit
+     - Channel snapshot and write bank, at ``snapshot_valid``
+     - 1
+     - 129
+     - 0.0003 / 0.0004
+     - 0.32 / 0.32
+   * - QR unit
+     - Accumulator, one stage after an issue
+     - 1
+     - 40
+     - 0.018 / 0.023
+     - 0.10 / 0.10
+   * - QR unit
+     - Norms, cross terms, square, Newton step, root, exponents and
+       mantissa, each at the program step that writes it
+     - 12
+     - 227
+     - 0.0003 to 0.002
+     - 0.57 / 0.56
+   * - Phase trackers (two)
+     - Symbol settings at ``y_valid``, and the registers of steps 2 to 10,
+       each at its own step
+     - 20
+     - 430
+     - 0.021 / 0.027
+     - 1.05 / 1.04
+   * - Phase trackers (two)
+     - Rotator products at ``y_valid`` or step 4, and sums at step 1 or 5
+     - 4
+     - 408
+     - 0.041 / 0.054
+     - 0.96 / 0.94
+   * - Phase trackers (two)
+     - Integrator (step 6), NCO phase (step 7), cosine and sine (step 11),
+       each also at the restart
+     - 6
+     - 176
+     - 0.021 / 0.027
+     - 0.52 / 0.51
+   * - Total
+     -
+     - 76
+     - 2,387
+     -
+     - 5.86 / 5.78
+
+The rotator products and sums of a phase tracker had no enable before.
+They loaded at every edge, and only the results that the derotation and the
+error rotation take were used, so they now load only at those edges. Every
+other gated register loads at exactly the edges at which it loaded before,
+with the same data.
+
+The gates add 76 clock gates to the 86 of the RTL (78 in release 1.4.1 and
+one for each macro) and remove the load multiplexers. The flip-flop counts
+are unchanged, and the cells of the synthesized block drop as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis, cells (flip-flops)
+     - Before
+     - After
+   * - ``u_detector.u_track``
+     - 7,453 (1,128)
+     - 6,827 (1,128)
+   * - ``u_detector.u_qr``
+     - 5,822 (1,150)
+     - 5,517 (1,150)
+   * - ``u_equalizer.g_stream[0]``, lane and phase tracker
+     - 9,045 (1,047)
+     - 8,948 (1,047)
+   * - ``u_equalizer.g_stream[1]``, lane and phase tracker
+     - 8,910 (1,047)
+     - 8,816 (1,047)
+   * - ``mdet``, whole block
+     - 64,899 (11,447), 0.629 mm2
+     - 63,884 (11,447), 0.618 mm2
+
+Banks that keep their clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A bank that loads in most cycles, or whose gate would save little, keeps
+the free-running clock. The load share given here is a floor, the most
+changes a cycle of any one of its bits in the released activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 50
+
+   * - Bank
+     - Flip-flops
+     - Load share at least
+     - Reason
+   * - Equalizer lanes, multiply-accumulate pipeline and accumulators
+     - about 540 a lane
+     - 0.25 to 0.35
+     - The filter (cycles 0 to 27) and the tap update (4 to 31 of the next
+       slot) keep the pipeline busy in about 32 of 43 cycles, and in every
+       cycle at S = 32
+   * - Candidate evaluators, pipeline
+     - 692 each
+     - 0.02 to 0.87
+     - No enable, because the pipeline takes a candidate in every cycle of
+       the slot, and the single-gate change check draws its gates there
+   * - Bit minimums, minimums and sorting stages
+     - 842
+     - 0.07 to 0.66
+     - The minimums (384 flip-flops) could save at most 0.95 mW at a load
+       share of 0, under the 1 mW a level that would justify drawing the
+       single-gate change check again
+   * - Channel tracker and QR multipliers, rotation accumulator
+     - 200
+     - 0.01 to 0.33
+     - The multipliers are shared with no enable, and the rotation runs
+       in 32 cycles of a slot
+   * - Buffer: packer queue and holding words, write data, read data
+     - about 250
+     - 0 to 0.04
+     - Not gated in this release, about 0.6 mW
+   * - Handshake held data, register file on hclk
+     - 290
+     - 0
+     - Held data is named in the crossing rules, and the hclk registers
+       draw two thirds of a core register's clock power
+
+Enables and the design rules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The enable of every new gate is the load condition that the register had,
+except the rotator products and sums above, so the registers change at the
+same edges as before and both loop latencies keep the figures of the
+symbol schedule:
+
+- Phase loop. The cosine and sine of theta_(n+1) still load at step 11
+  (cycle 38 of slot n), and the rotator products of symbol n+1 load at its
+  ``y_valid``, which the schedule places at cycle 60 or later. The products
+  and sums load at both rotations of every symbol, so the derotation of
+  symbol n+1 takes the new phase.
+- Tap update. The quantized error of symbol n still loads at step 7 (cycle
+  35 of slot n), and the lanes and taps, which apply it from cycle 4 of slot
+  n+1 to cycle 31, are unchanged. Every tap is written before slot n+2
+  filters, as before.
+
+Resets. The integrator, NCO phase, cosine and sine keep their asynchronous
+reset, which acts without a clock edge. Each synchronous restart by
+``dp_start`` is part of the enable of the registers that it loads: the
+channel estimate (identity), the integrator, the phase, the cosine and
+sine, and the QR banks. The other gated registers have no reset, as
+before, and the four-state run shows no unknown control output after
+reset.
+
+Configuration writes. A new configuration reaches these units only through
+the symbol fields that the channel tracker takes at ``z_valid`` (modulation,
+LLR shift, step size, bank and block) and the phase tracker takes at
+``y_valid`` (modulation and loop gains). Those loads are the gate enables,
+so a configuration applied at a codeword boundary reaches the same first
+symbol as before. A configuration that enables the datapath loads the
+restart values through the ``dp_start`` term of the enables.
+
+Scan. ``scan_en`` opens every gate during shift, so each chain shifts
+through the gated flip-flops at every scan_clk edge. In capture and in
+functional mode ``scan_en`` is low and each gate follows its functional
+enable. The gate's latch holds the enable while the clock is high, so an
+enable that changes after a rising edge cannot cut a clock pulse short.
+
+Hold at the fast corner across a new gate is set by layout. Each new gate
+becomes a group of leaf gates beside its registers, as the present gates
+do, so a gated register is reached through a leaf gate in place of a leaf
+buffer.
+
+Saving
+^^^^^^
+
+The 76 gates save about 5.9 mW in ``mdet``, 5.8 mW in ``mdet_e4`` and
+5.9 mW in ``mdet_m4`` by the estimate above (``make hold_share`` on the RTL
+of this change, priced from release 1.4.1 of each level), about a tenth of
+the standard-cell power of each level. The
+routed figure of each level is the power report of its closing run.
+
+Limits kept
+~~~~~~~~~~~
+
+Every change keeps the limits of the level. They are judged on the routed
+layout, and the run records give the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - How the changes keep it
+   * - Insertion delay at most 3.5 ns (aim 3.35 ns), skew at most 0.6 ns
+     - The clock tree step fails above 3.30 ns at its latest sink. Smaller
+       leaves are slower but load the levels above them less.
+   * - Clock pin slew at most 150 ps at tt
+     - The slew step mends every pin above 0.20 ns at ss after the last
+       legalization, for leaves of any size.
+   * - Setup at ss, hold at ss, tt and ff
+     - Repair at both corners and both modes, as before. A gate's enable
+       is checked for setup and hold at the gate's clock pin.
+   * - Half-cycle SRAM read
+     - The macro gate's delay stands in for the former macro clock buffers.
+   * - Scan shift
+     - Every new gate takes ``scan_en`` as its test enable.
+   * - Phase loop and tap update latencies
+     - A gated register loads in every cycle in which it loaded before.
