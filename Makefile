@@ -171,6 +171,15 @@ RELEASED ?= $(SIGNOFF_OUT)
 hold_share: $(BUILD)/synth.v
 	BUILD=$(BUILD) scripts/hold_share.py --released $(RELEASED)
 
+# Die, pins, macro placements and regions against a released build
+# RELEASED_BUILD names the released level's build folder, which has no default.
+RELEASED_BUILD ?=
+
+.PHONY: drop_in
+drop_in: $(BUILD)/final.odb
+	@test -n '$(RELEASED_BUILD)' || { echo 'drop_in: set RELEASED_BUILD to the released build folder'; exit 1; }
+	scripts/drop_in.py --released $(RELEASED_BUILD) --build $(BUILD)
+
 # Unit harnesses against the model
 .PHONY: unit
 unit:

@@ -13,7 +13,9 @@ set NUM_CORES [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # macros, their band-side halos and the channels closed to logic.
 set CORE_UTILIZATION 45
 # A level may keep another level's core outline, width and height in um.
-set CORE_SIZE {}
+# The released core is kept from release 1.5 on, which gated clocks made
+# smaller in synthesis, so that the block stays a drop-in.
+set CORE_SIZE {2491.36 1245.76}
 set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 10
 set MACRO_CHANNEL 60

@@ -7,6 +7,9 @@
 # 940 um, and leaves the band about 270 um.
 set MACROS_PER_ROW 2
 set CORE_ASPECT_RATIO 0.465
+# The core of release 1.4 is kept, so that the derivative stays a drop-in
+# for itself when synthesis shrinks.
+set CORE_SIZE {2365.78 1101.60}
 
 # Regions by hierarchy name
 # The west region takes the equalizer and the detector but for its bit
