@@ -33,7 +33,10 @@ estimate_parasitics -global_routing
 report_corners global_route_initial
 
 # Repair on routed wires
-set GRT_SLEW_MARGIN 10
+# Detailed routing lengthened a net to an SRAM data pin of a trial by
+# more than the 10% slew margin, and sign-off read 0.764 ns against the
+# 0.75 ns limit, so the margin is 20%.
+set GRT_SLEW_MARGIN 20
 set GRT_CAP_MARGIN 10
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.12
