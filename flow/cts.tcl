@@ -82,7 +82,8 @@ foreach inst [[block] getInsts] {
 # box until each group holds at most GATE_GROUP_SIZE registers within
 # GATE_GROUP_SPAN of half perimeter. Every group beyond the first gets
 # a copy of the gate, with the same clock, enable and test inputs, at
-# the group's centre. Each gate then drives its registers directly,
+# the group's centre. A macro counts at its clock pin, which can lie
+# 375 um from its origin. Each gate then drives its registers directly,
 # within the clock-pin slew limit, and a gated register is one cell
 # below the tree instead of three.
 set GATE_GROUP_SPAN [dbu $GATE_GROUP_SPAN_UM]
@@ -158,15 +159,15 @@ foreach inst $gate_insts {
     set gclk [[$inst findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gclk getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            # Place a macro's gate at its clock pin, since the macro's origin lies
-            # hundreds of um from the pin.
-            if {[[$iterm getInst] isBlock]} {
-                lassign [$iterm getAvgXY] found x y
-            }
-            lappend sinks [list $iterm $x $y]
+        if {[$iterm isOutputSignal]} {
+            continue
         }
+        if {[[$iterm getInst] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $iterm $x $y]
     }
     set number 0
     foreach group [merge_groups [split_group $sinks]] {
@@ -240,8 +241,12 @@ set_dont_touch [list [$mux getName] [$trunk getName]]
 # earlier by the gate's own delay, and they are not listed, so each
 # keeps driving its registers. Inverters in the upper levels take about
 # 0.6 ns off the insertion delay of a tree of buffers alone, and
-# clusters of up to 300 um wide another 0.3 ns. The slew aim of 0.17 ns
-# at ss leaves few leaves to mend for the 150 ps limit at tt.
+# clusters of up to 300 um wide another 0.3 ns.
+# Each leaf is sized to its cluster from CTS_LEAF_CELLS. With clkbuf_16
+# alone every leaf was one, driving 19 registers on average, and the
+# leaves took three quarters of the tree's power. The slew aim of
+# 0.19 ns at ss is 0.01 ns under the mend's limit below, and clusters
+# take up to CTS_LEAF_SINKS clock pins.
 set BUS_CLOCK_MUX u_bus_clock_mux.u_cell
 set bus_mux [[block] findInst $BUS_CLOCK_MUX]
 if {$bus_mux eq "NULL"} {
@@ -249,14 +254,20 @@ if {$bus_mux eq "NULL"} {
 }
 set tree_nets [list [[$trunk findITerm X] getNet] [[$bus_mux findITerm X] getNet]]
 set CTS_MAX_SKEW 0.3
-set CTS_MAX_SLEW 0.17
+set CTS_MAX_SLEW 0.19
 set CTS_CLUSTER_DIAMETER 300
+set CTS_LEAF_SINKS 40
 set CTS_CELLS {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__clkbuf_16
 }
+set CTS_LEAF_CELLS {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $CTS_CELLS \
-    {*}[tool_tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW] -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+    {*}[tool_tree_options $CTS_MAX_SKEW $CTS_MAX_SLEW] -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -sink_clustering_buffer $CTS_LEAF_CELLS -sink_clustering_size $CTS_LEAF_SINKS
 report_cts -out_file [file join $REPORTS_DIR cts_tree.rpt]
 set_dont_touch [lmap inst $leaf_gates {$inst getName}]
 
@@ -409,14 +420,21 @@ estimate_parasitics -placement
 # corner. 0.20 ns at ss is about 126 ps at tt, which leaves room for
 # routing, since at 0.22 ns seven routed hclk pins read 150.9 ps. A leaf
 # gate whose registers see more, which the builder sized by load, takes
-# the largest gate again. A leaf buffer, inverter or gate of the largest
+# the largest gate again, and a smaller leaf buffer or inverter the next
+# size up. A leaf buffer, inverter or gate of the largest
 # size gets a twin beside it on the same input nets, which takes the
 # half of the registers farther from it. A twin placed among those
 # registers came 0.25 ns late on its long input wire. The mend runs
 # after repair and the last legalization, which move and add cells, and
 # the stage fails on any pin left over.
 set CLOCK_SLEW_LIMIT 0.20
-set CLOCK_MEND_ROUNDS 2
+set CLOCK_MEND_ROUNDS 3
+set leaf_upsize [dict create]
+foreach family {clkbuf clkinv} {
+    foreach {small large} {4 8 8 16} {
+        dict set leaf_upsize ${kit_lib_prefix}${family}_$small ${kit_lib_prefix}${family}_$large
+    }
+}
 set split_count 0
 proc split_leaf {inst} {
     set output [$inst getFirstOutput]
@@ -482,6 +500,9 @@ for {set round 1} {$round <= $CLOCK_MEND_ROUNDS} {incr round} {
             split_leaf $inst
             set_dont_touch [list $name]
             incr split
+        } elseif {[dict exists $leaf_upsize $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $leaf_upsize $master]]
+            incr sized
         } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
             split_leaf $inst
             incr split
@@ -489,7 +510,7 @@ for {set round 1} {$round <= $CLOCK_MEND_ROUNDS} {incr round} {
     }
     legalize
     estimate_parasitics -placement
-    puts "clock leaves: round $round, $sized gates sized up and $split leaves split for slew"
+    puts "clock leaves: round $round, $sized gates and leaves sized up and $split leaves split for slew"
 }
 set left [slow_leaves]
 if {[dict size $left] > 0} {
