@@ -798,3 +798,111 @@ and that the clock mux stands inside the west fence's box. The mux is moved
 to the pin only after the tree stage has taken the fences down. Not checked
 by the review: the RTL, scripts and layouts, hold at the fast corner, scan
 chains and crossings.
+
+Findings on the power plan of release 1.5
+-----------------------------------------
+
+The Power section of :doc:`plan` was reviewed by a reviewer who had not
+written it, against the statement of work, the rest of the plan and the
+RTL of the macro gates and the register gates. The review worked the
+clock tree with smaller leaves, every new gate's enable against the two
+loop latencies, reset, configuration writes and the change between scan
+shift and functional mode, hold at ff across a new gate, and the saving
+against the estimate, and was to stop at five faults that it could show.
+It showed five, all medium. Its figures come from routed trials of
+``mdet`` and ``mdet_m4`` with the macro gates and the register gates on the
+released tree builder, from the kit's Liberty and from a short run of the
+kit's macro model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The tree's estimate priced ``clkbuf_4`` and ``clkbuf_8`` leaves at a
+       third to a half of a ``clkbuf_16``. In place of the released leaf
+       ``clkbuf_leaf_335__0515_`` (22 pins, 71 fF) a ``clkbuf_8`` gives
+       0.210 ns and a ``clkbuf_4`` 0.344 ns at ss, both over the 0.19 ns
+       aim, so the builder never picks them for such a leaf. At 40
+       flip-flop pins only ``clkinv_16`` meets the aim.
+     - The plan gives the load that each leaf cell drives within the aim
+       and its internal power, and the tree's saving as about 1 mW a
+       level, from inverter leaves and smaller clusters.
+     - The tree step's cells by size and the power report by tree level of
+       each closing build.
+   * - P2
+     - medium
+     - Clusters are bounded by pin count, and a leaf gate's clock pin is
+       4.3 fF against 1.8 fF for a flip-flop. A cluster of 40 leaf-gate
+       pins with a leaf's wire is about 229 fF, which no allowed cell
+       drives within the aim (``clkinv_16`` 0.250 ns at ss, 157 ps at tt).
+     - The slow-leaf mend after repair takes such a leaf to the next size
+       and then splits it, and the step fails on any clock pin left over
+       0.20 ns at ss. The plan says so.
+     - The tree step's mend log, and sign-off's clock-pin slew at tt in
+       the closing runs.
+   * - P3
+     - medium
+     - Sign-off's ``clock_skew_ns`` rose from 0.202 ns (release 1.4.1) to
+       0.562 ns on the trial of ``mdet`` with register gates, 38 ps under
+       0.6 ns. It is the spread of scan_clk in shift mode at ss: the bus
+       registers at a mean of 3.952 ns and the core registers at 4.410 ns,
+       up to 4.509 ns at a newly gated register. The core_clk spread in
+       functional mode stays 0.201 ns, and the plan named neither figure.
+     - The limit applies to core_clk in functional mode, which the project's
+       clock report measures, and the plan's limits table and the README
+       now take insertion delay and skew from that report for every level,
+       with sign-off's shift-mode figure given beside it in the run
+       records. The shift-mode spread stays within the 1.2 ns of the
+       shift-mode port budgets.
+     - The clock report and sign-off's clocks check of each closing run.
+   * - P4
+     - medium
+     - The plan gave about 2 uW of clock-pin power for each free-running
+       flip-flop. Release 1.4.1's sign-off power gives a median of 2.99 uW
+       for ``sdfxtp_1`` and 3.54 uW for ``sdfrtp_1``, which the register
+       section then used, so the first figure understated the target of
+       the register gates by a third.
+     - The plan gives 3.0 and 3.5 uW in both places, with the run that
+       they come from.
+     - ``make hold_share``, which prices the held edges from sign-off's
+       power.
+   * - P5
+     - medium
+     - The plan said that a gated cycle leaves the read data as an
+       unselected edge does. The kit's model of the macro makes ``dout0``
+       unknown one time unit after every rising ``clk0``, selected or not:
+       a read of 0x12345678 shows all X two ns after the next, unselected,
+       edge. The bench models hold ``dout0``, so a later change that used
+       read data across a later edge would pass the bench.
+     - The plan states that read data is valid from the falling edge of
+       the read cycle until the macro's next rising edge and that nothing
+       may use it later. The bench models are locked, so the note stands
+       in the plan and not in the models.
+     - A run of the buffer's unit harness with an SRAM model that makes
+       ``dout0`` unknown after every rising edge.
+
+Checked and found sound by this review: the enable of every new gate
+against the load condition that it replaces, which is the same but for the
+rotator products and sums, which now load only at the edges whose results
+are used; the phase loop and tap update latencies; the restart by
+``dp_start``, the asynchronous resets and the configuration fields taken
+at ``z_valid`` and ``y_valid``; shift through every gate with ``scan_en``
+as test enable and the first capture edge; the half-cycle read (4.659 ns of
+slack at ss on the trial) and the macro's pulse width. The saving of the
+register gates was 7.49 mW on the ``mdet`` trial against 5.86 mW
+estimated, and ``mdet_m4`` went from 104.59 to 87.60 mW with both gates.
+Not shown, with what would show it: the insertion delay of the resized
+tree (its tree step), whether an unselected edge costs a real macro as
+much as its typical view says (a transistor-level run of the macro's clock
+path), hold at ff across a new gate (sign-off's hold on the resized tree)
+and the enable setup of a gate fed from another gated register (a gating
+check report on the resized tree). The review did not run coverage,
+mutants, equivalence, the four-state and scan capture benches, or timing
+sessions of its own, and ``mdet_e4`` had no trial.

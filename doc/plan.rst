@@ -1793,8 +1793,9 @@ Three causes stand out.
   ``mdet`` took 15.5 mW, 6.4 mW of it their own internal power, each
   driving 19 to 24 clock pins on about 70 fF.
 - 8,219 of ``mdet``'s 11,611 flip-flops see every core_clk edge, at about
-  2 uW each of clock-pin power, and many of them hold for most cycles of a
-  slot behind a load-enable multiplexer.
+  3.0 uW each (``sdfxtp_1``, 3.5 uW for ``sdfrtp_1``, the median internal
+  power in sign-off's power of release 1.4.1), and many of them hold for
+  most cycles of a slot behind a load-enable multiplexer.
 
 Macro clocks
 ~~~~~~~~~~~~
@@ -1804,9 +1805,12 @@ Each bank's macro is clocked through a gate of its own
 bank's select and whose test enable is ``scan_en``. A macro then sees an
 edge only in a cycle that reads or writes it. The macro samples its select,
 address and data at the rising edge and drives read data after the falling
-edge, and a gated cycle leaves its read data as it was, as an unselected
-edge does. The capture register beside the macro keeps its own gate, which
-opens in the cycle after a read.
+edge. The read data is valid from that falling edge until the macro's next
+rising edge, and nothing may use it later, because the kit's model of the
+macro makes it unknown after every rising edge, selected or not, while the
+bench models hold it. The capture register beside the macro keeps its own
+gate, which opens in the cycle after a read, so it takes the data at the
+first edge after the read either way.
 
 The saving is about 11.4 mW in ``mdet`` and ``mdet_e4`` and 8.2 mW in
 ``mdet_m4`` by estimate (the macro power times the unselected share).
@@ -1830,11 +1834,52 @@ and the inverters of the same drives, taking the smallest cell that meets
 the slew aim of 0.19 ns at ss on the cluster's pins and wire. The levels
 above the leaves keep the inverters ``clkinv_4`` to ``clkinv_16`` and are
 sized by the builder for their own fanout, and the trunk stays a
-``clkbuf_16`` below the channel. A leaf's internal power scales with its
-size, and a smaller leaf also loads the level above it less. By estimate a
-``clkbuf_4`` or ``clkbuf_8`` leaf drives the same 20 to 40 pins for a third
-to a half of a ``clkbuf_16``'s internal power, which is 6.4 mW of the
-15.5 mW that the leaves of ``mdet`` took.
+``clkbuf_16`` below the channel. Where a leaf is an inverter, the levels
+above it must invert once more, so that every register still sees the
+rising edge of core_clk. The routed timing would show a register on the
+falling edge as a half-cycle path.
+
+A leaf's internal power scales with its size, and a smaller leaf also loads
+the level above it less. The table gives the load that each leaf cell
+drives within the aim at ss, from the kit's Liberty, and its internal power
+at tt and 75 MHz. A leaf of the released size carries 19 to 24 flip-flop
+pins (about 70 fF), so the saving comes from leaves of fewer pins on
+``clkbuf_8`` and from inverter leaves, not from ``clkbuf_4``. A leaf gate's
+clock pin (4.3 fF) loads a leaf as much as 2.4 flip-flops (1.8 fF), so a
+cluster of 40 leaf gates is beyond every cell and the slow-leaf mend below
+splits it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf cell
+     - Load within 0.19 ns at ss
+     - Flip-flop pins with wire
+     - Internal power at tt, uW
+   * - ``clkbuf_4``
+     - 35 fF
+     - about 10
+     - 3.5
+   * - ``clkbuf_8``
+     - 62 fF
+     - about 19
+     - 6.9
+   * - ``clkbuf_16``
+     - 106 fF
+     - about 33
+     - 13.4 to 13.8
+   * - ``clkinv_8``
+     - 97 fF
+     - about 30
+     - 3.0 to 3.2
+   * - ``clkinv_16``
+     - 167 fF
+     - about 51
+     - 5.5 to 6.0
+
+The saving of the tree is therefore small against the other two changes,
+about 1 mW a level by the tree step's estimate, and the power report of
+each closing build gives it by tree level.
 
 The slow-leaf mend after repair takes a leaf whose registers see more than
 0.20 ns at ss to the next size up before it splits a leaf of the largest
@@ -2056,8 +2101,8 @@ except the rotator products and sums above, so the registers change at the
 same edges as before and both loop latencies keep the figures of the
 symbol schedule:
 
-- Phase loop. The cosine and sine of theta_(n+1) still load at step 11
-  (cycle 38 of slot n), and the rotator products of symbol n+1 load at its
+- Phase loop. The cosine and sine of theta_(n+1) still load at step 11,
+  four cycles after step 7, and the rotator products of symbol n+1 load at its
   ``y_valid``, which the schedule places at cycle 60 or later. The products
   and sums load at both rotations of every symbol, so the derotation of
   symbol n+1 takes the new phase.
@@ -2115,7 +2160,12 @@ layout, and the run records give the figures.
      - How the changes keep it
    * - Insertion delay at most 3.5 ns (aim 3.35 ns), skew at most 0.6 ns
      - The clock tree step fails above 3.30 ns at its latest sink. Smaller
-       leaves are slower but load the levels above them less.
+       leaves are slower but load the levels above them less. Both figures
+       are those of the project's clock report, core_clk registers in
+       functional mode at ss. Sign-off's own skew figure is the spread of
+       scan_clk in shift mode, which the scan clock balance holds to the
+       1.2 ns of the shift-mode port budgets, and the run records give it
+       beside the clock report's.
    * - Clock pin slew at most 150 ps at tt
      - The slew step mends every pin above 0.20 ns at ss after the last
        legalization, for leaves of any size.
