@@ -886,7 +886,9 @@ kit's macro model.
        may use it later. The bench models are locked, so the note stands
        in the plan and not in the models.
      - A run of the buffer's unit harness with an SRAM model that makes
-       ``dout0`` unknown after every rising edge.
+       ``dout0`` unknown after every rising edge. It passes at both macro
+       depths. A capture one cycle late fails it, and fails the runs on the
+       bench model too, because the reader reads each macro twice in a row.
 
 Checked and found sound by this review: the enable of every new gate
 against the load condition that it replaces, which is the same but for the
