@@ -410,6 +410,7 @@ block. The distribution is therefore built in four parts:
    longer side of their box until a group holds at most 8 registers within
    100 um of half perimeter. Each group beyond the first gets a copy of the
    gate, with the same clock, enable and test inputs, at the group's centre.
+   A macro behind a gate counts at its clock pin.
    Every gate then drives its registers directly and within the clock-pin
    slew limit. The 78 gates become about 900 leaf gates, which take about
    20,000 um2 against 1,800 um2 before and add about a quarter to the clock
@@ -419,17 +420,19 @@ block. The distribution is therefore built in four parts:
    flip-flops. The fences are taken down at the start of the clock tree
    step, because the builder and repair keep new cells out of a fence. It counts each gate's
    own delay, so it reaches a leaf gate about 0.4 ns before the registers
-   beside it, and gated and free registers arrive together. It also sizes
-   each leaf gate by its load. Its slew aim is 0.17 ns at ss, which keeps
-   most clock pins under 150 ps at tt.
+   beside it, and gated and free registers arrive together. It sizes each
+   leaf gate, and each leaf from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
+   and the inverters of the same sizes, by its load, with up to 40 clock
+   pins a leaf. Its slew aim is 0.19 ns at ss, which keeps most clock pins
+   under 150 ps at tt.
 #. Macros. Each macro clock pin gets small buffers until it is within 0.08 ns
    of the mean register arrival, because the half-cycle read below spends the
    skew between a macro and its capture register.
 #. Slew. After repair and the last legalization, a leaf whose registers see
-   more than 0.20 ns at ss (about 126 ps at tt) gets a twin beside it on the
-   same input net for the farther half of its registers, and a leaf gate
-   takes ``sdlclkp_4`` again. The step fails if any register clock pin is
-   left over.
+   more than 0.20 ns at ss (about 126 ps at tt) takes the next size up, a
+   leaf of the largest size gets a twin beside it on the same input net for
+   the farther half of its registers, and a leaf gate takes ``sdlclkp_4``
+   again. The step fails if any register clock pin is left over.
 
 hclk has a tree of its own below its mux. In shift mode scan_clk reaches the
 core tree through the core mux and the hclk tree through the bus mux. The
@@ -1877,9 +1880,13 @@ splits it.
      - about 51
      - 5.5 to 6.0
 
-The saving of the tree is therefore small against the other two changes,
-about 1 mW a level by the tree step's estimate, and the power report of
-each closing build gives it by tree level.
+The saving of the tree is therefore small against the other two changes.
+Trials on the same placements (record "Clock tree sized to its load") gave
+1.1 mW less tree power in ``mdet_m4``, 0.4 mW less in ``mdet_e4`` and
+0.07 mW more in ``mdet``, where the leaves saved 0.24 mW and the levels
+above them took 0.29 mW more. Most of the tree's power is the switching of
+the register clock pins and the leaf wires, which no sizing changes. The
+sized tree reaches every level's latest sink earlier, by 0.01 to 0.1 ns.
 
 The slow-leaf mend after repair takes a leaf whose registers see more than
 0.20 ns at ss to the next size up before it splits a leaf of the largest

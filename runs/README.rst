@@ -350,3 +350,39 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 793,117
+   * - :doc:`clock_04_tree_sizing` trials (``mdet_m4``, ``mdet``, ``mdet_e4``)
+     - 18a926e and this change
+     - clock tree step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`clock_04_tree_sizing` C (``mdet_m4``)
+     - 18a926e and this change
+     - routed, sign-off's slack, electrical and clocks passed
+     - +1.393
+     - 0
+     - +0.111
+     - 0 (87 gcell edges into the reserved room, 24 in release 1.4.1)
+     - 0
+     - n/a
+   * - :doc:`clock_04_tree_sizing` C (``mdet``)
+     - 18a926e and this change
+     - routed, sign-off's slack, electrical and clocks passed
+     - +0.954
+     - 0
+     - +0.102
+     - 0 (59 gcell edges into the reserved room, 58 in release 1.4.1)
+     - 0
+     - n/a
+   * - :doc:`clock_04_tree_sizing` C (``mdet_e4``)
+     - 18a926e and this change
+     - routed, sign-off's slack, electrical and clocks passed
+     - +0.339
+     - 0
+     - +0.057
+     - 0 (57 gcell edges into the reserved room)
+     - 0
+     - n/a
