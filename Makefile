@@ -198,13 +198,37 @@ fourstate:
 scan_shift: $(CI_NETLIST)
 	BUILD=$(BUILD) scripts/scan_shift.sh $(CI_NETLIST) $(BUILD)/scan_chains.txt
 
+# Model tests
+# The model and the case files are the same for every level.
+.PHONY: model_tests
+model_tests:
+	status=0; for test in tests/model/test_*.py; do \
+	    echo "model: $$test"; \
+	    python3 $$test || { echo "model: $$test FAILED"; status=1; }; \
+	done; exit $$status
+
 # Landing checks of every level
+# make ci runs the model tests once, then tells each level that they ran.
+CI_MODEL_TESTS ?= run
+
 .PHONY: ci ci-level
 ci:
-	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory ci-level LEVEL=$$level || status=1; done; exit $$status
+	missed=(); start=$$SECONDS; \
+	echo "ci: model tests, once for every level"; \
+	if $(MAKE) --no-print-directory model_tests; then \
+	    echo "ci: model tests passed ($$((SECONDS - start)) s)"; \
+	else \
+	    echo "ci: model tests FAILED ($$((SECONDS - start)) s)"; missed+=("model tests"); \
+	fi; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory ci-level LEVEL=$$level CI_MODEL_TESTS=ran || missed+=("level $$level"); \
+	done; \
+	for name in "$${missed[@]}"; do echo "ci: missed: $$name"; done; \
+	if [ $${#missed[@]} -ne 0 ]; then echo "ci: FAIL after $$((SECONDS - start)) s"; exit 1; fi; \
+	echo "ci: the model tests and every level passed in $$((SECONDS - start)) s"
 
 ci-level:
-	BUILD=$(BUILD) scripts/ci.sh
+	BUILD=$(BUILD) CI_MODEL_TESTS=$(CI_MODEL_TESTS) scripts/ci.sh
 
 # Sign-off
 # The command judges the routed layout, then the project's own scripts cover what it does not measure.

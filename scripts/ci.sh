@@ -34,7 +34,22 @@ step() {
 }
 
 echo "ci: level $level in $build"
-step "model tests" bash -c 'for test in tests/model/test_*.py; do python3 "$test" || exit 1; done'
+
+# Run the model tests unless make ci ran them once for every level
+case ${CI_MODEL_TESTS:-run} in
+  run)
+    step "model tests" make model_tests LEVEL="$level" BUILD="$build"
+    ;;
+  ran)
+    echo "ci: $level: model tests skipped, since CI_MODEL_TESTS=ran says that they ran once for this CI run"
+    ;;
+  *)
+    echo "ci: $level: CI_MODEL_TESTS is '$CI_MODEL_TESTS', not run or ran"
+    failed=$((failed + 1))
+    missed+=("model tests")
+    ;;
+esac
+
 step "unit harnesses" make unit LEVEL="$level" BUILD="$build"
 step "sign-off $checks" make signoff-ci LEVEL="$level" BUILD="$build" CI_CHECKS="$checks"
 step "four-state outputs" make fourstate LEVEL="$level" BUILD="$build"

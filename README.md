@@ -143,7 +143,9 @@ runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks that every landing runs, for the three levels, each ending in `N passed, N failed` |
+| `make ci` | the checks that every landing runs: the model tests once, then the three levels, each ending in `N passed, N failed` |
+| `make ci-level` | one level's landing checks, with the model tests unless `CI_MODEL_TESTS=ran` says that they already ran |
+| `make model_tests` | the model tests, which are the same for every level |
 | `make synth` | synthesis into `build/LEVEL/synth.v` |
 | `make ihp` | the IHP reference synthesis |
 | `make place` | floorplan, detailed placement and the spare cells |
@@ -161,6 +163,7 @@ runs.
 | `make sram_budget` | what a characterized SRAM view must meet on the routed layout |
 | `make hold_share` | the load share of every clock-gated register bank on the workload, and the clock power its gate saves, priced from the sign-off folder `RELEASED` |
 | `make spares_picture` | the placement picture with the spare cells marked |
+| `scripts/peak_memory.py --out FILE -- COMMAND` | runs a command in its own process group and reports the peak of the total memory of its processes (PSS, sampled every 2 s) |
 
 Every command takes `LEVEL=mdet` (the default), `LEVEL=mdet_e4` or
 `LEVEL=mdet_m4`, which chooses the build folder `build/LEVEL` and the sign-off configuration
@@ -170,15 +173,19 @@ to a cache folder.
 The documents are in `doc/`: the plan (the specification with its floorplan
 and clocking), the interface, the unit specifications, the integration notes,
 the port note, the review table, the test plan and the release notes. CI
-(`.ci/run`, `make ci`) runs, for each of the three levels, the model tests,
-the unit harnesses, sign-off's lock, design, bench, coverage and mutant
-checks, the four-state run, the flow through the spare cell stage with the
+(`.ci/run`, `make ci`) runs the model tests once, since neither the model
+nor the case files depend on the level, and then, for each of the three
+levels, the unit harnesses, sign-off's lock, design, bench, coverage and
+mutant checks, the four-state run, the flow through the spare cell stage with the
 floorplan check, scan shift, equivalence, early sign-off and the drawn
 change's directed test on the patched RTL, and the RTL proof of `make
 formal_lanes` for `mdet_e4`. For `mdet_m4` that is the S = 43 case set
 with the 512-word bench model and its floorplan. The layout of the change
 is built only by `make eco_metal`, and routing and sign-off only by `make
-signoff`. A clean run of `.ci/run` on `5fb77b7` passed 10, 11 and 10 steps
-on the three levels in 72 minutes, beside the closing runs; the model tests
-take about 7 minutes of it on each level, most of that in regenerating
-every case.
+signoff`. The model tests take about 6 minutes, most of that in
+regenerating every case and comparing it byte for byte. A clean run of
+`.ci/run` on the change that runs them once passed them in 368 s, and 9, 10
+and 9 steps on the three levels in 18, 15 and 17 minutes, 56 minutes in all
+at `THREADS=4`, beside other layout runs. Before, with the model tests on
+every level, a clean run on `5fb77b7` took 72 minutes beside the closing
+runs.
