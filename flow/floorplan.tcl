@@ -214,8 +214,11 @@ proc make_fence {name x1 y1 x2 y2 members} {
 }
 set fence_area [expr {[cell_area $west_members] / $WEST_REGION_DENSITY + [cell_area $regs_members] / $REGS_REGION_DENSITY}]
 set fence_width [expr {min($west_width, ceil($fence_area / $core_height / $site_width) * $site_width)}]
-set fence_x2 [expr {$core_x1 + $fence_width}]
 set regs_height [expr {ceil([cell_area $regs_members] / $REGS_REGION_DENSITY / $fence_width / $row_height) * $row_height}]
+if {[llength $FENCE_SIZE] == 2} {
+    lassign $FENCE_SIZE fence_width regs_height
+}
+set fence_x2 [expr {$core_x1 + $fence_width}]
 set regs_y2 [expr {$core_y1 + $regs_height}]
 make_fence regs $core_x1 $core_y1 $fence_x2 $regs_y2 $regs_members
 set west_density [make_fence west $core_x1 $regs_y2 $fence_x2 $core_y2 $west_members]

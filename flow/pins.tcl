@@ -109,4 +109,27 @@ if {[llength $loose] > 0} {
     stage_fail "ports without an interface: $loose"
 }
 
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
+# Place the pins, or keep a release's positions
+# A kept pin gets its released shape exactly, in database units, since
+# place_pin centres a pin on a rounded size and moved shapes past the die.
+proc keep_pin {name layer x1 y1 x2 y2} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        stage_fail "no port $name for a kept pin"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+}
+if {$PIN_POSITIONS ne ""} {
+    source $PIN_POSITIONS
+    foreach name $all_ports {
+        set bterm [[block] findBTerm $name]
+        if {[llength [$bterm getBPins]] == 0} {
+            stage_fail "pin $name has no position in $PIN_POSITIONS"
+        }
+    }
+    puts "pins: [llength $all_ports] kept from $PIN_POSITIONS"
+} else {
+    place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
+}

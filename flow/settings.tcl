@@ -16,6 +16,10 @@ set CORE_UTILIZATION 45
 # The released core is kept from release 1.5 on, which gated clocks made
 # smaller in synthesis, so that the block stays a drop-in.
 set CORE_SIZE {2491.36 1245.76}
+# The west fence's width and the register block's height in um, kept from
+# the release in the same way, since the pins of the register interface
+# follow the fence. Empty sizes both from the regions' cells.
+set FENCE_SIZE {298.08 81.60}
 set CORE_ASPECT_RATIO 0.5
 set CORE_MARGIN 10
 set MACRO_CHANNEL 60
@@ -69,6 +73,10 @@ set PINS_NORTH_CHANNEL {core_clk core_rst_n}
 # the north edge at CLOCK_PIN_X um, where the clock trunk then runs down.
 set CLOCK_PIN_X {}
 set PINS_SOUTH_CHANNEL {scan_clk scan_mode scan_en scan_in* scan_out*}
+# A level keeps the pin positions of its release, which the pin placer
+# would move with the netlist, so that it stays a drop-in. The file is
+# written by scripts/keep_pins.py from that release's routed DEF.
+set PIN_POSITIONS flow/pins_mdet.tcl
 
 # Power grid
 set POWER_NET vccd1

@@ -10,6 +10,7 @@ set CORE_ASPECT_RATIO 0.465
 # The core of release 1.4 is kept, so that the derivative stays a drop-in
 # for itself when synthesis shrinks.
 set CORE_SIZE {2365.78 1101.60}
+set FENCE_SIZE {939.32 27.20}
 
 # Regions by hierarchy name
 # The west region takes the equalizer and the detector but for its bit
@@ -38,6 +39,7 @@ set GPL_KEEP_RESIZE_BELOW_OVERFLOW 0
 # The core clock enters on the north edge above the west region, at the x
 # of the centre of the core_clk registers of a trial placement (554.7 um).
 set CLOCK_PIN_X 555.0
+set PIN_POSITIONS flow/pins_mdet_m4.tcl
 
 # Spare cells
 set SPARE_BAND_GRID {8 2}
