@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 cuts the workload power of every level by gating clocks, and
+keeps each level's die, pins, macro placements and regions, so that it can
+replace release 1.4.1 as it stands. The RTL freeze is lifted for this change
+only. It is not released yet: the first closing runs (commit ``9b6d8ad``)
+met the power target of ``mdet`` and ``mdet_m4`` and found two faults of
+the flow, whose fixes change every layout, so the closing runs are to be
+repeated.
+
+- Each SRAM macro is clocked through a clock gate whose enable is the
+  bank's select, because the macro's view charges the same energy for every
+  clock edge and a bank is selected in about one cycle of a hundred. The
+  macro clock buffers of the clock tree step are no longer needed.
+- 76 clock gates clock 2,387 flip-flops of the channel tracker, the two
+  phase trackers and the QR unit only in the cycles that load them, in
+  place of load-enable multiplexers. ``make hold_share`` measures each
+  gated bank's load share on the workload.
+- The clock tree builder sizes each leaf to its load from ``clkbuf_4`` to
+  ``clkbuf_16`` and the inverters of the same drives, and the slow-leaf
+  mend takes a small leaf to the next size before it splits one.
+- Each level keeps its released core, fence sizes and pin positions, which
+  the smaller synthesized area and the pin placer would otherwise move, and
+  ``make drop_in`` compares a build's die, pins, macros and regions with a
+  released build.
+- Repair after global routing aims 20% under the slew limit, and the
+  detailed route stage repairs slew and load on its extracted wires and
+  routes the changed nets again.
+- CI runs the model tests once instead of once a level, and
+  ``scripts/peak_memory.py`` measures the peak memory of a run.
+- The buffer's unit harness also runs on an SRAM model that makes the read
+  data unknown after every rising edge, as the kit's model does.
+
 Release 1.4.1
 -------------
 

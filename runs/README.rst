@@ -351,7 +351,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 793,117
    * - :doc:`clock_04_tree_sizing` trials (``mdet_m4``, ``mdet``, ``mdet_e4``)
-     - 18a926e and this change
+     - 18a926e with the tree of 9b6d8ad
      - clock tree step
      - n/a
      - n/a
@@ -360,7 +360,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - n/a
      - n/a
    * - :doc:`clock_04_tree_sizing` C (``mdet_m4``)
-     - 18a926e and this change
+     - 18a926e with the tree of 9b6d8ad
      - routed, sign-off's slack, electrical and clocks passed
      - +1.393
      - 0
@@ -369,7 +369,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - n/a
    * - :doc:`clock_04_tree_sizing` C (``mdet``)
-     - 18a926e and this change
+     - 18a926e with the tree of 9b6d8ad
      - routed, sign-off's slack, electrical and clocks passed
      - +0.954
      - 0
@@ -378,7 +378,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - n/a
    * - :doc:`clock_04_tree_sizing` C (``mdet_e4``)
-     - 18a926e and this change
+     - 18a926e with the tree of 9b6d8ad
      - routed, sign-off's slack, electrical and clocks passed
      - +0.339
      - 0
@@ -386,3 +386,21 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0 (57 gcell edges into the reserved room)
      - 0
      - n/a
+   * - :doc:`signoff_11_release15_first` (``mdet``)
+     - 9b6d8ad
+     - sign-off FAIL (electrical, 17 pins of one net); drop-in failed on pins and fences
+     - +0.684
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 798,927
+   * - :doc:`signoff_11_release15_first` (``mdet_m4``)
+     - 9b6d8ad
+     - SIGNOFF PASS; single-gate changes 23 of 24; drop-in failed on pins
+     - +0.903
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 787,629

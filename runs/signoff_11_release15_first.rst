@@ -1,0 +1,166 @@
+First closing runs of release 1.5
+=================================
+
+The gated design was built and signed off from clean checkouts of commit
+``9b6d8ad``: macro clock gates, 76 register bank gates and the sized clock
+tree, with the released cores kept (``make signoff LEVEL=... THREADS=8``).
+It met the power target of every level that finished, and it showed three
+faults of the flow that the runs of earlier releases had not. Each is fixed
+in a later commit, and each fix changes the layout of every level, so the
+closing runs are to be repeated on the fixed flow. These runs close nothing.
+
+Runs
+----
+
+``make signoff`` was first given ``SIGNOFF_FLAGS="--record --release"``.
+The command refuses the pair (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so sign-off did
+not run and the own checks went on alone. Sign-off was then run by itself
+with ``--record`` in the same checkouts, which is what ``make signoff`` runs
+before the own checks. The clock report of the own checks needs sign-off's
+parasitics, so it failed in that first pass and was run again after
+sign-off. An earlier start from ``851f720`` was stopped after 15 minutes,
+before sign-off, when the sized tree was taken in.
+
+Memory. With the sign-offs of ``mdet`` and ``mdet_m4`` in their routing and
+DRC steps and the own checks of all three levels beside them, the sign-off
+of ``mdet_e4`` reached 12.7 GiB of PSS 20 minutes in (``peak_memory.py``,
+six timing runs of about 1.1 GiB and the command's own 5.5 GiB), and the
+kernel ended it for want of memory after 25 minutes (``Out of memory:
+Killed process ... (python3)``). It had been given a higher OOM score so
+that the two older runs would survive. Both did, and ``mdet_e4`` was
+started again once they were in DRC. So a 47 GB machine signs off two
+levels at once, not three.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - ``mdet`` 1.4.1
+     - ``mdet`` ``9b6d8ad``
+     - ``mdet_m4`` 1.4.1
+     - ``mdet_m4`` ``9b6d8ad``
+   * - Verdict
+     - PASS, 29
+     - FAIL: electrical, 28 passed
+     - PASS, 29
+     - PASS, 29
+   * - ``power_mw`` (target)
+     - 121.61
+     - 100.15 (109.2)
+     - 104.59
+     - 87.73 (92.5)
+   * - Macros, typical view
+     - 11.58
+     - 0.20
+     - 8.36
+     - 0.24
+   * - Standard cells
+     - 62.03
+     - 51.95 (16% less)
+     - 60.23
+     - 51.48 (15% less)
+   * - Flip-flops
+     - 28.74
+     - 21.66
+     - 28.68
+     - 21.63
+   * - Clock buffers and inverters
+     - 17.46
+     - 14.00
+     - 16.94
+     - 14.28
+   * - Clock gates
+     - 1.70 (773)
+     - 2.69 (1,201)
+     - 1.67 (754)
+     - 2.72 (1,217)
+   * - Other logic
+     - 14.13
+     - 13.61
+     - 12.95
+     - 12.85
+   * - Synthesized cells
+     - 65,475
+     - 63,884
+     - 64,755
+     - 63,216
+   * - Setup at ss, worst hold (ns)
+     - +0.527, +0.099
+     - +0.684, +0.104
+     - +0.497, +0.125
+     - +0.903, +0.117
+   * - Insertion delay, skew (clock report, ns)
+     - 3.162, 0.231
+     - 3.192, 0.226
+     - 2.970, 0.212
+     - 3.039, 0.231
+   * - Sign-off's skew (scan_clk in shift mode, ns)
+     - 0.202
+     - 0.271
+     - 0.206
+     - 0.220
+   * - Clock pin slew at tt (ps)
+     - 118.6
+     - 121.6
+     - 129.0
+     - 117.5
+   * - Spare groups, share of synthesized area
+     - 82, 1.49%
+     - 82, 1.51%
+     - 82, 1.50%
+     - 82, 1.53%
+   * - Own checks
+     - 7 of 7
+     - 7 of 7 with the clock report run again
+     - 7 of 7
+     - 6 of 7: single-gate changes 23 of 24
+   * - Drop-in comparison with 1.4.1
+     -
+     - die and macros equal, 116 pins and both fences moved
+     -
+     - die, macros and fences equal, 157 pins moved
+
+The power by class is sign-off's per-instance power summed by cell kind
+(flip-flops, clock buffers and inverters, clock gates, the rest). Standard
+cell power fell by 15 to 16%, and the macros' clock power by 11.4 and
+8.1 mW, so ``power_mw`` is 8.5% and 5.2% under the targets.
+
+Faults and their fixes
+----------------------
+
+Slew after routing (``mdet``). A ``buf_4`` that repair had put in front of
+15 tap muxes passed on its global route and came out of detailed routing at
+0.912 ns against 0.75 ns, 17 pins over in both modes. The router's own
+report after detailed routing showed it too, and no stage repaired it.
+Commit ``e0136d4`` repairs slew, load and fanout on the extracted wires at
+the end of the detailed route stage, reroutes the changed nets and fails on
+any pin left over. On this build's global route the stage found the same 17
+pins, changed 2 nets and left none, with 0 routing violations and setup and
+hold unchanged at every corner.
+
+Pins and fences (``mdet``, ``mdet_m4``). Keeping the core kept the die and
+the macros, but the west fence follows its cells' area, and the pin placer
+places each interface from the netlist, so the register interface moved
+by up to 58 um in ``mdet`` and most pins of ``mdet_m4`` moved. Commit
+``e4bc7cf`` sets each level's released fence size and takes every signal
+pin's shape from the level's release 1.4.1 DEF (``scripts/keep_pins.py``).
+The floorplan stage of all three levels on the gated netlists then gives
+the released die, macros, regions and 192 signal pins exactly.
+
+Single-gate change (``mdet_m4``). Fault 11 of the draw,
+``u_detector.u_bit_min._06148_`` (``inv_4``, input A inverted), is caught
+by the scan capture run only. It is not listed as redundant, so the check
+fails. The bit minimums' RTL is unchanged, but their cells came out of a
+new synthesis, so the draw is new. It stays a listed miss until a bench run
+catches it or a proof shows it redundant.
+
+Not run
+-------
+
+``signoff run --release`` and ``make eco_metal`` were not run on these
+builds, because the fixes above change every layout. The figures in ``runs/signoff.csv`` were written in the closing
+checkouts only, and the file is not updated until the repeated runs.
