@@ -318,3 +318,15 @@ formal_lanes_netlist:
 	FORMAL_WORK=$(BUILD)/formal/bit_min_lanes_netlist FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
 	    FORMAL_NETLIST_E4=$(abspath $(NETLIST_mdet_e4)) FORMAL_NETLIST=$(abspath $(NETLIST_mdet)) \
 	    tests/formal/bit_min_lanes/netlist.sh
+
+# Proofs that the fourth sorted lane at three evaluators is the unused one, so that a listed change
+# that shows only through that lane is redundant on this build's routed netlist
+.PHONY: formal_unused_lane formal_unused_lane_netlist
+formal_unused_lane:
+	FORMAL_WORK=$(BUILD)/formal/bit_min_unused_lane FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
+	    tests/formal/bit_min_unused_lane/run.sh
+
+formal_unused_lane_netlist:
+	FORMAL_WORK=$(BUILD)/formal/bit_min_unused_lane_netlist FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
+	    FORMAL_LEVEL=$(LEVEL) FORMAL_NETLIST=$(abspath $(BUILD)/final.v) \
+	    tests/formal/bit_min_unused_lane/netlist.sh

@@ -619,6 +619,36 @@ which passes on the unchanged netlists of ``mdet`` and ``mdet_m4``. The derivati
      - 24
      - n/a
 
+The build with gated clocks (``9b6d8ad``) routes a new netlist of ``mdet_m4``, and the same seed draws one change
+that only the scan run catches: bit minimum ``_06148_``, an ``inv_4`` with input A inverted. Its input is true where
+``t3_element[3]`` is the first sorted element that is valid, of ordering 0 and has bit 1 in slot 2, and its output
+selects against that element in ``cycle_minimum[0][2][1]``. Each of its 13 loads is an ``o221ai`` that ORs the
+inverter's output with one metric bit of ``t3_element[3]``, so the change shows only where that metric bit is 0. At
+three evaluators the fourth lane is unused, with metric 0xffff and lane 3. This is the largest key of the sort, so
+no compare moves it and ``t3_element[3]`` holds it from the third edge after any start. Its metric bits are all 1,
+and the change is redundant in functional operation. The scan run loads random values into those registers and
+sees the change in 13 of its 32 patterns. At four evaluators the fourth lane carries candidates, and the same cell
+would matter.
+
+``make formal_unused_lane`` proves this on the RTL of the bit minimums with every input free. At three evaluators
+``t3_element[3]`` holds the unused lane's metric, lane, valid and order bits from three edges after any start, and
+no sorted element is used before three edges after a reset. The proof fails at four evaluators (step 3) and with
+either bound one edge off (steps 2 and 4). ``make formal_unused_lane_netlist`` reads the level's routed netlist and
+every change listed for the level with its name. It cuts out the changed cell, its loads and their input cones with
+the kit's Liberty functions. The registers of the fourth lane through T1 to T3 keep their logic, and every other
+register is free. It then proves that each load of the changed copy gives its original's output from three edges
+after any start with ``scan_en`` at 0. For ``_06148_`` the cone holds 334 cells with 53 registers kept. The same task
+fails with ``scan_en`` free (step 3) and one edge earlier (step 2), as it must. Given a change that is not redundant
+(input B1 of the load ``_06152_`` inverted), the proof fails at step 3, and given a change outside the fourth lane's
+cone (``_06345_``) it refuses to cut a cone. It writes no pass file in either case. Not proved by a tool: the first
+three edges after a start, which rest on the RTL proof and on the netlist's equivalence with the RTL.
+
+On that build's routed netlist the bench runs catch 23 of the 24 changes, and the scan run 21. With the change
+listed and both proofs passed on a copy of the netlist (sha256 ``ba0aa6df``), the script judged ``_06148_`` alone
+(``--only``) and passed: every bench run passes on it, the scan run catches it, and the netlist proof's pass names
+it on that netlist. The same run fails with the line taken out of the list and with the pass files missing. On the
+placed netlist the cell is an ``inv_1``, so the proof refuses the listed change there.
+
 Results
 -------
 

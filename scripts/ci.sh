@@ -61,6 +61,9 @@ step "early sign-off" make early LEVEL="$level" BUILD="$build"
 if [ "$level" = mdet_e4 ]; then
   step "lane proof of the sorting network" make formal_lanes LEVEL="$level" BUILD="$build"
 fi
+if [ "$level" = mdet_m4 ]; then
+  step "unused-lane proof of the bit minimums" make formal_unused_lane LEVEL="$level" BUILD="$build"
+fi
 step "directed test of the drawn metal-only change" make eco_test LEVEL="$level" BUILD="$build" ECO_BUILD="$build/eco"
 
 for name in "${missed[@]}"; do

@@ -216,6 +216,7 @@ runs.
 | `make compare_ihp` | the LLR stream of the IHP reference against the routed netlist |
 | `make gate_faults` | single-gate changes in the detector netlist against the bench runs and a scan capture run |
 | `make formal_lanes` | proof that two sorting-network muxes see equal data at four evaluators (`formal_lanes_netlist`: on the routed netlists, and that the listed changes of those cells are redundant) |
+| `make formal_unused_lane` | proof that the fourth sorted lane at three evaluators holds the unused lane (`formal_unused_lane_netlist`: that the changes listed for the level with it are redundant on its routed netlist) |
 | `make signoff` | every result from a clean checkout, then sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
@@ -242,7 +243,8 @@ mutant checks, the four-state run, the flow through the spare cell stage with th
 floorplan check, scan shift, equivalence, early sign-off and the drawn
 change's directed test on the patched RTL, and the RTL proof of `make
 formal_lanes` for `mdet_e4`. For `mdet_m4` that is the S = 43 case set
-with the 512-word bench model and its floorplan. The layout of the change
+with the 512-word bench model and its floorplan, and the RTL proof of
+`make formal_unused_lane`. The layout of the change
 is built only by `make eco_metal`, and routing and sign-off only by `make
 signoff`. The model tests take about 6 minutes, most of that in
 regenerating every case and comparing it byte for byte. A clean run of
