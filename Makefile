@@ -260,6 +260,25 @@ sram_budget: $(BUILD)/final.odb
 	    $(PNR_RUN) scripts/sram_budget.tcl || exit 1; \
 	done; done
 
+# Workload power by class, clock tree level and unit
+# The workload runs on the routed netlist and its dump becomes SAIF on the way. A timing session at the
+# typical corner, with sign-off's parasitics and propagated clocks, takes the power of every cell, and
+# again for the registers with their data at rest.
+POWER_DIR = $(BUILD)/power_report
+POWER_SPEF = $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef
+POWER_UNANNOTATED_MAX ?= 0.5
+
+.PHONY: power_report
+power_report: $(BUILD)/final.odb
+	@test -f $(POWER_SPEF) || { echo "power_report: missing parasitics $(POWER_SPEF), which sign-off extracts"; \
+	    echo "power_report: FAIL"; exit 1; }
+	rm -f $(POWER_DIR)/report.txt $(POWER_DIR)/summary.json
+	BUILD=$(BUILD) POWER_DIR=$(POWER_DIR) SIMULATE=$(SIMULATE) scripts/power_activity.sh $(BUILD)/final.v
+	KIT_VIEWS=$(KIT_VIEWS) POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$(POWER_DIR)/activity.saif \
+	    POWER_SDC=$(SDC_FUNC) POWER_DIR=$(POWER_DIR) $(PNR_RUN) scripts/power_report.tcl 2>&1 | tee $(POWER_DIR)/session.log
+	python3 scripts/power_report.py --dir $(POWER_DIR) --level $(LEVEL) --signoff $(SIGNOFF_OUT) \
+	    --unannotated-max $(POWER_UNANNOTATED_MAX)
+
 # LLR stream of the IHP reference against the routed sky130 netlist
 .PHONY: compare_ihp
 compare_ihp: $(BUILD)/final.odb $(BUILD)/ihp/synth.v

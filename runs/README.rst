@@ -323,6 +323,33 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 809,992 (no cell added)
+   * - :doc:`power_01_baseline` (``mdet``)
+     - 0f4f4ef, closing layout of f1788be
+     - power report: 62.02 mW in cells, 73.61 mW with the macros' typical view
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 809,992
+   * - :doc:`power_01_baseline` (``mdet_e4``)
+     - 0f4f4ef, closing layout of f1788be
+     - power report: 69.76 mW in cells, 81.34 mW with the macros' typical view
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 857,587
+   * - :doc:`power_01_baseline` (``mdet_m4``)
+     - 0f4f4ef, closing layout of f1788be
+     - power report: 60.23 mW in cells, 68.59 mW with the macros' typical view
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 793,117
    * - :doc:`signoff_10_release141` closing (``mdet``)
      - f1788be
      - sign-off, SIGNOFF PASS (29 checks), own checks 7 of 7

@@ -120,11 +120,12 @@ eco_metal` on `mdet`. The flow's own power report stage (`make
 power_report`) is not written yet, so the power by class above is
 sign-off's per-instance power summed by cell kind.
 
-Sign-off takes much of a machine's memory. In these runs one level's
-sign-off reached 12.7 GiB (PSS, `scripts/peak_memory.py`) in its timing
-step, and with three sign-offs and the own checks of three levels side by
-side on a 47 GB machine the kernel ended one of them. Run at most two
-levels' `make signoff` at once on such a machine.
+Sign-off takes much of a machine's memory. In these runs the sign-off of
+`mdet_e4` reached 22.3 GiB (PSS of all its processes, `scripts/peak_memory.py`)
+about 22 minutes in, and with three sign-offs and the own checks of three
+levels side by side on a 47 GB machine the kernel ended one of them. Run
+at most two levels' `make signoff` at once on such a machine, and give a
+third 24 GB more.
 
 ## What is closed and what is open
 
@@ -159,9 +160,12 @@ Open in release 1.5: its closing runs on the fixed flow, with `signoff run
 --release` for each level, the metal-only change drawn again on the new
 layout of `mdet`, and the flow's power report stage. The first closing runs
 left the single-gate change check of `mdet_m4` at 23 of 24: a change of
-`u_detector.u_bit_min._06148_` (an inverter's input inverted) is caught by
-the scan capture run only and is neither caught by a bench run nor proved
-redundant. A new mutant survives in every level: the clock into one phase
+`u_detector.u_bit_min._06148_` (an inverter's input inverted) was caught by
+the scan capture run only. It selects the fourth sorted lane, which holds
+the unused lane at three evaluators, and `make formal_unused_lane` with its
+netlist proof now shows it redundant on that build's netlist. On `mdet_e4`
+two drawn changes were caught by no run and one by the scan capture run
+only (record "First closing runs of release 1.5"), and they stay open. A new mutant survives in every level: the clock into one phase
 tracker gate inverted, which moves a register's load half a cycle earlier
 with the same data, so no cycle-level test can see it (the bars are met).
 
@@ -221,6 +225,7 @@ runs.
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
+| `make power_report` | the workload's power on the routed layout, by class, clock tree level and unit, with sign-off's parasitics at the typical corner |
 | `make eco_metal` | the drawn metal-only change in `eco/` on the routed `mdet`, its sign-off and its hand-off views |
 | `make congestion_map` | the congestion map of the global route and the nets across the band's mouth |
 | `make sram_budget` | what a characterized SRAM view must meet on the routed layout |
