@@ -431,3 +431,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 787,629
+   * - :doc:`signoff_11_release15_first` (``mdet_e4``)
+     - 9b6d8ad
+     - SIGNOFF PASS; single-gate changes 21 of 24; drop-in failed on pins and fences
+     - +0.443
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 857,350

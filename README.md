@@ -101,14 +101,20 @@ so it is an estimate.
 
 | Figure | `mdet` | `mdet_e4` | `mdet_m4` |
 |---|---|---|---|
-| `power_mw` (target) | 100.15 mW (109.2) | E4_POWER | 87.73 mW (92.5) |
-| Standard cells, against 1.4.1 | 51.95 mW, 16% less | E4_STD | 51.48 mW, 15% less |
-| Macros, typical view | 0.20 mW (11.58) | E4_MACROS | 0.24 mW (8.36) |
-| Sign-off verdict | FAIL: 17 pins of one net over the slew limit | E4_VERDICT | PASS, 29 checks |
-| Own checks | 7 of 7 | E4_OWN | 6 of 7: single-gate changes 23 of 24 |
-| Setup at ss, worst hold | +0.684 ns, +0.104 ns | E4_TIMING | +0.903 ns, +0.117 ns |
-| Insertion delay, skew (clock report) | 3.192 ns, 0.226 ns | E4_CLOCK | 3.039 ns, 0.231 ns |
-| Drop-in against 1.4.1 | die and macros kept, 116 pins and the fences moved | E4_DROPIN | die, macros and fences kept, 157 pins moved |
+| `power_mw` (target) | 100.15 mW (109.2) | 109.46 mW (115.4) | 87.73 mW (92.5) |
+| Standard cells, against 1.4.1 | 51.95 mW, 16% less | 61.23 mW, 12% less | 51.48 mW, 15% less |
+| Macros, typical view | 0.20 mW (11.58) | 0.23 mW (11.58) | 0.24 mW (8.36) |
+| Sign-off verdict | FAIL: 17 pins of one net over the slew limit | PASS, 29 checks | PASS, 29 checks |
+| Own checks | 7 of 7 with the clock report run again after sign-off | 6 of 7 with the clock report run again after sign-off: single-gate changes 21 of 24 | 6 of 7 with the clock report run again: single-gate changes 23 of 24 |
+| Setup at ss, worst hold | +0.684 ns, +0.104 ns | +0.443 ns, +0.079 ns | +0.903 ns, +0.117 ns |
+| Insertion delay, skew (clock report) | 3.192 ns, 0.226 ns | 3.353 ns, 0.290 ns | 3.039 ns, 0.231 ns |
+| Drop-in against 1.4.1 | die and macros kept, 116 pins and the fences moved | die and macros kept, 151 pins and the fences moved | die, macros and fences kept, 157 pins moved |
+
+Sign-off's own skew figure, which is the spread of scan_clk in shift mode
+and not the limit's core_clk figure, grew with the gated registers to
+0.271 ns in `mdet`, 0.220 ns in `mdet_m4` and 0.613 ns in `mdet_e4`. The
+shift-mode port budgets of 1.2 ns still hold, but the scan clock balance
+has less room than before.
 
 Two faults of the flow came out of these runs and are fixed in later
 commits: the detailed route stage now repairs slew and load on its
