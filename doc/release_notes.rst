@@ -24,7 +24,8 @@ repeated.
   ``clkbuf_16`` and the inverters of the same drives, and the slow-leaf
   mend takes a small leaf to the next size before it splits one.
 - Each level keeps its released core, fence sizes and pin positions, which
-  the smaller synthesized area and the pin placer would otherwise move, and
+  the smaller synthesized area and the pin placer would otherwise move
+  (``mdet_m4`` keeps its core and fences but not yet its pins), and
   ``make drop_in`` compares a build's die, pins, macros and regions with a
   released build.
 - Repair after global routing aims 20% under the slew limit, and the

@@ -244,7 +244,13 @@ by up to 58 um in ``mdet`` and most pins of ``mdet_m4`` moved. Commit
 ``e4bc7cf`` sets each level's released fence size and takes every signal
 pin's shape from the level's release 1.4.1 DEF (``scripts/keep_pins.py``).
 The floorplan stage of all three levels on the gated netlists then gives
-the released die, macros, regions and 192 signal pins exactly.
+the released die, macros, regions and 192 signal pins exactly. For
+``mdet_m4``, though, global placement then left 13 members of the register
+block and 65 of the west region outside their fences, which the floorplan
+check fails (seen first in a CI run of ``e4bc7cf``, then in a build of its
+own). Release 1.4.1 placed its own netlist with the same pins and fences
+without a stray. The level places its pins with the pin placer again until
+the cause is found, so its drop-in stays open.
 
 Single-gate change (``mdet_m4``). Fault 11 of the draw,
 ``u_detector.u_bit_min._06148_`` (``inv_4``, input A inverted), is caught

@@ -119,7 +119,10 @@ has less room than before.
 Two faults of the flow came out of these runs and are fixed in later
 commits: the detailed route stage now repairs slew and load on its
 extracted wires (`e0136d4`), and each level keeps its released fences and
-pin positions (`e4bc7cf`). Both change every level's layout, so release
+pin positions (`e4bc7cf`). `mdet_m4` does not keep its pins yet: with the
+released positions, global placement of the gated netlist left 78 cells
+outside their fences, which the floorplan check fails in CI, so its pins
+are placed by the pin placer again and its drop-in stays open. Both change every level's layout, so release
 1.5 is not signed off until the closing runs are repeated on the head of
 the branch, with `signoff run --release` for each level and `make
 eco_metal` on `mdet`. The flow's own power report stage (`make
