@@ -15,7 +15,7 @@ endef
 
 # Floorplan, pins and scan flops
 $(BUILD)/floorplan.hash: FORCE $(BUILD)/synth.v
-	$(call stamp,flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(BUILD)/synth.v,$(LAYOUT_KEY))
+	$(call stamp,flow/floorplan.tcl flow/pins.tcl $(wildcard flow/pins_$(LEVEL).tcl) $(LAYOUT_COMMON) $(BUILD)/synth.v,$(LAYOUT_KEY))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 	$(call run_layout,floorplan,floorplan)
