@@ -167,9 +167,10 @@ cell power fell by 12 to 16%, and the macros' clock power by 8.1 to
 ``mdet``, ``mdet_m4`` and ``mdet_e4``.
 
 ``make power_report`` came after these runs and was run on the ``mdet`` and
-``mdet_m4`` builds with their sign-off parasitics, from the checkout of
-``0620d35`` with ``-o`` on ``final.odb``, so that no stage was redone. Its standard
-cell totals equal sign-off's (51.947 and 51.480 mW). Against release 1.4.1
+``mdet_m4`` builds, and then ``mdet_e4``'s, with their sign-off
+parasitics, from the checkout of ``0620d35`` with ``-o`` on ``final.odb``,
+so that no stage was redone. Its standard cell totals equal sign-off's
+(51.947, 51.480 and 61.228 mW). Against release 1.4.1
 (record "Power baseline of release 1.4.1"), in mW:
 
 .. list-table::
@@ -180,31 +181,43 @@ cell totals equal sign-off's (51.947 and 51.480 mW). Against release 1.4.1
      - ``mdet`` ``9b6d8ad``
      - ``mdet_m4`` 1.4.1
      - ``mdet_m4`` ``9b6d8ad``
+     - ``mdet_e4`` 1.4.1
+     - ``mdet_e4`` ``9b6d8ad``
    * - core_clk tree, all levels
      - 16.16 (6 levels)
      - 12.52 (5 levels)
      - 15.04
      - 12.52
+     - 16.47
+     - 13.58
    * - Clock gates
      - 1.70
      - 2.69
      - 1.67
      - 2.72
+     - 1.70
+     - 2.83
    * - Register clock pins
      - 24.74
      - 17.70
      - 24.71
      - 17.66
+     - 26.87
+     - 19.87
    * - Other register power
      - 4.00
      - 3.96
      - 3.97
      - 3.97
+     - 4.91
+     - 5.16
    * - Logic
      - 15.10
      - 14.77
      - 14.50
      - 14.30
+     - 19.48
+     - 19.43
 
 The tree of ``mdet`` now has 267 ``clkbuf_8``, 86 ``clkbuf_16``, 140
 ``clkinv_4``, 33 ``clkinv_8`` and 27 ``clkinv_16`` on core_clk, where
