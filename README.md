@@ -262,8 +262,7 @@ with the 512-word bench model and its floorplan, and the RTL proof of
 is built only by `make eco_metal`, and routing and sign-off only by `make
 signoff`. The model tests take about 6 minutes, most of that in
 regenerating every case and comparing it byte for byte. A clean run of
-`.ci/run` on the change that runs them once passed them in 368 s, and 9, 10
-and 9 steps on the three levels in 18, 15 and 17 minutes, 56 minutes in all
-at `THREADS=4`, beside other layout runs. Before, with the model tests on
-every level, a clean run on `5fb77b7` took 72 minutes beside the closing
-runs.
+`.ci/run` on `d9fd686` passed the model tests once and 9, 10 and 10 steps
+on the three levels in 36 minutes at the default `THREADS=8`. Before, with
+the model tests on every level, a clean run on `5fb77b7` took 72 minutes
+beside the closing runs.
