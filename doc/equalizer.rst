@@ -289,8 +289,9 @@ Phase tracker
 -------------
 
 Each stream has its own tracker with a 16-bit NCO phase θ (unsigned, 2^16 = one turn), an integrator
-I (signed 24 bits, 8 fraction bits below the phase LSB) and registers for cos θ and sin θ. Both
-restart at 0 at every enable, and a skipped symbol leaves them unchanged.
+I (signed 24 bits, 8 fraction bits below the phase LSB) and registers for cos θ and sin θ. θ and I
+restart at 0 at every enable and the cos θ and sin θ registers at 16384 and 0, the table's values
+for θ = 0. A skipped symbol leaves them unchanged.
 
 Sine lookup
    The quarter-wave table holds T[i] = floor(2^14 sin(π i / 512) + 0.5) for i = 0 to 256, as

@@ -300,8 +300,10 @@ they may overlap in any way. The block takes samples from the third core_clk
 edge after ``core_rst_n`` rises, and it takes an AHB transfer in the first
 hclk cycle after ``hresetn`` rises.
 
-A core reset alone leaves the core disabled with no valid taps. After it,
-software must load the taps and apply the configuration again, and any
+A core reset alone leaves the core disabled with no valid taps, but an APPLY
+that is still busy can be taken after the reset and enable the core. After
+the reset, software waits for CTRL.APPLY = 0 and reads STATUS.CORE_ENABLED
+before it loads the taps and applies the configuration again, and any
 codeword that was in the buffer is lost. An AHB reset alone leaves the core
 running on its last applied configuration. Both resets are held inactive
 while ``scan_mode`` is 1.
@@ -738,7 +740,8 @@ following:
 - It asserts each reset for at least 187 ns with both clocks running, and
   releases ``hresetn`` synchronously to hclk.
 - Its software loads the taps while the datapath is disabled, then writes
-  CONFIG and sets CTRL.APPLY, and repeats both after every core reset.
+  CONFIG and sets CTRL.APPLY, and repeats both after every core reset once
+  CTRL.APPLY reads 0.
 - It holds ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` at 0 in
   functional mode.
 - It feeds every met5 supply strap at both ends and routes nothing over the

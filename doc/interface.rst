@@ -275,17 +275,17 @@ Writes to read-only registers are ignored.
      - OVERRUN_COUNT
      - RO
      - 0
-     - [15:0] skipped symbols, saturating
+     - [15:0] skipped symbols since the core reset, saturating
    * - 0x01C
      - OVERFLOW_COUNT
      - RO
      - 0
-     - [15:0] discarded codewords, saturating
+     - [15:0] discarded codewords since the core reset, saturating
    * - 0x020
      - CODEWORD_COUNT
      - RO
      - 0
-     - [15:0] codewords sent complete, wrapping
+     - [15:0] codewords sent complete since the core reset, wrapping
    * - 0x024
      - TAP_INDEX
      - RW
@@ -427,15 +427,17 @@ APPLY and TAP_WRITE each start a four-phase request and acknowledge handshake
 to ``core_clk``. The data is copied into a held register when the write
 completes, so later writes to CONFIG or the tap registers do not change a
 transfer in flight. While the core is out of reset it receives the data
-within 4 ``hclk`` cycles of the write. TAP_WRITE reads 0 again within 12
-``hclk`` cycles. APPLY stays 1 until two more status copies have arrived
-from the core after the acknowledge, because the first may have left the
-core before the configuration arrived. It reads 0 within 32 ``hclk`` cycles,
+within 4 ``hclk`` cycles of the ``hclk`` edge that ends the write's data
+phase. TAP_WRITE reads 0 again within 12 ``hclk`` cycles of that edge. APPLY
+stays 1 until two more status copies have arrived from the core after the
+acknowledge, because the first may have left the core before the
+configuration arrived. It reads 0 within 32 ``hclk`` cycles of that edge,
 and from then on STATUS shows the configuration as received (CONFIG_PENDING,
 CORE_ENABLED and APPLIED_CODEWORD). A core reset in this time ends the wait
-without an APPLIED event. What the core does with a configuration (hold it as
-pending, load it at a codeword boundary or at once) is specified in
-:doc:`equalizer` (Configuration loading). A tap write is performed only while
+without an APPLIED event, unless it comes less than one ``hclk`` cycle after
+the core received the configuration (see Resets). What the core does with a
+configuration (hold it as pending, load it at a codeword boundary or at once)
+is specified in :doc:`equalizer` (Configuration loading). A tap write is performed only while
 the core datapath is disabled, and is otherwise acknowledged and dropped.
 
 Status, counts and APPLIED_CODEWORD come back from the core as one word by
@@ -505,8 +507,9 @@ Both resets may overlap in any order.
        apply a configuration again. Codewords in the buffer are lost, and a codeword that is being sent
        is cut short. The register block keeps every
        register. STATUS shows CORE_IN_RESET, its core fields and the three counts read 0 until the
-       first status copy after the reset, which sets no event. A transfer that the core had not received yet stays busy and
-       is received when the core leaves reset. One that it had received before the reset is lost
+       first status copy after the reset, which sets no event. A transfer that the core had not received, or had received
+       less than one ``hclk`` cycle before the reset, stays busy and is received when the core leaves
+       reset. One that it received earlier is lost
    * - ``hresetn``
      - Every register returns to its reset value, and ``irq`` goes low. The core keeps running on the
        configuration it has loaded. A transfer in flight is either received by the core complete or

@@ -251,8 +251,9 @@ configuration as pending and loads it only at a point where no symbol or
 codeword can mix two configurations:
 
 - A configuration that enables the datapath while it is disabled is loaded
-  once the buffer is idle. Sample, symbol and codeword counts and the phase
-  loops restart at 0, and the detector restarts its channel estimate.
+  once the buffer is idle. The sample count, the symbol index, the codeword
+  position and the phase loops restart at 0, and the detector restarts its
+  channel estimate.
 - A configuration that keeps the datapath enabled is loaded at the start of
   the first slot whose symbol begins at a codeword boundary. STATUS records
   the codeword from which it applies.
