@@ -434,8 +434,9 @@ acknowledge, because the first may have left the core before the
 configuration arrived. It reads 0 within 32 ``hclk`` cycles of that edge,
 and from then on STATUS shows the configuration as received (CONFIG_PENDING,
 CORE_ENABLED and APPLIED_CODEWORD). A core reset in this time ends the wait
-without an APPLIED event, unless it comes less than one ``hclk`` cycle after
-the core received the configuration (see Resets). What the core does with a
+without an APPLIED event, except that one less than one ``hclk`` cycle after
+the core received the configuration can instead leave APPLY busy until the
+core receives it again (see Resets). What the core does with a
 configuration (hold it as pending, load it at a codeword boundary or at once)
 is specified in :doc:`equalizer` (Configuration loading). A tap write is performed only while
 the core datapath is disabled, and is otherwise acknowledged and dropped.
@@ -507,9 +508,10 @@ Both resets may overlap in any order.
        apply a configuration again. Codewords in the buffer are lost, and a codeword that is being sent
        is cut short. The register block keeps every
        register. STATUS shows CORE_IN_RESET, its core fields and the three counts read 0 until the
-       first status copy after the reset, which sets no event. A transfer that the core had not received, or had received
-       less than one ``hclk`` cycle before the reset, stays busy and is received when the core leaves
-       reset. One that it received earlier is lost
+       first status copy after the reset, which sets no event. A transfer that the core had not received stays busy and is
+       received when the core leaves reset. One that it received at least one ``hclk`` cycle before
+       the reset is lost, and one received less than one ``hclk`` cycle before it is either lost or
+       received again when the core leaves reset
    * - ``hresetn``
      - Every register returns to its reset value, and ``irq`` goes low. The core keeps running on the
        configuration it has loaded. A transfer in flight is either received by the core complete or
