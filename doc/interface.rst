@@ -433,10 +433,10 @@ stays 1 until two more status copies have arrived from the core after the
 acknowledge, because the first may have left the core before the
 configuration arrived. It reads 0 within 32 ``hclk`` cycles of that edge,
 and from then on STATUS shows the configuration as received (CONFIG_PENDING,
-CORE_ENABLED and APPLIED_CODEWORD). A core reset in this time ends the wait
-without an APPLIED event, except that one less than one ``hclk`` cycle after
-the core received the configuration can instead leave APPLY busy until the
-core receives it again (see Resets). What the core does with a
+CORE_ENABLED and APPLIED_CODEWORD). A core reset after the core has received
+the configuration ends the wait without an APPLIED event, except that one
+less than one ``hclk`` cycle after the receipt can instead leave APPLY busy
+until the core receives it again (see Resets). What the core does with a
 configuration (hold it as pending, load it at a codeword boundary or at once)
 is specified in :doc:`equalizer` (Configuration loading). A tap write is performed only while
 the core datapath is disabled, and is otherwise acknowledged and dropped.
