@@ -423,7 +423,7 @@ block. The distribution is therefore built in four parts:
    own delay, so it reaches a leaf gate about 0.4 ns before the registers
    beside it, and gated and free registers arrive together. It sizes each
    leaf gate, and each leaf from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
-   and the inverters of the same sizes, by its load, with up to 40 clock
+   and the inverters of the same sizes, by its load, with up to 20 clock
    pins a leaf. Its slew aim is 0.19 ns at ss, which keeps most clock pins
    under 150 ps at tt.
 #. Macros. Each macro clock pin gets small buffers until it is within 0.08 ns
@@ -1832,7 +1832,7 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is sized to its load. The builder clusters the free registers, the
-leaf gates and the macro gates into leaves of up to 40 clock pins within
+leaf gates and the macro gates into leaves of up to 20 clock pins within
 300 um, and sizes each leaf from ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``
 and the inverters of the same drives, taking the smallest cell that meets
 the slew aim of 0.19 ns at ss on the cluster's pins and wire. The levels

@@ -246,7 +246,9 @@ set_dont_touch [list [$mux getName] [$trunk getName]]
 # alone every leaf was one, driving 19 registers on average, and the
 # leaves took three quarters of the tree's power. The slew aim of
 # 0.19 ns at ss is 0.01 ns under the mend's limit below, and clusters
-# take up to CTS_LEAF_SINKS clock pins.
+# take up to CTS_LEAF_SINKS clock pins. At 40 pins the builder can fill
+# leaves to 50 pins at 0.35 ns of slew, which on mdet's placement put the
+# latest sink 0.2 ns later than at 20.
 set BUS_CLOCK_MUX u_bus_clock_mux.u_cell
 set bus_mux [[block] findInst $BUS_CLOCK_MUX]
 if {$bus_mux eq "NULL"} {
@@ -256,7 +258,7 @@ set tree_nets [list [[$trunk findITerm X] getNet] [[$bus_mux findITerm X] getNet
 set CTS_MAX_SKEW 0.3
 set CTS_MAX_SLEW 0.19
 set CTS_CLUSTER_DIAMETER 300
-set CTS_LEAF_SINKS 40
+set CTS_LEAF_SINKS 20
 set CTS_CELLS {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__clkbuf_16
@@ -405,8 +407,13 @@ set_dont_touch [get_nets [lmap net $scan_nets {$net getName}]]
 puts "scan clock: [llength $scan_cells] cells and [llength $scan_nets] nets kept from the port to the muxes"
 
 # Repair timing in both modes at both corners
+# Hold is repaired before and after setup. The tree leaves hold misses of
+# up to 0.16 ns at the first stages of the synchronizers, and setup
+# repair takes back all of its work when it ends with less hold slack, so
+# misses left standing can undo it.
 set SETUP_MARGIN 0.0
 set HOLD_MARGIN 0.12
+repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 report_gated_arrivals repair
