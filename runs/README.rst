@@ -440,3 +440,12 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 0
      - 857,350
+   * - :doc:`clock_05_leaf_clusters` trials (``mdet``, ``mdet_e4``, ``mdet_m4``)
+     - 42fa7df
+     - clock tree step
+     - +0.327, +0.312, +0.337 (kept trial)
+     - 0
+     - +0.128, +0.111, +0.110 (ff)
+     - n/a
+     - n/a
+     - n/a
