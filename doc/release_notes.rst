@@ -7,10 +7,13 @@ Release 1.5 (in progress)
 Release 1.5 cuts the workload power of every level by gating clocks, and
 keeps each level's die, pins, macro placements and regions, so that it can
 replace release 1.4.1 as it stands. The RTL freeze is lifted for this change
-only. It is not released yet: the first closing runs (commit ``9b6d8ad``)
+only. It is not released yet. The first closing runs (commit ``9b6d8ad``)
 met the power target of ``mdet`` and ``mdet_m4`` and found two faults of
-the flow, whose fixes change every layout, so the closing runs are to be
-repeated.
+the flow, whose fixes change every layout. The closing runs of commit
+``2141671`` passed sign-off on all three levels within the power targets,
+and the single-gate change check failed on ``mdet`` and ``mdet_m4``; the
+release runs, the drop-in comparison and the metal-only change were not
+run on that commit.
 
 - Each SRAM macro is clocked through a clock gate whose enable is the
   bank's select, because the macro's view charges the same energy for every
@@ -21,8 +24,10 @@ repeated.
   place of load-enable multiplexers. ``make hold_share`` measures each
   gated bank's load share on the workload.
 - The clock tree builder sizes each leaf to its load from ``clkbuf_4`` to
-  ``clkbuf_16`` and the inverters of the same drives, and the slow-leaf
-  mend takes a small leaf to the next size before it splits one.
+  ``clkbuf_16`` and the inverters of the same drives, with up to 20 clock
+  pins a leaf, and the slow-leaf mend takes a small leaf to the next size
+  before it splits one. The clock tree step repairs hold before setup as
+  well as after it.
 - Each level keeps its released core, fence sizes and pin positions, which
   the smaller synthesized area and the pin placer would otherwise move
   (``mdet_m4`` keeps its core and fences but not yet its pins), and

@@ -649,6 +649,15 @@ listed and both proofs passed on a copy of the netlist (sha256 ``ba0aa6df``), th
 it on that netlist. The same run fails with the line taken out of the list and with the pass files missing. On the
 placed netlist the cell is an ``inv_1``, so the proof refuses the listed change there.
 
+The closing runs of ``2141671`` route a new netlist of every level, and the same seed draws other cells (record
+"Closing runs of the branch head with leaf clusters of 20 pins"). On ``mdet_e4`` the bench runs catch all 24 changes,
+so the level needs no listed change. Its two entries named cells of release 1.4.1's netlist, which are a ``nand2_1``
+and a ``fa_2`` on the new one, so the netlist proof refused them, and they are taken out of the list. On ``mdet`` the
+bench runs catch 22 of 24 and on ``mdet_m4`` 21 of 24: one change of each level is caught by no run, and one change
+of ``mdet`` and two of ``mdet_m4`` only by the scan run, without a proof, so the check fails on both levels. The
+record names the changes and what was read of them. ``_06148_`` is proved again on ``mdet_m4``'s new netlist, though
+this draw does not hold it.
+
 Results
 -------
 

@@ -449,3 +449,30 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - n/a
      - n/a
      - n/a
+   * - :doc:`signoff_12_release15_head` (``mdet``)
+     - 2141671
+     - SIGNOFF PASS; single-gate changes 22 of 24
+     - +0.600
+     - 0
+     - +0.098
+     - 0 (108 gcell edges into the reserved room)
+     - 0
+     - 797,017
+   * - :doc:`signoff_12_release15_head` (``mdet_e4``)
+     - 2141671
+     - SIGNOFF PASS; single-gate changes 24 of 24 (list refused in make signoff)
+     - +0.699
+     - 0
+     - +0.101
+     - 0 (121 gcell edges into the reserved room)
+     - 0
+     - 861,972
+   * - :doc:`signoff_12_release15_head` (``mdet_m4``)
+     - 2141671
+     - SIGNOFF PASS; single-gate changes 21 of 24
+     - +0.626
+     - 0
+     - +0.116
+     - 0 (100 gcell edges into the reserved room)
+     - 0
+     - 787,104

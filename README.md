@@ -38,10 +38,11 @@ Release 1.4.1 is the signed-off release of all three levels (tag `v1.4.1`).
 PASS` (29 checks each), and all seven of the project's own checks beside
 sign-off passed on every level (record "Closing runs of release 1.4.1" in
 `runs/`). The table gives those figures. The main branch has moved on to
-release 1.5, which gates clocks to cut the workload power and is not signed
-off yet, so the table does not describe the branch's head. Its first closing
-runs and what they left open are in the next section. `doc/release_notes.rst`
-describes each release.
+release 1.5, which gates clocks to cut the workload power and is not
+released yet, so the table does not describe the branch's head. Its closing
+runs and what they left open are in the next section; `runs/signoff.csv`
+holds the figures of the latest of them, from commit `2141671`.
+`doc/release_notes.rst` describes each release.
 
 | Target | Specification | `mdet` | `mdet_e4` | `mdet_m4` | Status |
 |---|---|---|---|---|---|
@@ -122,12 +123,36 @@ extracted wires (`e0136d4`), and each level keeps its released fences and
 pin positions (`e4bc7cf`). `mdet_m4` does not keep its pins yet: with the
 released positions, global placement of the gated netlist left 78 cells
 outside their fences, which the floorplan check fails in CI, so its pins
-are placed by the pin placer again and its drop-in stays open. Both change every level's layout, so release
-1.5 is not signed off until the closing runs are repeated on the head of
-the branch, with `signoff run --release` for each level and `make
-eco_metal` on `mdet`. The flow's own power report stage (`make
-power_report`) is not written yet, so the power by class above is
-sign-off's per-instance power summed by cell kind.
+are placed by the pin placer again and its drop-in stays open. The power
+by class above is sign-off's per-instance power summed by cell kind.
+
+With the kept pins and fences the clock tree step of `mdet` and `mdet_e4`
+missed its aim of 3.30 ns at the latest sink (3.462 and 3.466 ns), so
+`make signoff` stopped there. The tree builder had filled its leaves up to
+40 pins; commit `2141671` caps them at 20 and repairs hold before setup
+as well as after (record "Clock tree leaf clusters and the repair order").
+`make signoff SIGNOFF_FLAGS=--record` on clean checkouts of `2141671`
+(record "Closing runs of the branch head with leaf clusters of 20 pins")
+gave:
+
+| Figure | `mdet` | `mdet_e4` | `mdet_m4` |
+|---|---|---|---|
+| Sign-off verdict | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| `power_mw` (target) | 100.01 mW (109.2) | 109.45 mW (115.4) | 87.74 mW (92.5) |
+| Setup at ss, worst hold | +0.600 ns, +0.098 ns | +0.699 ns, +0.101 ns | +0.626 ns, +0.116 ns |
+| Insertion delay, skew (clock report) | 3.287 ns, 0.241 ns | 3.243 ns, 0.256 ns | 3.040 ns, 0.224 ns |
+| Sign-off's skew figure (scan_clk, shift) | 0.229 ns | 0.280 ns | 0.235 ns |
+| Own checks | 6 of 7: single-gate changes 22 of 24 | 6 of 7 in `make signoff`; 7 of 7 with the single-gate check run again (24 of 24) | 6 of 7: single-gate changes 21 of 24 |
+
+`make signoff` therefore exited with 2 on every level. On `mdet_e4` the
+check's listed proofs refused two entries of the list of redundant changes
+that named cells of release 1.4.1's netlist, although the draw needs no
+proof; with the entries taken out (`6fb1f5f`) the check passed on the same
+netlist in a run of its own. The misses of `mdet` and `mdet_m4` are listed
+under what is open. Release 1.5 is not released: `signoff run
+--release` for each level, the drop-in comparison with release 1.4.1, the
+metal-only change on the new layout of `mdet` and the power report of the
+new builds were not run on `2141671`.
 
 Sign-off takes much of a machine's memory. In these runs the sign-off of
 `mdet_e4` reached 22.3 GiB (PSS of all its processes, `scripts/peak_memory.py`)
@@ -165,16 +190,20 @@ cell added, removed or moved; record "Metal-only change: interrupt gap").
 The drawn change is not part of the released function. Each level is flat,
 so flat timing across a hierarchy does not apply.
 
-Open in release 1.5: its closing runs on the fixed flow, with `signoff run
---release` for each level, the metal-only change drawn again on the new
-layout of `mdet`, and the flow's power report stage. The first closing runs
-left the single-gate change check of `mdet_m4` at 23 of 24: a change of
-`u_detector.u_bit_min._06148_` (an inverter's input inverted) was caught by
-the scan capture run only. It selects the fourth sorted lane, which holds
-the unused lane at three evaluators, and `make formal_unused_lane` with its
-netlist proof now shows it redundant on that build's netlist. On `mdet_e4`
-two drawn changes were caught by no run and one by the scan capture run
-only (record "First closing runs of release 1.5"), and they stay open. A new mutant survives in every level: the clock into one phase
+Open in release 1.5: `signoff run --release` for each level, the drop-in
+comparison, the metal-only change drawn again on the new layout of `mdet`,
+and the power report of the builds of `2141671`. The single-gate change
+check fails on the routed netlists of `2141671` of `mdet` and `mdet_m4`,
+whose draws differ from the first closing runs': on `mdet` the bench runs
+catch 22 of 24, `u_detector.u_bit_min._10126_` (`nor2_1` to `nand2_1`, the
+four low bits of one LLR) is caught by no run, and `u_bit_min._09309_`
+(`a22o_1` to `o22a_1`, a lane bit of the sort's tie-break) only by the scan
+capture run, without a proof; on `mdet_m4` the bench runs catch 21 of 24,
+`u_bit_min._09254_` (`nor2_1` to `nand2_1`, in one running minimum) is
+caught by no run, and `u_bit_min._08494_` and
+`g_eval[0].u_eval.u_slice_re._0654_` only by the scan capture run, without
+a proof. The listed redundant change of `mdet_m4`, `_06148_` of the unused
+sorting lane, is proved again on the new netlist but not drawn there. A new mutant survives in every level: the clock into one phase
 tracker gate inverted, which moves a register's load half a cycle earlier
 with the same data, so no cycle-level test can see it (the bars are met).
 
