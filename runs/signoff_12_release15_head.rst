@@ -17,7 +17,15 @@ Sign-off
 --------
 
 All three levels gave ``SIGNOFF PASS`` with 29 checks, and ``--record``
-wrote their figures to ``runs/signoff.csv``. Figures from sign-off's report
+wrote their figures to ``runs/signoff.csv``. The last lines of each run::
+
+    SIGNOFF PASS mdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mdet_e4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mdet_m4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The checks not applicable are those that the configurations list nothing
+for (no frozen release, rebuilt view, hardened block or listed fault) and
+the record, which ``--record`` writes instead of comparing. Figures from sign-off's report
 unless named:
 
 .. list-table::
