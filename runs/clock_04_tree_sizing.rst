@@ -15,6 +15,9 @@ mux at the pin, the leaf-gate split and merge, the macro clock step and the
 spare flip-flops' clock ties are unchanged. The mend of slow leaves takes a
 smaller leaf to the next size up before it gives any leaf a twin, and the
 stage still fails on any register clock pin over 0.20 ns at ss.
+The cap of 40 pins a leaf chosen here was lowered to 20 when the levels
+kept their released pins and fences (record "Clock tree leaf clusters and
+the repair order").
 
 Commit ``18a926e`` put a clock gate in front of each macro's clock, and the
 clock tree step of ``mdet_m4`` failed on it before any change of the tree
