@@ -93,6 +93,14 @@ CASES['detector_weak'] = dict(seed=5, channel=CHANNEL_WEAK, sets=('s43',), segme
     dict(mods=(QPSK, QPSK), llr_shift=5, training=64, directed=0),
 ))
 
+# 64-QAM through the first detector channel at a tenth of its gain, so that the least metrics of a bit value in
+# successive cycles often agree above bit 4. A stream case at LLR shift 3, so that an LLR shows a few units of a
+# least metric.
+CASES['detector_faint'] = dict(seed=7, channel=tuple(tuple(0.1 * gain for gain in row) for row in CHANNEL),
+                               sets=('s43',), segments=(
+    dict(mods=(QAM64, QAM64), llr_shift=3, codewords=4, training=2048, directed=0),
+))
+
 # Slicer edges, a stream case of one configuration at the nominal rate. After a warm-up of 128 symbols every
 # fourth symbol puts the sliced estimate of one lane's candidate on a slicer threshold, in turn for each lane,
 # kind of edge and part. The channel is close enough to the identity for 64-QAM decisions from the start. Its
@@ -101,6 +109,16 @@ CASES['detector_weak'] = dict(seed=5, channel=CHANNEL_WEAK, sets=('s43',), segme
 CHANNEL_EDGES = ((complex(1.0, 0.03), complex(0.03, -0.02)), (complex(-0.05, 0.02), complex(1.0, 0.04)))
 CASES['detector_edges'] = dict(seed=43, channel=CHANNEL_EDGES, sets=('s43',), segments=(
     dict(mods=(QAM64, QAM64), llr_shift=6, codewords=4, training=2048, directed=0, edges=4, warmup=128),
+))
+
+# Slicer edges and clamp bits, a stream case at LLR shift 3. The channel is that of detector_edges with two percent
+# more gain, so that the reciprocal of r11 is mostly 250 in place of 255, with other low bits for the multiplier's
+# low partial product. No product of such a reciprocal comes within 16 of a threshold, so products 17 to 128 under
+# one stand in. Every fourth symbol after the warm-up places a slicer edge or a clamp bit in turn.
+CHANNEL_MARGINS = tuple(tuple(1.02 * gain for gain in row) for row in CHANNEL_EDGES)
+CASES['detector_margins'] = dict(seed=47, channel=CHANNEL_MARGINS, sets=('s43',), segments=(
+    dict(mods=(QAM64, QAM64), llr_shift=3, codewords=4, training=2048, directed=0, edges=4, warmup=128,
+         margins=True),
 ))
 
 
@@ -282,9 +300,11 @@ class FadedColumn:
 # Slicer products at a threshold
 # An evaluator slices v / r11 as (v >> 3) times the reciprocal of r11 and keeps bits 26:16 of the product, so
 # a product exactly on a threshold or just under one is decided by the lowest partial products and their
-# carries. A zero estimate gives a zero product for every reciprocal. An edge counts only where the
-# neighbouring level, with the metric that it gives, would change an LLR or the hard decision.
+# carries. A zero estimate gives a zero product for every reciprocal. Products 17 to 128 under a threshold are
+# decided by the carries out of the low partial product. An edge counts only where the neighbouring level, with
+# the metric that it gives, would change an LLR or the hard decision.
 EDGE_BELOW = 16
+EDGE_UNDER = 128
 GRID_SHIFT_OF = {mod: unit.bit_length() - 1 for mod, unit in GRID_UNIT.items()}
 EDGE_KINDS = ('zero', 'below')
 PARTS = ('re', 'im')
@@ -302,6 +322,8 @@ def edge_kind(coarse, inv, mod):
     product = coarse * inv
     if any(0 < threshold - product <= EDGE_BELOW for threshold in slice_thresholds(mod)):
         return 'below'
+    if any(EDGE_BELOW < threshold - product <= EDGE_UNDER for threshold in slice_thresholds(mod)):
+        return 'under'
     return None
 
 
@@ -367,13 +389,13 @@ class SliceEdges(FadedColumn):
 
     Like the steering of the faded column, it replays the phase trackers and the detector on each symbol."""
 
-    def __init__(self, mods, fields, num_eval, channel, every, warmup):
+    def __init__(self, mods, fields, num_eval, channel, every, warmup, kinds=EDGE_KINDS):
         super().__init__(mods, fields, num_eval)
         self.num_eval = num_eval
         self.channel = channel
         self.every = every
         self.warmup = warmup
-        self.targets = [(lane, kind, part) for part in range(2) for kind in EDGE_KINDS for lane in range(num_eval)]
+        self.targets = [(lane, kind, part) for part in range(2) for kind in kinds for lane in range(num_eval)]
         self.turn = 0
 
     def entry(self, values):
@@ -411,11 +433,12 @@ class SliceEdges(FadedColumn):
         if kind == 'zero':
             step, aim = 0, 0
         else:
+            low, high = (1, EDGE_BELOW) if kind == 'below' else (EDGE_BELOW + 1, EDGE_UNDER)
             choices = []
             for threshold in slice_thresholds(slice_mod):
-                coarse = (threshold - 1) // inv
-                if threshold - coarse * inv <= EDGE_BELOW:
-                    choices.append((threshold >> (9 + GRID_SHIFT_OF[slice_mod]), coarse))
+                for coarse in range((threshold - 1) // inv, (threshold - high - 1) // inv, -1):
+                    if low <= threshold - coarse * inv <= high:
+                        choices.append((threshold >> (9 + GRID_SHIFT_OF[slice_mod]), coarse))
             if not choices:
                 return None
             step, aim = rng.choice(choices)
@@ -469,6 +492,103 @@ class SliceEdges(FadedColumn):
         return None
 
 
+# Clamp bits and close minimums
+# An LLR is clamped where its shifted difference passes 15. A positive difference whose only bit above bit 3 is
+# bit 11 tests the clamp on that bit alone. At LLR shift 3 that is a difference of 16,384 to 16,511, which a 64-QAM
+# component four levels from the nearest point of the other bit value gives.
+CLAMP_BIT = 11
+MARGIN_KINDS = ('zero', 'under')
+
+# A later least metric that is smaller than the running minimum and agrees with it in bits 15 to 4 is counted
+# where the LLR shows the comparison.
+LOW_BITS = 4
+
+
+def least_metrics(candidates, order, slot):
+    return [min(c['metric'] for c in candidates if c['order'] == order and c['bits'][slot] == value)
+            for value in range(2)]
+
+
+def clamp_bits(candidates, shift):
+    """Positive shifted differences whose only bit above bit 3 is the clamp bit: {('clamp_bit', stream, slot, bit)}."""
+    found = set()
+    for order in range(2):
+        enum_mod = candidates[0 if order == 0 else -1]['enum_mod']
+        for slot in range(2 * AXIS_BITS[enum_mod]):
+            least = least_metrics(candidates, order, slot)
+            if (least[1] - least[0]) >> shift >> 4 == 1 << (CLAMP_BIT - 4):
+                found.add(('clamp_bit', 1 - order, slot, CLAMP_BIT))
+    return found
+
+
+class Margins(SliceEdges):
+    """Equalizer outputs that put, in turn, a slicer product on an edge or an LLR's difference on a clamp bit.
+
+    A clamp target is searched on the derotated values, then sent through the phase trackers and checked again."""
+
+    def __init__(self, mods, fields, num_eval, channel, every, warmup):
+        super().__init__(mods, fields, num_eval, channel, every, warmup, MARGIN_KINDS)
+        self.shift = fields['llr_shift']
+        clamps = [(stream, slot, CLAMP_BIT) for stream in range(2) for slot in range(2 * AXIS_BITS[mods[stream]])]
+        self.targets = [('edge',) + target for target in self.targets] + [('clamp',) + target for target in clamps]
+        self.reached = set()
+
+    def next(self, rng, d0, d1):
+        nominal = through_channel(d0, d1, self.channel)
+        wanted = tuple((round(z.real), round(z.imag)) for z in nominal)
+        if self.index >= self.warmup and self.index % self.every == 0:
+            pending = [target for target in self.targets if self.item(target) not in self.reached] or self.targets
+            target = pending[self.turn % len(pending)]
+            self.turn += 1
+            if target[0] == 'edge':
+                placed = self.place(rng, target[1:])
+            else:
+                placed = self.place_clamp(rng, wanted, *target[1:])
+            if placed:
+                wanted = placed
+                self.reached.add(self.item(target))
+        return self.commit(wanted)
+
+    @staticmethod
+    def item(target):
+        return {'edge': ('slice_edge',), 'clamp': ('clamp_bit',)}[target[0]] + target[1:]
+
+    def candidates_of(self, values):
+        return candidate_list(self.entry(tuple(tuple(value) for value in values)))
+
+    def derotated(self, values):
+        _, derotated, _ = self.through_trackers(tuple(tuple(value) for value in values))
+        return derotated
+
+    def place_clamp(self, rng, wanted, stream, slot, bit):
+        """Values whose LLR of the stream and slot has a shifted difference on the clamp bit alone, or None."""
+        order = 1 - stream
+        part = 0 if slot < AXIS_BITS[self.mods[stream]] else 1
+        low, high = 1 << bit, (1 << bit) + 15
+
+        def shifted(position):
+            values = [list(value) for value in wanted]
+            values[stream][part] = position
+            least = least_metrics(self.candidates_of(values), order, slot)
+            return (least[1] - least[0]) >> self.shift, values
+
+        # scan the stream's component in coarse steps, then in unit steps where the difference crosses the window
+        coarse = list(range(-Z_LIMIT, Z_LIMIT + 1, 16))
+        rng.shuffle(coarse)
+        for start in coarse:
+            first, _ = shifted(start)
+            last, _ = shifted(start + 16)
+            if not (min(first, last) <= high and max(first, last) >= low):
+                continue
+            for position in range(start, start + 17):
+                value, values = shifted(position)
+                if low <= value <= high:
+                    derotated = self.derotated(values)
+                    if ('clamp_bit', stream, slot, bit) in clamp_bits(self.candidates_of(derotated), self.shift):
+                        return tuple(tuple(value) for value in values)
+        return None
+
+
 class DirectedCase:
     """Constructed symbols in three codewords, written like the channel cases."""
 
@@ -509,7 +629,10 @@ class DirectedCase:
                                 (sample, CTRL, CTRL_ENABLE | CTRL_APPLY)]
             nominal = segment['training'] + segment['directed']
             gain = math.hypot(abs(channel[0][0]), abs(channel[1][0]))
-            if segment.get('edges'):
+            if segment.get('margins'):
+                edges = Margins(mods, config_fields(config_word(mods, segment['llr_shift'], det_mu)), self.num_eval,
+                                channel, segment['edges'], segment['warmup'])
+            elif segment.get('edges'):
                 edges = SliceEdges(mods, config_fields(config_word(mods, segment['llr_shift'], det_mu)), self.num_eval,
                                    channel, segment['edges'], segment['warmup'])
             if segment.get('steer'):
@@ -703,6 +826,10 @@ def reached_items(seen, num_eval):
                 for value, side in close_minimums(candidates, num_eval, order, slot, shift, NEAR_BITS):
                     if side == 'larger':
                         reached.add(('minimum_near', enum_mod, order, slot, value))
+                for value, side in close_minimums(candidates, num_eval, order, slot, shift, LOW_BITS):
+                    if side == 'smaller':
+                        reached.add(('minimum_low', enum_mod, order, slot, value))
+        reached |= clamp_bits(candidates, shift)
 
         for number, candidate in enumerate(candidates):
             lane = number % num_eval
@@ -785,13 +912,22 @@ def wanted_items(num_eval, name):
     channel and the ring change in the second, the wide scaled levels of every lane in the strong case, the
     negative sliced errors against r11 = 0 of every lane in the faded case, every lane, kind and part of
     the slicer edges in the edge case, and in the weak case a near larger least metric of every 16-QAM bit
-    slot and value that the LLR shows, and a QPSK pair right after a 16-QAM pair."""
+    slot and value that the LLR shows, and a QPSK pair right after a 16-QAM pair. The margins case must reach
+    the zero and under edges of every lane and part and the clamp bit of every stream and slot, and the faint
+    case a close smaller least metric of every ordering, 64-QAM slot and value that the LLR shows."""
     if name == 'detector_strong':
         return {('wide_scaled', lane, QAM16, part) for lane in range(num_eval) for part in ('re', 'im')}
     if name == 'detector_edges':
         return {('slice_edge', lane, kind, part) for lane in range(num_eval) for kind in EDGE_KINDS for part in PARTS}
     if name == 'detector_faded':
         return {('faded_slice', lane, part) for lane in range(num_eval) for part in ('re', 'im')}
+    if name == 'detector_margins':
+        clamps = {('clamp_bit', stream, slot, CLAMP_BIT) for stream in range(2) for slot in range(6)}
+        return clamps | {('slice_edge', lane, kind, part) for lane in range(num_eval) for kind in MARGIN_KINDS
+                         for part in PARTS}
+    if name == 'detector_faint':
+        return {('minimum_low', QAM64, order, slot, value) for order in range(2) for slot in range(6)
+                for value in range(2)}
     if name == 'detector_weak':
         return ({('minimum_near', QAM16, order, slot, value) for order in range(2) for slot in range(4)
                  for value in range(2)} | {('pair_change', (QAM16, QAM16), (QPSK, QPSK))})

@@ -23,7 +23,7 @@ SCAN_RUN = 'scan_capture'
 RUNS = {
     's32': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_faded', SCAN_RUN],
     's43': ['workload', 'detector', 'qpsk +case=detector_strong', 'qpsk +case=detector_edges',
-            'modchange +case=detector_weak', SCAN_RUN],
+            'modchange +case=detector_weak', 'qpsk +case=detector_margins', 'qpsk +case=detector_faint', SCAN_RUN],
 }
 
 # Scan capture patterns
