@@ -349,3 +349,11 @@ formal_unused_lane_netlist:
 	FORMAL_WORK=$(BUILD)/formal/bit_min_unused_lane_netlist FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
 	    FORMAL_LEVEL=$(LEVEL) FORMAL_NETLIST=$(abspath $(BUILD)/final.v) \
 	    tests/formal/bit_min_unused_lane/netlist.sh
+
+# Proof that a changed lane bit of a sorting stage shows only between elements of equal metric, so
+# that a listed change of it is redundant on this build's routed netlist
+.PHONY: formal_tie_lane_netlist
+formal_tie_lane_netlist:
+	FORMAL_WORK=$(BUILD)/formal/bit_min_tie_lane_netlist FORMAL_PASS=$(abspath $(BUILD)/formal/$@.pass) \
+	    FORMAL_LEVEL=$(LEVEL) FORMAL_NETLIST=$(abspath $(BUILD)/final.v) \
+	    tests/formal/bit_min_tie_lane/netlist.sh

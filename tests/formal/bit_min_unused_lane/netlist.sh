@@ -59,8 +59,9 @@ if [ "$listed" -eq 0 ]; then
 fi
 
 # Prove each change: every cell that reads the changed net gives its original's
-# output once the fourth lane has filled stage 3, and does not with scan left free
-# or one edge earlier.
+# output from S edges after any start, where S (1 to 3) is the least depth at
+# which the proof passes. The same comparison must fail at step S - 1 when made
+# one edge earlier, and at step S with scan left free.
 proved=
 total=0
 total_passed=0
@@ -83,18 +84,47 @@ while IFS=$tab read -r instance change; do
     continue
   fi
   grep -v '^fanout:   kept' "$folder/fanout.log"
-  (cd "$folder" && run_tasks "$here/netlist_fanout.sby" netlist_fanout "$folder" "$limit" <<'TASKS'
-change PASS
-change_scan FAIL same_loads 3
-change_early FAIL same_loads 2
+
+  # find the least settling depth, each shallower one ending in a counterexample
+  settle=
+  for depth in 1 2 3; do
+    (cd "$folder" && echo "settle$depth PASS" |
+      run_tasks "$here/netlist_fanout.sby" netlist_fanout "$folder" "$limit") > "$folder/settle$depth.log"
+    if grep -q '^1 passed, 0 failed$' "$folder/settle$depth.log"; then
+      grep '^PASS settle' "$folder/settle$depth.log"
+      echo "settle$depth: proved, so the loads agree from $depth edge(s) after any start"
+      settle=$depth
+      break
+    fi
+    status=$(cut -d' ' -f1 "$folder/settle$depth/status" 2>/dev/null)
+    log=$folder/settle$depth/logfile.txt
+    step=$(sed -n 's/.*summary:   failed assertion .* step \([0-9]*\)$/\1/p' "$log" 2>/dev/null | head -n 1)
+    if [ "$status" != FAIL ] || [ -z "$step" ]; then
+      cat "$folder/settle$depth.log"
+      echo "settle$depth: ended in neither a proof nor a counterexample"
+      break
+    fi
+    echo "settle$depth: counterexample at step $step, so the loads can differ then"
+  done
+  if [ -z "$settle" ]; then
+    echo "FAIL change $number: no settling depth of 1 to 3 edges proved"
+    total_failed=$((total_failed + 3))
+    continue
+  fi
+  echo "change $number: settles $settle edge(s) after any start"
+
+  # check the bound one edge earlier and with scan left free
+  (cd "$folder" && run_tasks "$here/netlist_fanout.sby" netlist_fanout "$folder" "$limit" <<TASKS
+settle$((settle - 1)) FAIL same_loads $((settle - 1))
+scan$settle FAIL same_loads $settle
 TASKS
   ) > "$folder/tasks.log"
   cat "$folder/tasks.log"
   count=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1 \2/p' "$folder/tasks.log")
-  count=${count:-0 3}
-  total_passed=$((total_passed + ${count%% *}))
+  count=${count:-0 2}
+  total_passed=$((total_passed + 1 + ${count%% *}))
   total_failed=$((total_failed + ${count##* }))
-  if [ "$count" = "3 0" ]; then
+  if [ "$count" = "2 0" ]; then
     proved="$proved$instance$tab$change
 "
   fi

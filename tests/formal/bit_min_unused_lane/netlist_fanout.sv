@@ -28,7 +28,7 @@ module netlist_fanout #(
     if (FUNCTIONAL)
       functional: assume (!scan_en);
 
-  // compare every cell that reads the changed net once the unused lane has filled stage 3
+  // compare every cell that reads the changed net once the unused lane has settled
   always_comb
     if (age >= 6'(SETTLE))
       same_loads: assert (same);
