@@ -5,15 +5,13 @@ Release 1.5 (in progress)
 -------------------------
 
 Release 1.5 cuts the workload power of every level by gating clocks, and
-keeps each level's die, pins, macro placements and regions, so that it can
-replace release 1.4.1 as it stands. The RTL freeze is lifted for this change
-only. It is not released yet. The first closing runs (commit ``9b6d8ad``)
-met the power target of ``mdet`` and ``mdet_m4`` and found two faults of
-the flow, whose fixes change every layout. The closing runs of commit
-``2141671`` passed sign-off on all three levels within the power targets,
-and the single-gate change check failed on ``mdet`` and ``mdet_m4``; the
-release runs, the drop-in comparison and the metal-only change were not
-run on that commit.
+keeps each level's die, macro placements and regions, and the pins of
+``mdet`` and ``mdet_e4``, so that it can replace release 1.4.1 as it
+stands. The RTL freeze is lifted for this change only. It is not released
+yet. The closing runs of commit ``4f93508`` passed sign-off and all seven
+of the project's own checks on all three levels, within the power targets.
+The release runs, the drop-in comparison and the metal-only change have
+not been run on the new layouts.
 
 - Each SRAM macro is clocked through a clock gate whose enable is the
   bank's select, because the macro's view charges the same energy for every
@@ -40,6 +38,14 @@ run on that commit.
   ``scripts/peak_memory.py`` measures the peak memory of a run.
 - The buffer's unit harness also runs on an SRAM model that makes the read
   data unknown after every rising edge, as the kit's model does.
+- Two directed S = 43 cases, ``detector_margins`` (slicer products near a
+  threshold at a reciprocal of 250, and LLR differences on bit 11 of the
+  clamp alone) and ``detector_faint`` (close running minimums of 64-QAM
+  through a weak channel), join the single-gate change check's runs. The
+  new proof ``formal_tie_lane_netlist`` shows a changed lane bit of the
+  sort to be redundant on the routed netlist, and the unused-lane netlist
+  proof finds each change's settling depth. The draws of the new layouts
+  then pass on every level.
 
 Release 1.4.1
 -------------

@@ -578,7 +578,7 @@ constellation and so plays in the modchange run (``+test=modchange +case=detecto
 and a QPSK pair follows a 16-QAM pair in the next slot, and refuses ``detector_edges`` unless every lane and part has
 a sliced estimate on the zero threshold and a product 1 to 16 under a threshold where the other level changes an LLR
 (12 items). With a unit-gain channel ``detector_weak`` misses 16 of its 17 items, and with 16-QAM and QPSK as the
-second pair it misses the pair item. The S = 43 runs of the script are now workload, detector, the stream runs of
+second pair it misses the pair item. The S = 43 runs of the script then were workload, detector, the stream runs of
 ``detector_strong`` and ``detector_edges``, the modchange run of ``detector_weak`` and the scan run, each of
 which passes on the unchanged netlists of ``mdet`` and ``mdet_m4``. The derivative's draw then passes:
 
@@ -649,14 +649,124 @@ listed and both proofs passed on a copy of the netlist (sha256 ``ba0aa6df``), th
 it on that netlist. The same run fails with the line taken out of the list and with the pass files missing. On the
 placed netlist the cell is an ``inv_1``, so the proof refuses the listed change there.
 
-The closing runs of ``2141671`` route a new netlist of every level, and the same seed draws other cells (record
-"Closing runs of the branch head with leaf clusters of 20 pins"). On ``mdet_e4`` the bench runs catch all 24 changes,
-so the level needs no listed change. Its two entries named cells of release 1.4.1's netlist, which are a ``nand2_1``
-and a ``fa_2`` on the new one, so the netlist proof refused them, and they are taken out of the list. On ``mdet`` the
-bench runs catch 22 of 24 and on ``mdet_m4`` 21 of 24: one change of each level is caught by no run, and one change
-of ``mdet`` and two of ``mdet_m4`` only by the scan run, without a proof, so the check fails on both levels. The
-record names the changes and what was read of them. ``_06148_`` is proved again on ``mdet_m4``'s new netlist, though
-this draw does not hold it.
+Release 1.5 routes a new netlist of every level, and the same seed draws other cells. On ``mdet_e4`` the bench
+runs catch all 24 changes, so the level lists no change. On ``mdet`` and ``mdet_m4`` five changes were caught by no
+bench run. Each was traced through its cone in the routed netlist, and the cone was evaluated with the kit's cell
+functions beside its changed copy over the inputs that the cone reads (for the slicer cell, every coarse estimate
+against every low six bits of the reciprocal):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Change
+     - Condition that shows it
+     - Stimulus or proof
+   * - ``mdet`` bit minimum ``_10126_``, ``nor2_1`` to ``nand2_1``
+     - The upper clamp of stream 1's LLR in slot 4 (64-QAM) fails where the shifted difference is 2,048 to 2,062
+       (LLR shift 0 to 4) or 1,024 to 1,038 (shifts 1, 3 and 5). The LLR then takes the difference's low four
+       bits instead of 15.
+     - detector_margins: differences placed on bit 11 alone at LLR shift 3, in every stream and slot
+   * - ``mdet`` bit minimum ``_09309_``, ``a22o_1`` to ``o22a_1``
+     - Bit 1 of the lane field of ``t2_element[2]``, whose data inputs are 1 and 0 in function, so the change
+       inverts it. The stage-3 comparator reads the lane only below the metric, so at most two elements of equal
+       metric trade places in ``t3_element[1]`` and ``[2]``. Every running minimum takes the same metric
+       whichever comes first, and ``best`` reads ``t3_element[0]`` alone. Redundant in functional operation.
+     - ``formal_tie_lane_netlist``
+   * - ``mdet_m4`` bit minimum ``_09254_``, ``nor2_1`` to ``nand2_1``
+     - The running minimum of ordering 1, slot 4, bit value 1 keeps its value where a later cycle's least metric
+       is smaller and agrees with it in bits 15 to 4.
+     - detector_faint: 64-QAM at a tenth of the first detector channel's gain, LLR shift 3
+   * - ``mdet_m4`` bit minimum ``_08494_``, ``o221ai_1`` to ``a221oi_1``
+     - A cell of the stage-2 comparator of ``t1_element[1]`` against ``t1_element[3]``, which at three
+       evaluators holds the unused lane from one edge after any start. Redundant in functional operation.
+     - ``formal_unused_lane``, ``formal_unused_lane_netlist``
+   * - ``mdet_m4`` evaluator 0 ``u_slice_re._0654_``, ``a22oi_1`` to ``o22ai_1``
+     - A cell of the low partial product of the real slicer multiplier. Taking (coarse estimate bits 6:5,
+       reciprocal bits 2:1), the change adds 128 to the product at (00, 00), (00, 01), (01, 10) and (10, 11), and
+       takes 128 off at (01, 11) and (10, 10). The slice index moves by one level where the product lies that
+       close to a threshold. At the reciprocal of 255 of detector_edges, every product within 128 under a
+       threshold has estimate bits 6:5 of 00 or 11.
+     - detector_margins: reciprocal mostly 250, products placed 17 to 128 under a threshold
+
+Two directed stream cases of 64-QAM at LLR shift 3 reach the three changes that are not redundant, and the S = 43
+runs gain their stream runs, ``+test=qpsk +case=detector_margins`` and ``+test=qpsk +case=detector_faint``.
+``detector_margins`` goes through the channel of ``detector_edges`` with 2% more gain, so that the reciprocal of
+r11 is 250 in most symbols, and no product comes within 16 of a threshold. After a warm-up of 128 symbols every
+fourth symbol places, in turn, a sliced estimate on the zero threshold, a product 17 to 128 under a threshold, or
+an LLR whose shifted difference has bit 11 as its only bit above bit 3. The generator refuses the case unless
+every lane and part has both kinds of edge where the other level changes an LLR or the hard decision, and every
+stream and slot has the clamp bit (24 items). ``detector_faint`` needs no placement. Its weak channel keeps the
+metrics small, so that successive least metrics of a bit value often agree above bit 4, and the generator refuses
+it unless every ordering, 64-QAM slot and bit value has a later, smaller least metric that agrees with the running
+minimum in bits 15 to 4 and changes the LLR if dropped (24 items). Each case's run passes on the RTL of ``mdet``
+and ``mdet_m4`` and on their unchanged routed netlists. Judged alone, ``_10126_`` fails the margins run with 14
+wrong LLR words, ``_0654_`` with 34 and ``_09254_`` fails the faint run with 81.
+
+The two redundant changes are listed in ``tests/formal/redundant_changes.txt``. The unused-lane netlist proof
+finds each listed change's least settling depth from one to three edges. It requires a counterexample one edge
+earlier and with ``scan_en`` free, so ``_06148_`` settles at 3 as before and ``_08494_`` at 1.
+``make formal_tie_lane_netlist`` reads the level's routed netlist and cuts out two copies, as routed and with the
+change, of the changed cell and of every stage-2 and stage-3 register of the sort that the change reaches on a
+data pin (``t2_element[2][15]`` and 46 registers of ``t3_element[1]`` and ``[2]`` on ``mdet``), with the logic from
+them to the next registers. The other registers of those stages keep their logic and are shared, and every other
+register is free in every cycle. The proof shows by k-induction that the next state of each of the 400 other
+registers that the copies reach is the same in both copies from one edge after any start, with ``scan_en`` at 0.
+It fails, as it must, with the bound at 0 and with ``scan_en`` free. Started in one state, the copies must agree
+from the first edge and their stage-3 registers must differ at step 2, which shows that the change reaches them.
+The two long tasks take about two and a half minutes each. Given an inverted input of a stage-3 comparator cell,
+or a changed multiplexer of a ``t2_element[1]`` metric bit, the proof fails and writes no pass file.
+
+The bench runs then catch 23 of 24 on each level and the two others are proved, so the draws pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Runs, routed netlists of ``4f93508``
+     - ``mdet``
+     - ``mdet_m4``
+     - Of
+   * - workload
+     - 19
+     - 17
+     - 24
+   * - detector
+     - 21
+     - 20
+     - 24
+   * - qpsk with case detector_strong
+     - 17
+     - 16
+     - 24
+   * - qpsk with case detector_edges
+     - 21
+     - 18
+     - 24
+   * - modchange with case detector_weak
+     - 21
+     - 16
+     - 24
+   * - qpsk with case detector_margins
+     - 19
+     - 17
+     - 24
+   * - qpsk with case detector_faint
+     - 22
+     - 19
+     - 24
+   * - the seven bench runs
+     - 23
+     - 23
+     - 24
+   * - scan_capture
+     - 22
+     - 20
+     - 24
+   * - proved redundant
+     - 1
+     - 1
+     - n/a
 
 Results
 -------

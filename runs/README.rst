@@ -476,3 +476,39 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0 (100 gcell edges into the reserved room)
      - 0
      - 787,104
+   * - :doc:`bench_02_release15_gate_changes` (netlists of 2141671)
+     - 4f93508
+     - gate-level bench runs, 23 of 24 caught on ``mdet`` and ``mdet_m4``, two proved redundant
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`signoff_13_release15_gates` (``mdet``)
+     - 4f93508
+     - SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.600
+     - 0
+     - +0.098
+     - 0 (108 gcell edges into the reserved room)
+     - 0
+     - 797,017
+   * - :doc:`signoff_13_release15_gates` (``mdet_e4``)
+     - 4f93508
+     - SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.699
+     - 0
+     - +0.101
+     - 0 (121 gcell edges into the reserved room)
+     - 0
+     - 861,972
+   * - :doc:`signoff_13_release15_gates` (``mdet_m4``)
+     - 4f93508
+     - SIGNOFF PASS (29 checks), own checks 7 of 7
+     - +0.626
+     - 0
+     - +0.115
+     - 0 (100 gcell edges into the reserved room)
+     - 0
+     - 787,104

@@ -40,8 +40,8 @@ sign-off passed on every level (record "Closing runs of release 1.4.1" in
 `runs/`). The table gives those figures. The main branch has moved on to
 release 1.5, which gates clocks to cut the workload power and is not
 released yet, so the table does not describe the branch's head. Its closing
-runs and what they left open are in the next section; `runs/signoff.csv`
-holds the figures of the latest of them, from commit `2141671`.
+runs, from commit `4f93508`, and what is left open are in the next section;
+`runs/signoff.csv` holds their figures.
 `doc/release_notes.rst` describes each release.
 
 | Target | Specification | `mdet` | `mdet_e4` | `mdet_m4` | Status |
@@ -78,9 +78,9 @@ layout").
 
 ### Release 1.5, in progress
 
-Release 1.5 recovers power in every level and keeps each level's die, pins,
-macro placements and regions, so that it can replace release 1.4.1 as it
-stands. The target is sign-off's `power_mw` on the locked workload at most
+Release 1.5 recovers power in every level and keeps each level's die,
+macro placements and regions, and the pins of `mdet` and `mdet_e4`, so that
+it can replace release 1.4.1 as it stands. The target is sign-off's `power_mw` on the locked workload at most
 109.2 mW for `mdet`, 115.4 mW for `mdet_e4` and 92.5 mW for `mdet_m4`, a
 fifth less standard-cell power than release 1.4.1 with the macro power that
 the limits count unchanged. Three changes make it, each in the plan's
@@ -95,66 +95,41 @@ section Power:
   (`make hold_share` measures each bank's load share).
 - The clock tree's leaves are sized to their load.
 
-The first closing runs, from clean checkouts of commit `9b6d8ad` (record
-"First closing runs of release 1.5"), gave these figures. Power is
-sign-off's on the typical corner, with the macros on their typical view,
-so it is an estimate.
+Each level keeps its released core, fence sizes and die, and `mdet` and
+`mdet_e4` keep their released pin positions. `mdet_m4` places its own pins:
+with the released positions, global placement of the gated netlist leaves
+78 cells outside their fences, which the floorplan check fails. The clock
+tree's leaves hold at most 20 clock pins, and the clock tree step repairs
+hold before setup as well as after.
 
-| Figure | `mdet` | `mdet_e4` | `mdet_m4` |
-|---|---|---|---|
-| `power_mw` (target) | 100.15 mW (109.2) | 109.46 mW (115.4) | 87.73 mW (92.5) |
-| Standard cells, against 1.4.1 | 51.95 mW, 16% less | 61.23 mW, 12% less | 51.48 mW, 15% less |
-| Macros, typical view | 0.20 mW (11.58) | 0.23 mW (11.58) | 0.24 mW (8.36) |
-| Sign-off verdict | FAIL: 17 pins of one net over the slew limit | PASS, 29 checks | PASS, 29 checks |
-| Own checks | 7 of 7 with the clock report run again after sign-off | 6 of 7 with the clock report run again after sign-off: single-gate changes 21 of 24 | 6 of 7 with the clock report run again: single-gate changes 23 of 24 |
-| Setup at ss, worst hold | +0.684 ns, +0.104 ns | +0.443 ns, +0.079 ns | +0.903 ns, +0.117 ns |
-| Insertion delay, skew (clock report) | 3.192 ns, 0.226 ns | 3.353 ns, 0.290 ns | 3.039 ns, 0.231 ns |
-| Drop-in against 1.4.1 | die and macros kept, 116 pins and the fences moved | die and macros kept, 151 pins and the fences moved | die, macros and fences kept, 157 pins moved |
-
-Sign-off's own skew figure, which is the spread of scan_clk in shift mode
-and not the limit's core_clk figure, grew with the gated registers to
-0.271 ns in `mdet`, 0.220 ns in `mdet_m4` and 0.613 ns in `mdet_e4`. The
-shift-mode port budgets of 1.2 ns still hold, but the scan clock balance
-has less room than before.
-
-Two faults of the flow came out of these runs and are fixed in later
-commits: the detailed route stage now repairs slew and load on its
-extracted wires (`e0136d4`), and each level keeps its released fences and
-pin positions (`e4bc7cf`). `mdet_m4` does not keep its pins yet: with the
-released positions, global placement of the gated netlist left 78 cells
-outside their fences, which the floorplan check fails in CI, so its pins
-are placed by the pin placer again and its drop-in stays open. The power
-by class above is sign-off's per-instance power summed by cell kind.
-
-With the kept pins and fences the clock tree step of `mdet` and `mdet_e4`
-missed its aim of 3.30 ns at the latest sink (3.462 and 3.466 ns), so
-`make signoff` stopped there. The tree builder had filled its leaves up to
-40 pins; commit `2141671` caps them at 20 and repairs hold before setup
-as well as after (record "Clock tree leaf clusters and the repair order").
-`make signoff SIGNOFF_FLAGS=--record` on clean checkouts of `2141671`
-(record "Closing runs of the branch head with leaf clusters of 20 pins")
-gave:
+`make signoff SIGNOFF_FLAGS=--record` on clean checkouts of commit
+`4f93508` (record "Closing runs of release 1.5 with every drawn gate change
+caught or proved") gave these figures. Power is sign-off's on the typical
+corner, with the macros on their typical view, so it is an estimate.
 
 | Figure | `mdet` | `mdet_e4` | `mdet_m4` |
 |---|---|---|---|
 | Sign-off verdict | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
 | `power_mw` (target) | 100.01 mW (109.2) | 109.45 mW (115.4) | 87.74 mW (92.5) |
-| Setup at ss, worst hold | +0.600 ns, +0.098 ns | +0.699 ns, +0.101 ns | +0.626 ns, +0.116 ns |
+| Setup at ss, worst hold | +0.600 ns, +0.098 ns | +0.699 ns, +0.101 ns | +0.626 ns, +0.115 ns |
 | Insertion delay, skew (clock report) | 3.287 ns, 0.241 ns | 3.243 ns, 0.256 ns | 3.040 ns, 0.224 ns |
 | Sign-off's skew figure (scan_clk, shift) | 0.229 ns | 0.280 ns | 0.235 ns |
-| Own checks | 6 of 7: single-gate changes 22 of 24 | 6 of 7 in `make signoff`; 7 of 7 with the single-gate check run again (24 of 24) | 6 of 7: single-gate changes 21 of 24 |
+| Single-gate changes (own check) | 23 of 24 by bench runs, one proved redundant | 24 of 24 by bench runs | 23 of 24 by bench runs, one proved redundant |
+| Own checks | 7 of 7 | 7 of 7 | 7 of 7 |
 
-`make signoff` therefore exited with 2 on every level. On `mdet_e4` the
-check's listed proofs refused two entries of the list of redundant changes
-that named cells of release 1.4.1's netlist, although the draw needs no
-proof; with the entries taken out (`6fb1f5f`) the check passed on the same
-netlist in a run of its own. The misses of `mdet` and `mdet_m4` are listed
-under what is open. Release 1.5 is not released: `signoff run
---release` for each level, the drop-in comparison with release 1.4.1, the
-metal-only change on the new layout of `mdet` and the power report of the
-new builds were not run on `2141671`.
+The first closing runs (commit `9b6d8ad`, record "First closing runs of
+release 1.5") put the standard cells' power 12% to 16% under release 1.4.1
+and the macros' typical-view power at 0.20 to 0.24 mW, against 8.36 to
+11.58 mW in release 1.4.1. Sign-off's own skew figure is the spread of
+scan_clk in shift mode, not the limit's core_clk figure, which the clock
+report gives.
 
-Sign-off takes much of a machine's memory. In these runs the sign-off of
+Release 1.5 is not released: `signoff run --release` for each level, the
+drop-in comparison with release 1.4.1, the metal-only change drawn again on
+the new layout of `mdet` and the power report of the new builds have not
+been run.
+
+Sign-off takes much of a machine's memory. In the first closing runs the sign-off of
 `mdet_e4` reached 22.3 GiB (PSS of all its processes, `scripts/peak_memory.py`)
 about 22 minutes in, and with three sign-offs and the own checks of three
 levels side by side on a 47 GB machine the kernel ended one of them. Run
@@ -171,8 +146,8 @@ adds only the preprocessor macro `MDET_SRAM_WORDS`, which picks the macro
 depth and the new wrapper `mdet_sram_512x32`; without it the RTL elaborates
 as released, and release 1.4 keeps the synthesized netlists of release 1.2
 byte for byte. Release 1.5 lifts the freeze for the clock gates alone
-(commits `18a926e` and `a0cab1e`), and keeps the released cores, fences and
-pins, so the synthesized area fell to 0.618 mm2 in `mdet` while the die
+(commits `18a926e` and `a0cab1e`), and keeps the released cores and fences,
+so the synthesized area fell to 0.618 mm2 in `mdet` while the die
 stays.
 
 Closed: the specification and the bit-exact model, the RTL with the kit
@@ -192,18 +167,8 @@ so flat timing across a hierarchy does not apply.
 
 Open in release 1.5: `signoff run --release` for each level, the drop-in
 comparison, the metal-only change drawn again on the new layout of `mdet`,
-and the power report of the builds of `2141671`. The single-gate change
-check fails on the routed netlists of `2141671` of `mdet` and `mdet_m4`,
-whose draws differ from the first closing runs': on `mdet` the bench runs
-catch 22 of 24, `u_detector.u_bit_min._10126_` (`nor2_1` to `nand2_1`, the
-four low bits of one LLR) is caught by no run, and `u_bit_min._09309_`
-(`a22o_1` to `o22a_1`, a lane bit of the sort's tie-break) only by the scan
-capture run, without a proof; on `mdet_m4` the bench runs catch 21 of 24,
-`u_bit_min._09254_` (`nor2_1` to `nand2_1`, in one running minimum) is
-caught by no run, and `u_bit_min._08494_` and
-`g_eval[0].u_eval.u_slice_re._0654_` only by the scan capture run, without
-a proof. The listed redundant change of `mdet_m4`, `_06148_` of the unused
-sorting lane, is proved again on the new netlist but not drawn there. A new mutant survives in every level: the clock into one phase
+the power report of the new builds, and the released pin positions of
+`mdet_m4`. A new mutant survives in every level: the clock into one phase
 tracker gate inverted, which moves a register's load half a cycle earlier
 with the same data, so no cycle-level test can see it (the bars are met).
 
@@ -225,16 +190,20 @@ catches instead. The IHP reference misses recovery by 4.14 ns on its
 unbuffered core reset net, since it is not laid out. Metal-only changes of
 `mdet_e4` and `mdet_m4` have no sign-off configuration yet.
 
-The single-gate change check of `mdet_m4` draws five changes from the
-derivative's netlist that the workload and detector runs do not show. Two
-directed S = 43 cases show them: `detector_weak` (a weak channel, then a
-QPSK pair right after a 16-QAM pair, played in the modchange run) and
-`detector_edges` (sliced estimates placed on the slicer thresholds), with
-the stream run of `detector_strong` for the fifth (record "Closing runs of
-release 1.4.1"). One of them showed that a QPSK pair right after any other
-pair finishes its minimums one cycle after the earlier pair's LLR hold
-ends, so the output hold count has no cycle to spare there. The design
-meets it, and a hold count two cycles too long would drop LLRs.
+The single-gate change check runs, at 43 cycles a symbol, the workload and
+detector runs and five directed cases: `detector_strong`, `detector_edges`,
+`detector_weak` (in the modchange run, because it changes the
+constellation between adjacent pairs), `detector_margins` (slicer products
+near a threshold at another reciprocal, and LLR differences on one bit of
+the clamp) and `detector_faint` (close running minimums through a weak
+channel). Each case reaches changes that the runs before it missed
+(verification plan, Gate changes). On the routed netlists of `4f93508`
+the bench runs catch 23 of 24 changes of `mdet` and of `mdet_m4`, and the
+change left on each is proved redundant on its netlist. The case
+`detector_weak` showed that a QPSK pair right after any other pair finishes
+its minimums one cycle after the earlier pair's LLR hold ends, so the output
+hold count has no cycle to spare there. The design meets it, and a hold
+count two cycles too long would drop LLRs.
 
 ## Using the repository
 
@@ -259,6 +228,7 @@ runs.
 | `make gate_faults` | single-gate changes in the detector netlist against the bench runs and a scan capture run |
 | `make formal_lanes` | proof that two sorting-network muxes see equal data at four evaluators (`formal_lanes_netlist`: on the routed netlists, and that the listed changes of those cells are redundant) |
 | `make formal_unused_lane` | proof that the fourth sorted lane at three evaluators holds the unused lane (`formal_unused_lane_netlist`: that the changes listed for the level with it are redundant on its routed netlist) |
+| `make formal_tie_lane_netlist` | proof on the routed netlist that each change listed with it for the level, in stage 2 or 3 of the sort, gives every register beyond those stages the same next state |
 | `make signoff` | every result from a clean checkout, then sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `make equiv` | equivalence of the placed netlist with the RTL |
