@@ -38,6 +38,19 @@ def read_netlist(path):
     return cells
 
 
+def connections(cells):
+    """The cell that drives each net, and the cells and pins that read it."""
+    drivers = {}
+    readers = {}
+    for name, (kind, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                readers.setdefault(net, []).append((name, pin))
+    return drivers, readers
+
+
 def clock_root(cells, drivers, net):
     inversions = 0
     while net in drivers:
@@ -116,11 +129,7 @@ def main():
     cells = read_netlist(netlist)
     if not cells:
         fail(f'no cells read from {netlist}')
-    drivers = {}
-    for name, (kind, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = name
+    drivers, _ = connections(cells)
 
     # find the four register outputs that feed the muxes
     lanes = {}

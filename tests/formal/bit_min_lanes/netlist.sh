@@ -52,7 +52,9 @@ else
   echo "no netlist of mdet given, so the three-evaluator controls are not run"
 fi
 
+title='bit_min_lanes netlist'
 . "$here/tasks.sh"
+. "$here/listed.sh"
 
 # Each task's expected verdict, the assertion that must fail and the step of its
 # first failure. Only netlist4 must pass.
@@ -123,25 +125,7 @@ TASKS
   fi
 done < changes.txt
 
-echo "$total_passed of $total tasks as expected, $total_failed not"
-if [ $total_failed -ne 0 ] || [ $total_passed -ne $total ]; then
-  echo "FAIL bit_min_lanes netlist"
-  exit 1
-fi
-
-# Record the inputs and the proved changes
-if [ -n "$pass" ]; then
-  {
-    echo "netlist $(sha256sum < "$grade" | cut -d' ' -f1) $(realpath "$grade")"
-    for file in "$cells" "$changes" "$here/netlist.sh" "$here/tasks.sh" "$here/cone.py" "$here/netlist_lanes.sby" \
-        "$here/netlist_lanes.sv" "$here/netlist_change.sby" "$here/netlist_change.sv" ${released:+"$released"}; do
-      echo "input $(sha256sum < "$file" | cut -d' ' -f1) $(realpath "$file")"
-    done
-    printf '%s' "$proved" | while IFS=$tab read -r instance change; do
-      echo "change mdet_e4 $instance $change"
-    done
-    echo PASS
-  } > "$pass.new" && mv "$pass.new" "$pass" || { echo "FAIL bit_min_lanes netlist: cannot write $pass"; exit 1; }
-  echo "pass written to $pass"
-fi
-echo "PASS bit_min_lanes netlist"
+netlist=$grade
+level=mdet_e4
+finish_proof "$here/netlist.sh" "$here/tasks.sh" "$here/listed.sh" "$here/cone.py" "$here/netlist_lanes.sby" \
+  "$here/netlist_lanes.sv" "$here/netlist_change.sby" "$here/netlist_change.sv" ${released:+"$released"}

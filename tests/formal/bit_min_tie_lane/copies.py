@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'bit_min_lanes'))
-from cone import OUTPUT_PINS, PREFIX, clock_root, plan_copy, read_netlist  # noqa: E402
+from cone import OUTPUT_PINS, PREFIX, clock_root, connections, plan_copy, read_netlist  # noqa: E402
 
 INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)', re.S)
@@ -96,14 +96,7 @@ def main():
         unknown = library.cell(kind)['outputs'] - OUTPUT_PINS
         if unknown:
             fail(f'{kind} has outputs {sorted(unknown)} that the cut does not know')
-    drivers = {}
-    readers = {}
-    for name, (kind, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = name
-            else:
-                readers.setdefault(net, []).append((name, pin))
+    drivers, readers = connections(cells)
 
     # nets that leave through a macro or a port, where no comparison can follow them
     outside = set()

@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'bit_min_lanes'))
-from cone import OUTPUT_PINS, PREFIX, REGISTER, clock_root, plan_copy, read_netlist  # noqa: E402
+from cone import OUTPUT_PINS, PREFIX, REGISTER, clock_root, connections, plan_copy, read_netlist  # noqa: E402
 
 
 def fail(message):
@@ -30,14 +30,7 @@ def main():
     cells = read_netlist(args.netlist)
     if not cells:
         fail(f'no cells read from {args.netlist}')
-    drivers = {}
-    readers = {}
-    for name, (kind, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                drivers[net] = name
-            else:
-                readers.setdefault(net, []).append((name, pin))
+    drivers, readers = connections(cells)
 
     # find the changed cell and the cells that read it
     instance = args.instance
