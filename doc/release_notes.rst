@@ -8,7 +8,7 @@ Release 1.5 cuts the workload power of every level by gating clocks, and
 keeps each level's die, macro placements and regions, and the pins of
 ``mdet`` and ``mdet_e4``, so that it can replace release 1.4.1 as it
 stands. The RTL freeze is lifted for this change only. It is not released
-yet. The closing runs of commit ``4f93508`` passed sign-off and all seven
+yet. The closing runs of commit ``8b88d14`` passed sign-off and all seven
 of the project's own checks on all three levels, within the power targets.
 The release runs, the drop-in comparison and the metal-only change have
 not been run on the new layouts.

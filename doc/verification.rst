@@ -723,7 +723,7 @@ The bench runs then catch 23 of 24 on each level and the two others are proved, 
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Runs, routed netlists of ``4f93508``
+   * - Runs, routed netlists of ``8b88d14``
      - ``mdet``
      - ``mdet_m4``
      - Of

@@ -486,7 +486,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - n/a
      - n/a
    * - :doc:`signoff_13_release15_gates` (``mdet``)
-     - 4f93508
+     - 8b88d14
      - SIGNOFF PASS (29 checks), own checks 7 of 7
      - +0.600
      - 0
@@ -495,7 +495,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 797,017
    * - :doc:`signoff_13_release15_gates` (``mdet_e4``)
-     - 4f93508
+     - 8b88d14
      - SIGNOFF PASS (29 checks), own checks 7 of 7
      - +0.699
      - 0
@@ -504,7 +504,7 @@ Placement figures use ideal clocks and estimated wires. Sign-off figures are the
      - 0
      - 861,972
    * - :doc:`signoff_13_release15_gates` (``mdet_m4``)
-     - 4f93508
+     - 8b88d14
      - SIGNOFF PASS (29 checks), own checks 7 of 7
      - +0.626
      - 0

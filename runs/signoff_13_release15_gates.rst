@@ -2,17 +2,24 @@ Closing runs of release 1.5 with every drawn gate change caught or proved
 =========================================================================
 
 ``make signoff LEVEL=... THREADS=8 SIGNOFF_FLAGS=--record`` ran on clean
-checkouts of commit ``4f93508``, which adds the directed cases
+checkouts of commit ``8b88d14``. Commit ``4f93508`` adds the directed cases
 ``detector_margins`` and ``detector_faint`` to the single-gate change
 check's S = 43 runs and proves the two changes that only the scan run
-catches (record "Single-gate changes of the release 1.5 layouts"). The
-RTL, constraints and flow are those of ``2141671``. ``mdet`` and ``mdet_m4``
-ran side by side, the layout steps pinned to cores 0-7 and 7-14, and
-``mdet_e4`` started 17 minutes later, when the other two were in sign-off's
-IR and gate-level checks. The runs took 54, 46 and 42 minutes from the
-checkout to the end of the own checks. These runs are not release runs:
-``signoff run --release``, the drop-in comparison with release 1.4.1, the
-metal-only change and the power report were not run.
+catches (record "Single-gate changes of the release 1.5 layouts"), and
+``8b88d14`` moves the steps that the netlist proofs shared by copy into one
+file. The RTL, constraints and flow are those of ``2141671``.
+
+The same command had first run on clean checkouts of ``4f93508``, and
+exited with 0 on every level with the same verdicts, figures and counts as
+below (54, 46 and 42 minutes). The proof scripts changed after those runs,
+so the runs were made again on ``8b88d14``. Both times ``mdet`` and
+``mdet_m4`` ran side by side, the layout steps pinned to cores 0-7 and
+7-14, and ``mdet_e4`` started about 17 minutes later, when the other two
+were in sign-off's later checks. The runs of ``8b88d14`` took 56,
+48 and 43 minutes from the checkout to the end of the own checks.
+These runs are not release runs: ``signoff run --release``, the drop-in
+comparison with release 1.4.1, the metal-only change and the power report
+were not run.
 
 Sign-off
 --------
@@ -94,10 +101,12 @@ each level's routed netlist):
 
 Lines of ``mdet``'s run::
 
-    PASS settle1: base case and induction passed in 156 s
-    PASS settle0: counterexample to same_registers at step 0, as expected, in 17 s
-    PASS start: base case and induction passed in 162 s
-    PASS start_deepest: counterexample to same_deepest_state at step 2, as expected, in 7 s
+    PASS settle1: base case and induction passed in 169 s
+    change 1: settles 1 edge(s) after any start
+    PASS settle0: counterexample to same_registers at step 0, as expected, in 15 s
+    PASS scan1: counterexample to same_registers at step 1, as expected, in 21 s
+    PASS start: base case and induction passed in 149 s
+    PASS start_deepest: counterexample to same_deepest_state at step 2, as expected, in 9 s
     PASS bit_min_tie_lane netlist
     gate_faults: bench runs catch 23 of 24 changes
     gate_faults: fault 8 (u_detector.u_bit_min._09309_, a22o_1 -> o22a_1): proved redundant by formal_tie_lane_netlist, passed on this netlist by formal_tie_lane_netlist

@@ -40,7 +40,7 @@ sign-off passed on every level (record "Closing runs of release 1.4.1" in
 `runs/`). The table gives those figures. The main branch has moved on to
 release 1.5, which gates clocks to cut the workload power and is not
 released yet, so the table does not describe the branch's head. Its closing
-runs, from commit `4f93508`, and what is left open are in the next section;
+runs, from commit `8b88d14`, and what is left open are in the next section;
 `runs/signoff.csv` holds their figures.
 `doc/release_notes.rst` describes each release.
 
@@ -103,7 +103,7 @@ tree's leaves hold at most 20 clock pins, and the clock tree step repairs
 hold before setup as well as after.
 
 `make signoff SIGNOFF_FLAGS=--record` on clean checkouts of commit
-`4f93508` (record "Closing runs of release 1.5 with every drawn gate change
+`8b88d14` (record "Closing runs of release 1.5 with every drawn gate change
 caught or proved") gave these figures. Power is sign-off's on the typical
 corner, with the macros on their typical view, so it is an estimate.
 
@@ -197,7 +197,7 @@ constellation between adjacent pairs), `detector_margins` (slicer products
 near a threshold at another reciprocal, and LLR differences on one bit of
 the clamp) and `detector_faint` (close running minimums through a weak
 channel). Each case reaches changes that the runs before it missed
-(verification plan, Gate changes). On the routed netlists of `4f93508`
+(verification plan, Gate changes). On the routed netlists of `8b88d14`
 the bench runs catch 23 of 24 changes of `mdet` and of `mdet_m4`, and the
 change left on each is proved redundant on its netlist. The case
 `detector_weak` showed that a QPSK pair right after any other pair finishes
